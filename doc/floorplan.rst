@@ -15,27 +15,30 @@ between the rows, where the pixel path runs west to east. The core is a
 rectangle of 1.5:1 with the long side east-west, sized so that the
 synthesised cells and the macros fill 45% of it. The floorplan script
 computes the core from the netlist at every run, so the figures below hold
-for the netlist of the run recorded here and move with the RTL.
+for the netlist of runs P4 and P5 (the RTL frozen at commit fd1a5af) and
+move with the RTL. Every figure in this document is that of layout P5
+(commit f0487da) unless another run is named.
 
 The core area is A = (cell area + macro area) / 0.45, the height is
 sqrt(A / 1.5) and the width is 1.5 times the height. The width is then
 rounded to whole sites of 0.48 um and the height to whole rows of 3.78 um.
-The derivation for the current netlist is given in the following table.
+The derivation for the netlist of P4 and P5 is given in the following
+table.
 
 .. table:: Core size
 
    ============================== ====================================
    quantity                       value
    ============================== ====================================
-   synthesised cell area          580,102 um\ :sup:`2`
+   synthesised cell area          579,557 um\ :sup:`2`
    macro area (ten SRAMs)         1,011,832 um\ :sup:`2`
-   core area at 45%               3,537,631 um\ :sup:`2`
-   core                           2,303.52 x 1,534.68 um
-                                  (4,799 sites x 406 rows)
+   core area at 45%               3,536,420 um\ :sup:`2`
+   core                           2,303.04 x 1,534.68 um
+                                  (4,798 sites x 406 rows)
    starting utilization           45.03%
    margin, east and west          20.16 um (42 sites)
    margin, north and south        22.68 um (6 rows)
-   die                            2,343.84 x 1,580.04 um
+   die                            2,343.36 x 1,580.04 um
    ============================== ====================================
 
 The margins hold the supply ring (section 5), which needs
@@ -44,9 +47,11 @@ margins are whole rows because initialize_floorplan snaps the core origin to
 the row grid counted from the die origin. Both margins are also multiples of
 the Metal1 to Metal5 track pitches, so the cell pins stay on the tracks.
 
-The first estimate of 0.56 mm\ :sup:`2` of cells gave a core of
-2,290.56 x 1,530.9 um. The full RTL synthesises to 0.58 mm\ :sup:`2`, so the
-core is slightly larger.
+The synthesised cell area is counted after the floorplan has removed the
+buffers left by mapping and shared the tie cells. The plan's first estimate
+of 0.56 mm\ :sup:`2` of cells gave a core of 2,290.56 x 1,530.9 um. The
+netlist of P4 and P5 comes to 0.58 mm\ :sup:`2`, so the core is slightly
+larger.
 
 The synthesised area counts shared tie cells. Every kit flop has a reset
 pin, so a flop without a reset, and every unused SRAM input, needs a
@@ -54,8 +59,9 @@ constant. Synthesis gives each unit one tie cell of each kind, and the
 floorplan script shares their loads out in name order, eight loads to a
 tie. SRAM pins get two loads to a tie, because a tie cell driving eight
 macro pins along the macro edge reaches 1.03 ns of transition against the
-macro's 0.6 ns limit. The netlist of the current RTL then holds 1,277 tie
-cells, where one tie for each constant bit gave 6,327.
+macro's 0.6 ns limit. The floorplan of P5 holds 1,276 tie cells, and 1,268
+remain once chain stitching has removed the eight ties of ``scan_out``. One
+tie for each constant bit gave 6,327 in run P1.
 
 2. Macro placement
 ==================
@@ -69,7 +75,7 @@ macro follows a channel and down where it stands against the east or north
 edge, so a channel is 40.32 um and an edge gap is less than one site or one
 row. PAL stands against the east edge midway between HIST and TT.
 
-The positions for the current core are listed below, in um from the core's
+The positions in the core of P5 are listed below, in um from the core's
 south-west corner.
 
 .. table:: Macro positions
@@ -81,12 +87,12 @@ south-west corner.
    LB1   RM_IHPSG13_1P_512x32_c2_bm_bist    R0      456.96    873.60   1341.90   1533.24
    LB2   RM_IHPSG13_1P_512x32_c2_bm_bist    R0      913.92   1330.56   1341.90   1533.24
    LB3   RM_IHPSG13_1P_512x32_c2_bm_bist    R0     1370.88   1787.52   1341.90   1533.24
-   TT    RM_IHPSG13_1P_1024x16_c2_bm_bist   R0     2066.40   2303.20   1194.48   1530.94
+   TT    RM_IHPSG13_1P_1024x16_c2_bm_bist   R0     2065.92   2302.72   1194.48   1530.94
    DL    RM_IHPSG13_1P_1024x32_c2_bm_bist   MX        0.00    416.64      0.00    336.46
    LB4   RM_IHPSG13_1P_512x32_c2_bm_bist    MX      456.96    873.60      0.00    191.34
    LB5   RM_IHPSG13_1P_512x32_c2_bm_bist    MX      913.92   1330.56      0.00    191.34
-   HIST  RM_IHPSG13_2P_1024x32_c2_bm_bist   MX     1617.60   2303.09      0.00    385.37
-   PAL   RM_IHPSG13_1P_256x32_c2_bm_bist    R0     1886.88   2303.52    729.54    848.32
+   HIST  RM_IHPSG13_2P_1024x32_c2_bm_bist   MX     1617.12   2302.61      0.00    385.37
+   PAL   RM_IHPSG13_1P_256x32_c2_bm_bist    R0     1886.40   2303.04    729.54    848.32
    ===== ================================== ====== ========= ========= ========= =========
 
 HIST is 685.49 um wide and is placed from the east edge, so it ends 0.43 um
@@ -112,8 +118,8 @@ under the macros are cut with a 2 um margin.
 The SRAM clock-to-output (up to 8.3 ns with derates) leaves no time for
 wire, so after global placement the flop on each DOUT pin is moved just past
 the pin halo, in line with its pin, and detailed placement legalizes it
-there. The farthest of the 264 capture flops then stands 32 um from its pin
-(pin to cell origin).
+there. The farthest of the 264 capture flops then stands 28.3 um from its
+pin (pin to cell origin, in a straight line).
 
 4. Pin openings
 ===============
@@ -123,15 +129,15 @@ west and east edges, in the band between the rows. Pins are spread at
 4.8 um or less, centred in their opening, on Metal2 on the north and south
 edges and on Metal3 on the west and east edges, each 0.2 x 0.8 um on its
 track. The openings and the pins placed in them are given below, in core
-coordinates (um).
+coordinates (um) of P5.
 
 .. table:: Pin openings
 
    ===== ====================== ================== ======== ======= ===================
    edge  between                opening            pins     pitch   placed
    ===== ====================== ================== ======== ======= ===================
-   north LB3 and TT             x 1787.52-2066.40  38       4.80    x 1837.92-2015.52
-   south LB5 and HIST           x 1330.56-1617.60  40       4.80    x 1380.48-1567.68
+   north LB3 and TT             x 1787.52-2065.92  38       4.80    x 1837.92-2015.52
+   south LB5 and HIST           x 1330.56-1617.12  40       4.80    x 1380.00-1567.20
    west  DL and LB0             y 336.46-1341.90   17       4.62    y 802.20-876.12
    east  HIST and PAL           y 385.37-729.54    35       4.62    y 478.80-635.88
    ===== ====================== ================== ======== ======= ===================
@@ -195,16 +201,16 @@ chains are stitched after global placement. Chains 0 to 6 hold the pix_clk
 flops and chain 7 the ring_clk flops, so no chain crosses a domain. Within
 a domain the flops are ordered along a serpentine in bands of five rows and
 cut into equal runs. No chain ends on the first stage of a synchroniser.
-The chain lengths of the current netlist are given below.
+The chain lengths of P5 are given below.
 
 .. table:: Scan chains
 
    ========= ========== ========= ==================
    chain     clock      flops     shift at 20 MHz
    ========= ========== ========= ==================
-   0 to 5    pix_clk    830 each  41.5 us
-   6         pix_clk    829       41.5 us
-   7         ring_clk   153       7.7 us
+   0 to 5    pix_clk    829 each  41.45 us
+   6         pix_clk    825       41.25 us
+   7         ring_clk   151       7.55 us
    ========= ========== ========= ==================
 
 Each scan port leaves 40% of its chain clock's period to the tester and the
@@ -232,7 +238,7 @@ constrained in both modes. The minimum delays are 0 ns.
 8. Clock structure
 ==================
 
-``pix_clk`` enters on Metal4 in the south opening, at x = 1471.68 um. A
+``pix_clk`` enters on Metal4 in the south opening, at x = 1471.20 um. A
 root buffer (sg13g2_buf_16) stands in the row at the pin and drives the
 trunk net. Two branch buffers (sg13g2_buf_8) stand at the mean position of
 the gates west and east of the pin, and each drives the clock pins of its
@@ -240,7 +246,7 @@ gates. A third buffer above the root drives the ungated registers, which
 are the input capture registers and the registers of the gate enables.
 Every net from the pin to a gate is a trunk net. It carries the
 non-default rule ``clock_trunk``, with twice the Metal4 and Metal5 width
-(0.42 um) and twice their spacing (0.42 um), and routes on Metal4
+(0.40 um) and twice their spacing (0.42 um), and routes on Metal4
 (north-south) and Metal5 (east-west) only.
 
 Each unit has one clock gate (sg13g2_slgcp_1), which the script places at
@@ -263,69 +269,75 @@ least 8 um from every TopMetal1 strap. The grid drops a via stack from each
 strap to every row rail, and beside such a column the double-width trunk
 reached its pins only by jogs of 5.8 to 9.6 um on Metal3. The table below gives the gate
 positions in core coordinates and the latencies from the clock pin, read
-on placed wires at the slow corner after repair.
+on placed wires at the slow corner after repair, from the clock tree stage
+of P5.
 
 .. table:: Clock branches
 
    ==================== ========= ================= ======== =========== ===========
    branch               registers gate x, y (um)    buffers  mean (ns)   spread (ns)
    ==================== ========= ================= ======== =========== ===========
-   u_defect             766       552.0, 907.2      4        3.005       2.853-3.126
-   u_histogram          458       1883.5, 574.6     6        2.928       2.844-3.072
-   u_palette            83        2188.8, 627.5     9        2.983       2.970-2.994
-   u_regs               335       1005.6, 555.7     8        3.010       2.998-3.020
-   u_sensor_if          55        591.8, 714.4      8        2.951       2.940-2.970
-   u_spatial            2,331     1119.4, 884.5     2        3.045       2.867-3.177
-   u_temporal           1,632     1383.8, 449.8     5        3.005       2.957-3.033
-   u_tonemap            108       2139.8, 880.7     9        2.981       2.952-3.016
-   ungated              41        (1471.7, 22.7)    11       2.953       2.918-3.008
-   ring_clk             153       north pin         1        1.328       1.291-2.069
+   u_defect             766       552.0, 895.9      4        2.991       2.836-3.150
+   u_histogram          458       1884.0, 567.0     6        2.954       2.830-3.063
+   u_palette            83        2188.8, 627.5     9        2.992       2.987-2.999
+   u_regs               325       1005.1, 551.9     8        3.015       2.994-3.034
+   u_sensor_if          55        601.4, 699.3      8        2.945       2.933-2.970
+   u_spatial            2,331     1119.4, 884.5     8        3.002       2.834-3.192
+   u_temporal           1,632     1357.4, 449.8     5        2.972       2.803-3.034
+   u_tonemap            108       2139.8, 899.6     9        2.967       2.943-2.998
+   ungated              41        (1471.2, 22.7)    11       2.941       2.911-3.014
+   ring_clk             151       north pin         2        1.321       1.269-2.031
    ==================== ========= ================= ======== =========== ===========
 
 The buffer column counts the balance and advance buffers between each gate
 and its register tree, for the ungated branch those ahead of its buffer,
-and for ``ring_clk`` its leaf buffer. A register clock pin that reads
+and for ``ring_clk`` its leaf buffers. A register clock pin that reads
 above 0.20 ns of transition at the slow corner on placed wires gets a
 buffer of its own beside it, which keeps it below the 150 ps that the
-typical corner allows. The ring reset synchroniser, at the end of a long
-leaf wire, holds the only such pins and is clocked latest in its domain. The mean register latencies of the ``pix_clk`` branches lie within
-0.12 ns of each other. The register trees are deep because the spatial
-unit alone clocks 2,331 registers over about 1,200 um. The port budgets
-count from the mean register arrival, so the latency itself costs no port
-time.
+typical corner allows. The two stages of the ring reset synchroniser, at
+the end of long leaf wires, are the only such pins and are clocked latest in
+their domain. The mean register latencies of the ``pix_clk`` branches lie
+within 0.08 ns of each other, inside the 0.12 ns that the script allows.
+The register trees are deep because the spatial unit alone clocks 2,331
+registers over about 1,200 um. The port budgets count from the mean
+register arrival, so the latency itself costs no port time.
 
 Each SRAM clock pin is taken off the register tree before the tree is
 built and driven from its own buffer (sg13g2_buf_8) beside its unit's
 gate. The macro clock must arrive 0.5 to 1.0 ns ahead of the mean of its
-unit's registers. The SRAM inputs need up to 0.91 ns of hold at the slow
-corner against a flop's 0.27 ns clock-to-output, so an advance of 0.64 ns
-or more leaves the hold to the uncertainty and the derates. The script
-keeps every advance between 0.55 and 0.95 ns, 50 ps inside the window, so
-that routed wires do not carry it out. Where a macro is too late, buffers
-go between the gate and the register tree, and where it is too early,
-into the macro's branch. The
-advances are given below.
+unit's registers. The SRAM inputs need 0.91 ns of hold at the slow corner
+with sharp edges, against a flop's 0.27 ns clock-to-output, so an advance
+of 0.64 ns or more leaves the hold to the uncertainty and the derates. The
+script keeps every advance between 0.55 and 0.95 ns, 50 ps inside the
+window, so that routed wires do not carry it out. Where a macro is too
+late, buffers go between the gate and the register tree, and where it is
+too early, into the macro's branch. The advances of P5 are given below.
 
 .. table:: SRAM clock advance
 
    ======================= ============ ==============
    macro pin               arrival (ns) advance (ns)
    ======================= ============ ==============
-   LB0 A_CLK               2.277        0.728
-   LB1 A_CLK               2.211        0.794
-   DL A_CLK                2.324        0.681
-   LB2 A_CLK               2.185        0.860
-   LB3 A_CLK               2.308        0.736
-   LB4 A_CLK               2.386        0.659
-   LB5 A_CLK               2.237        0.808
-   HIST A_CLK              2.278        0.649
-   HIST B_CLK              2.274        0.653
-   TT A_CLK                2.347        0.634
-   PAL A_CLK               2.310        0.673
+   LB0 A_CLK               2.251        0.740
+   LB1 A_CLK               2.188        0.804
+   DL A_CLK                2.288        0.703
+   LB2 A_CLK               2.156        0.846
+   LB3 A_CLK               2.285        0.717
+   LB4 A_CLK               2.370        0.632
+   LB5 A_CLK               2.217        0.785
+   HIST A_CLK              2.289        0.666
+   HIST B_CLK              2.285        0.670
+   TT A_CLK                2.336        0.631
+   PAL A_CLK               2.320        0.673
    ======================= ============ ==============
 
-Hold repair after the tree then added 211 buffers, of which 19 drive SRAM
-inputs.
+Every advance lies in the window. LB4 and TT come to 0.632 and 0.631 ns,
+9 ps short of 0.64 ns, and the hold repair covers the difference on their
+input paths where it is needed. Hold
+repair after the tree added 207 buffers, of which 34 drive SRAM inputs, and
+after global routing the layout holds 458, of which 64 drive SRAM inputs.
+These advances are read on placed wires. The figures on the routed and
+extracted tree have not been measured.
 
 9. Floorplan check
 ==================
@@ -357,5 +369,6 @@ row along its width and half a site along its height, which is 0.13% of the
 area here and moves the utilization by at most 0.06 points. The tolerance of
 0.1 points covers that. The scan step is the difference between
 sg13g2_sdfrbpq_1 and sg13g2_dfrbpq_1, 3.84 x 3.78 um, or 14.5 um\ :sup:`2`
-a flop. The allowance of 10% of the synthesised area covers the port
-buffers, tie cells and repair buffers that placement adds.
+a flop. The allowance of 10% of the synthesised area covers the port and
+repair buffers that placement adds, since the synthesised area already
+holds the shared tie cells. On P5 they came to 6.9% of it.

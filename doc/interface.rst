@@ -9,9 +9,10 @@ KUBAN-ISP interface
 1. Ports
 ========
 
-Every output is driven from a register and every input enters a register,
-except ``dma_wr_ready``, which loads the store output register directly.
-Budgets count from the mean clock arrival at the registers.
+Every data output is driven from a register and every data input enters a
+register, except ``dma_wr_ready``, which loads the store output register
+directly. The clocks, resets and scan controls are listed with their own
+rules. Budgets count from the mean clock arrival at the registers.
 
 .. table:: Ports by edge
 

@@ -40,7 +40,8 @@ gate and synchroniser sits behind a wrapper (``sram_*``, ``clock_gate``,
 
 The spatial window size is the parameter ``SPATIAL_SIZE`` of ``kuban_isp``,
 3 or 5. Size 5 is the product and needs all six line buffers. Size 3 leaves
-out LB4 and LB5.
+out LB4 and LB5. The block is built at size 5 and holds about 40,200
+standard cells as placed, beside the ten macros (section 10).
 
 2. Frames and timing
 ====================
@@ -654,3 +655,119 @@ the aging derate.
 The SRAM inputs need up to 1.0 ns of hold at the slow corner, so each
 macro's clock pin is clocked 0.5 to 1.0 ns ahead of the mean of its unit's
 flops.
+
+10. Cell count
+==============
+
+10.1 Synthesis
+--------------
+
+The count covers every kit standard cell of the block: logic, flops, clock
+gates, tie cells and buffers. The ten macros are not counted, and neither
+are fill, decap and well-tap cells. The RTL frozen at commit fd1a5af
+synthesises (runs P4 and P5, commit a68279f) to 33,287 standard cells. They
+are given by unit in the following table. The buffers are the ones left by
+mapping, and the floorplan removes every one of them.
+
+.. table:: Synthesised cells by unit, runs P4 and P5
+
+   ================ ======== ======== ====== ====== ======== ========
+   unit             logic    flops    gates  ties   buffers  cells
+   ================ ======== ======== ====== ====== ======== ========
+   ``u_spatial``    14,880   2,331    1      2      633      17,847
+   ``u_temporal``   4,583    1,650    1      1      534      6,769
+   ``u_defect``     2,543    766      1      2      104      3,416
+   ``u_histogram``  1,900    458      1      2      96       2,457
+   ``u_regs``       909      329      1      1      73       1,313
+   ``u_tonemap``    438      108      1      2      11       560
+   ``u_ring_node``  274      149      0      1      19       443
+   ``u_sensor_if``  278      72       1      1      3        355
+   ``u_palette``    24       83       1      2      1        111
+   ``u_pix_reset``  1        2        0      1      0        4
+   ``u_ring_reset`` 1        2        0      1      0        4
+   top level        0        0        0      8      0        8
+   total            25,831   5,950    8      24     1,474    33,287
+   ================ ======== ======== ====== ====== ======== ========
+
+The spatial unit holds more than half of the block, and its size follows
+the window. The 5 x 5 window stays, because a 3 x 3 window would leave out
+LB4 and LB5 and with them the memory plan of ten macros.
+
+10.2 Growth from synthesis
+--------------------------
+
+The flow removes the mapping buffers and adds cells of its own, each kind
+at a known stage. The following table gives the placed count of layout P5
+(commit f0487da) by kind, read from its final database by
+``scripts/check_size.tcl``, with the stage that adds each kind and layout
+P3 (commit c329351, an earlier netlist of 33,368 cells) beside it. Kinds
+are told apart by the instance names that the tools give and by the cell
+type. Every placed cell of both layouts falls into one of the kinds.
+
+.. table:: Placed cells by kind, layouts P5 and P3
+
+   =========================== ========= ======== ======== ========================= ========
+   kind                        synthesis P5       growth   added at                  P3
+   =========================== ========= ======== ======== ========================= ========
+   logic and flops             31,781    31,781   0        (synthesis)               31,859
+   buffers left by mapping     1,474     0        -1,474   floorplan, removed        0
+   tie cells                   24        1,268    +1,244   floorplan +1,252, chain   1,269
+                                                           stitching -8
+   repair and port buffers     0         4,945    +4,945   placement 4,927, clock    4,800
+                                                           tree 6, global route 12
+   hold buffers                0         458      +458     clock tree 207, global    424
+                                                           route 251
+   clock buffers, gates, loads 8         1,613    +1,605   clock tree (1,242         1,560
+                                                           buffers, 363 loads)
+   scan hop buffers            0         0        0        chain stitching           0
+   antenna diodes              0         64       +64      global route 60,          114
+                                                           detailed route 4
+   total                       33,287    40,129   +6,842                             40,026
+   =========================== ========= ======== ======== ========================= ========
+
+The tie cells grow because each kit flop has a reset pin, so every flop
+without a reset and every unused SRAM input needs a constant, and the
+floorplan gives each tie at most eight loads (two on SRAM pins). The repair
+buffers come from ``repair_design`` and ``repair_timing`` on placed wires
+and after global routing, and the port buffers from ``buffer_ports`` at
+detailed placement. The clock loads are the tree builder's dummy loads for
+balancing. Scan replacement changes the type of all 5,950 flops and the
+repair resizes 37 further cells, neither of which changes the count.
+
+10.3 Estimate and band
+----------------------
+
+The estimate adds each kind's growth on P5 to the synthesised count,
+together with the scan hop buffers that chain stitching now places. A hop
+buffer stands beside the driving flop of each chain link longer than
+100 um, and the stitched placement of P5 holds 110 such links.
+
+   33,287 - 1,474 + 1,244 + 4,945 + 458 + 1,605 + 64 + 110 = 40,239
+
+The block therefore holds about 40,200 standard cells as placed. This
+estimate replaces the planning figure of about 32,000 cells.
+
+The band follows from what can still move. The netlist is frozen, so the
+synthesised count, the removed buffers and the tie cells are fixed. The
+other kinds follow placement and routing. Between P3 and P5 they moved by
+145 repair and port buffers, 34 hold buffers, 53 clock cells and 50 antenna
+diodes, 282 cells or 0.7% of the estimate, and the placed totals of P3, P4
+and P5 were 40,026, 40,136 and 40,129. Hold repair at the sign-off corners
+with a margin, and slew repair on the routed wires, have no measured count
+yet. The band allows the hold buffers to double, another 458 cells or
+1.1%. The two terms come to 1.8%, and the band is set at 2% either side.
+
+.. table:: Cell count
+
+   ============================ ==================
+   figure                       value
+   ============================ ==================
+   estimate                     40,200 cells
+   band                         39,396 to 41,004
+   layout P5                    40,129 cells
+   ============================ ==================
+
+``scripts/check_size.tcl`` holds the placed count of a layout to this band,
+together with the starting utilization of 45% within 0.5 points and the
+ten macros, and prints the cells by kind in the form of the table in
+section 10.2.

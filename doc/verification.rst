@@ -107,8 +107,8 @@ the cases that it reads and the review findings that it covers.
                        second frame has left, 25 us in which ``out_valid`` and
                        ``dma_wr_valid`` must stay low, printed as ``idle_start_ns``
                        and ``idle_end_ns``
-   ``reset_pix``       ``pix_rst_n`` at minimum length in row 6 of frame 1, a read      reset            R2, R6
-                       of CTRL in the first ring cycle after, reset values of every
+   ``reset_pix``       ``pix_rst_n`` at minimum length in row 6 of frame 1, a read      reset            R2, R6,
+                       of CTRL in the first ring cycle after, reset values of every                      R14
                        register, the registers written again and the case checked
                        from its first frame. The DMA model is not reset and sends
                        the rest of its interrupted frame first, so filtering must
@@ -121,8 +121,8 @@ the cases that it reads and the review findings that it covers.
                        resets together at minimum length at a random time, a read
                        of ID in the first ring cycle after, reset values and the
                        whole case
-   ``reset_crossing``  a held write must not repeat: RUN reads 0 after a pix reset      none             R2
-                       that follows an odd and an even number of accesses ending
+   ``reset_crossing``  a held write must not repeat: RUN reads 0 after a pix reset      none             R2, R15,
+                       that follows an odd and an even number of accesses ending                         R17
                        with a write of RUN, and LINE_SHORT stays set after a ring
                        reset that follows a write clearing it. Then a sweep of 768
                        trials (table 4) with each reset asserted at every
@@ -133,8 +133,8 @@ the cases that it reads and the review findings that it covers.
                        runs, the plateau, the linear table until the first build,
                        late frames and HIST_LATE
    ``stream``          five passes of the case with fetch pauses, underruns, start      stream           R4, R8,
-                       word faults and store ready patterns (table 5). Every store                       R9
-                       word is checked per pixel, and the output is followed from
+                       word faults and store ready patterns (table 5). Every store                       R9, R14,
+                       word is checked per pixel, and the output is followed from                        R18
                        the words seen through the histogram, table build, tone map
                        and palette
    ``frame_err``       short line, long line, missing last row, extra rows and          frame_err        R3
@@ -156,6 +156,8 @@ the cases that it reads and the review findings that it covers.
 
 Findings R7, R11, R12 and R13 concern timing, netlist structure and the
 floorplan and are covered by the flow and sign-off, not by this testbench.
+The fault of R16, a held word sampled while it changes, cannot appear in
+zero-delay simulation, so no run covers it.
 
 4. Resets across an access
 ==========================
@@ -163,10 +165,10 @@ floorplan and are covered by the flow and sign-off, not by this testbench.
 A trial starts a register access on SP_WEIGHT at a falling ``ring_clk`` edge
 and asserts one reset for 200 ns at a given offset. The offsets run from 3 to
 L + 8 ring cycles, where L is the measured latency from the first byte sent
-to the first byte of the answer (15 cycles). They step by one ``pix_clk``
-period from 6 to L + 2 ring cycles and by one ring cycle outside. Every offset
-is tried for a write and a read, for each reset and at three ring phases.
-SP_WEIGHT is read back afterwards. The accepted outcomes are listed below.
+to the first byte of the answer (15 cycles in sign-off run S4). They step by
+one ``pix_clk`` period from 6 to L + 2 ring cycles and by one ring cycle
+outside. Every offset is tried for a write and a read, for each reset and at
+three ring phases. SP_WEIGHT is read back afterwards. The accepted outcomes are listed below.
 
 .. table:: Accepted outcomes of a trial
 
@@ -185,7 +187,9 @@ SP_WEIGHT is read back afterwards. The accepted outcomes are listed below.
 
 A pix reset must always be answered. The sweep fails unless pix resets give
 both STATUS 1 and STATUS 2 answers and ring resets give both answered and
-unanswered accesses.
+unanswered accesses. In S4 the 768 trials gave 228 STATUS 1 and 156 STATUS 2
+answers under pix resets, and 18 answered and 366 unanswered accesses under
+ring resets.
 
 5. Stream passes
 ================
@@ -280,38 +284,40 @@ palette, as in the stream passes.
 7. Run times
 ============
 
-The run times below were measured on the RTL build with Verilator 5.046 on one
-thread, including the start of the executable. The figures for ``reset_pix``
-and ``stream`` come from runs that were not stopped by the failure limit.
+The run times below are those of the RTL runs in sign-off run S4, built
+with Verilator 5.046, as the simulator reports them when the run ends.
 
-.. table:: Run times
+.. table:: Run times, S4
 
    ================== ========== ==========
    run                simulated  wall time
    ================== ========== ==========
-   ``workload``       564 us     0.23 s
-   ``idle``           513 us     0.19 s
-   ``reset_pix``      548 us     0.11 s
-   ``reset_ring``     446 us     0.14 s
-   ``reset_both``     466 us     0.16 s
-   ``reset_crossing`` 3 ms       0.85 s
-   ``hist``           2 ms       0.42 s
-   ``stream``         1.2 ms     0.32 s
-   ``frame_err``      883 us     0.28 s
-   ``ecc``            523 us     0.16 s
-   ``ring``           1.2 ms     0.78 s
-   ``size``           1 ms       0.41 s
+   ``workload``       564 us     0.160 s
+   ``idle``           513 us     0.107 s
+   ``reset_pix``      548 us     0.098 s
+   ``reset_ring``     446 us     0.093 s
+   ``reset_both``     466 us     0.075 s
+   ``reset_crossing`` 3 ms       0.462 s
+   ``hist``           2 ms       0.264 s
+   ``stream``         1 ms       0.278 s
+   ``frame_err``      883 us     0.175 s
+   ``ecc``            523 us     0.097 s
+   ``ring``           1 ms       0.475 s
+   ``size``           1 ms       0.217 s
    ================== ========== ==========
 
-The twelve runs take about 4 s together. Gate-level runs of the netlists were
-not made with this testbench.
+The twelve runs take about 2.5 s together. The sign-off command also runs
+all twelve on the synthesised netlist and on the final netlist of the
+layout, each from four start states of the registers, and all 24 passed in
+sign-off run S4 (layout P5).
 
 8. Known survivors
 ==================
 
 The mutants below survive every run and are left as they are, because no
 input within the specification makes them change a port. The numbers are
-those of the sign-off draw.
+those of the draw in sign-off run S4, which caught 28 of 30 mutants and 18
+of 20 in control logic.
 
 .. table:: Known survivors
 

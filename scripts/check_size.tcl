@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# check_size.tcl    Placed cell count and utilization
+# check_size.tcl    Placed cell count by kind and utilization
 # ---------------------------------------------------------------------------
 
-# The cell count is an estimate and is held to a band of a quarter either
-# side. The floorplan rounds the core to whole sites and rows, which moves
-# the starting utilization by well under half a point.
-set estimate_cells   32000
-set cell_tolerance   0.25
+# The placed count is held to the estimate and band of the specification,
+# section 10. The floorplan rounds the core to whole sites and rows, which
+# moves the starting utilization by well under half a point.
+set estimate_cells   40200
+set cell_tolerance   0.02
 set start_target     45.0
 set start_tolerance  0.5
 set expected_macros  10
@@ -32,41 +32,22 @@ proc area_um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# ---------------------------------------------------------------------------
-# Layout
-# ---------------------------------------------------------------------------
-
-# Fill and decap cells (CORE SPACER) are no part of the count or the area
-set cells      0
-set cell_area  0.0
-set macros     0
-set macro_area 0.0
-set unplaced   0
-set physical   0
-set ties       0
-set repeaters  0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-  if {[$master isBlock]} {
-    incr macros
-    set macro_area [expr {$macro_area + [area_um2 $master]}]
-  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    incr physical
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + [area_um2 $master]}]
-    if {[string match sg13g2_tie* [$master getName]]} {
-      incr ties
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-      incr repeaters
-    }
-  }
+# Kinds in the order of the tables
+set kinds {
+  logic    "logic and flops"
+  mapping  "buffers left by mapping"
+  tie      "tie cells"
+  repair   "repair and port buffers"
+  hold     "hold buffers"
+  clock    "clock buffers, gates, loads"
+  hop      "scan hop buffers"
+  antenna  "antenna diodes"
+  other    "other"
 }
-set core      [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+foreach {kind label} $kinds {
+  set synth_count($kind)  0
+  set placed_count($kind) 0
+}
 
 # ---------------------------------------------------------------------------
 # Synthesised netlist
@@ -78,12 +59,30 @@ foreach lib [[ord::get_db] getLibs] {
     dict set masters [$master getName] $master
   }
 }
+
+proc synth_kind {master} {
+  set name [$master getName]
+  if {[string match sg13g2_tie* $name]} {
+    return tie
+  }
+  if {[string match sg13g2_slgcp* $name]} {
+    return clock
+  }
+  if {[string match sg13g2_buf_* $name]} {
+    return mapping
+  }
+  return logic
+}
+
 set synth_cells 0
 set synth_area  0.0
 set synth_buffer_area 0.0
+set synth_names {}
+set units {}
+array set unit_count {}
 set netlist [open $::env(NETLIST)]
 while {[gets $netlist line] >= 0} {
-  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($} $line -> name -]} {
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($} $line -> name instance]} {
     continue
   }
   if {![dict exists $masters $name]} {
@@ -93,13 +92,102 @@ while {[gets $netlist line] >= 0} {
   if {[$master isBlock]} {
     continue
   }
+  set instance [string trimleft $instance \\]
+  set kind [synth_kind $master]
+  dict set synth_names $instance [list $name $kind]
   incr synth_cells
+  incr synth_count($kind)
   set synth_area [expr {$synth_area + [area_um2 $master]}]
-  if {[string match sg13g2_buf_* $name]} {
+  if {$kind eq "mapping"} {
     set synth_buffer_area [expr {$synth_buffer_area + [area_um2 $master]}]
   }
+
+  set unit [expr {[string first . $instance] > 0 ? [lindex [split $instance .] 0] : "(top)"}]
+  set column [expr {$kind eq "logic" && [$master isSequential] ? "flop" : $kind}]
+  if {$unit ni $units} {
+    lappend units $unit
+  }
+  incr unit_count($unit,$column)
+  incr unit_count($unit,total)
 }
 close $netlist
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Flow-made cells are known by the names that the tools give them. Fill,
+# decap and well-tap cells are no part of the count or the area.
+set clock_names  {clkbuf* clknet* clkload* clock_* *_buffer}
+set repair_names {place* rebuffer* split* wire* fanout* load_slew* max_cap* gain* clone*
+                  input* output* *_input*}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set cells       0
+set cell_area   0.0
+set macros      0
+set macro_area  0.0
+set unplaced    0
+set physical    0
+set scan_swaps  0
+set resized     0
+set unknown     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + [area_um2 $master]}]
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [area_um2 $master]}]
+
+  set name      [string map {\\ {}} [$inst getName]]
+  set cell_type [$master getName]
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    set kind antenna
+  } elseif {[string match sg13g2_tie* $cell_type]} {
+    set kind tie
+  } elseif {[dict exists $synth_names $name]} {
+    lassign [dict get $synth_names $name] synth_type kind
+    if {$synth_type ne $cell_type} {
+      if {[string match sg13g2_dfrbpq* $synth_type] && [string match sg13g2_sdfrbpq* $cell_type]} {
+        incr scan_swaps
+      } else {
+        incr resized
+      }
+    }
+  } elseif {[string match hold* $name]} {
+    set kind hold
+  } elseif {[string match scan_hop_* $name]} {
+    set kind hop
+  } elseif {[string match sg13g2_slgcp* $cell_type] || [matches $name $clock_names]} {
+    set kind clock
+  } elseif {[matches $name $repair_names]} {
+    set kind repair
+  } else {
+    set kind other
+    lappend unknown "$name ($cell_type)"
+  }
+  incr placed_count($kind)
+}
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # The floorplan sizes the core after it has removed the buffers left by
 # mapping, and records that area with the block. It must lie between the
@@ -121,30 +209,56 @@ if {$record eq "NULL"} {
 # Results
 # ---------------------------------------------------------------------------
 
-set start_pct [expr {100.0 * ($start_area + $macro_area) / $core_area}]
-set final_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set start_pct  [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+set final_pct  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set low_cells  [expr {round($estimate_cells * (1 - $cell_tolerance))}]
 set high_cells [expr {round($estimate_cells * (1 + $cell_tolerance))}]
 
 puts [format "%-36s %12.2f x %.2f um" "core" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts [format "%-36s %12.0f um2" "core area" $core_area]
-puts [format "%-36s %12d" "synthesised cells (netlist)" $synth_cells]
 puts [format "%-36s %12.0f um2" "synthesised cell area (netlist)" $synth_area]
 puts [format "%-36s %12.0f um2" "cell area sized by the floorplan" $start_area]
 puts [format "%-36s %12d" "macros" $macros]
 puts [format "%-36s %12.0f um2" "macro area" $macro_area]
-puts [format "%-36s %12d" "placed cells" $cells]
 puts [format "%-36s %12.0f um2" "placed cell area" $cell_area]
-puts [format "%-36s %12d" "  of which tie cells" $ties]
-puts [format "%-36s %12d" "  of which buffers and inverters" $repeaters]
-puts [format "%-36s %12d" "fill and decap cells" $physical]
+puts [format "%-36s %12d" "fill, decap and well-tap cells" $physical]
 puts [format "%-36s %12d" "unplaced instances" $unplaced]
 puts [format "%-36s %12.2f %%" "starting utilization" $start_pct]
 puts [format "%-36s %12.2f %%" "utilization as placed" $final_pct]
+puts ""
+
+# Synthesised cells by unit
+puts [format "%-16s %8s %8s %6s %6s %8s %8s" unit logic flops gates ties buffers cells]
+foreach unit [lsort $units] {
+  set row {}
+  foreach column {logic flop clock tie mapping total} {
+    lappend row [expr {[info exists unit_count($unit,$column)] ? $unit_count($unit,$column) : 0}]
+  }
+  puts [format "%-16s %8d %8d %6d %6d %8d %8d" $unit {*}$row]
+}
+puts ""
+
+# Placed cells by kind against synthesis
+puts [format "%-30s %10s %10s %10s" kind synthesis placed growth]
+foreach {kind label} $kinds {
+  puts [format "%-30s %10d %10d %+10d" $label $synth_count($kind) $placed_count($kind) \
+    [expr {$placed_count($kind) - $synth_count($kind)}]]
+}
+puts [format "%-30s %10d %10d %+10d" total $synth_cells $cells [expr {$cells - $synth_cells}]]
+puts [format "%-30s %21d" "  flops scan-replaced" $scan_swaps]
+puts [format "%-30s %21d" "  cells resized" $resized]
+puts ""
 puts [format "%-36s %12s" "placed cells allowed" "$low_cells to $high_cells"]
 puts [format "%-36s %12s %%" "starting utilization allowed" \
   [format "%.1f to %.1f" [expr {$start_target - $start_tolerance}] [expr {$start_target + $start_tolerance}]]]
 
+# An unknown cell means the kind table no longer accounts for the count
+foreach cell [lrange $unknown 0 19] {
+  puts "  not classified: $cell"
+}
+if {[llength $unknown]} {
+  lappend failures "[llength $unknown] placed cells fit no kind"
+}
 if {$synth_cells == 0} {
   lappend failures "no standard cell of the kit found in $::env(NETLIST)"
 }
