@@ -100,3 +100,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 100
+
+# outline of the 45% starting utilization, 1.5:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 3703000
