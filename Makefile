@@ -21,6 +21,7 @@ FLOORPLAN_SETTINGS = TIE_HI TIE_LO TIE_FANOUT TIE_MACRO_FANOUT CORE_UTILIZATION 
                      CORE_MARGIN_X CORE_MARGIN_Y SITE MACRO_CHANNEL MACRO_HALO MACRO_PIN_HALO \
                      PIN_PITCH PIN_LAYER_NS PIN_LAYER_EW PIN_LAYER_CLOCK ROUTING_LAYERS
 SCAN_SETTINGS      = SCAN_CHAINS
+STITCH_SETTINGS    = SCAN_CHAINS SCAN_HOP_LENGTH SCAN_HOP_BUFFER
 PDN_SETTINGS       = RING_WIDTH RING_SPACING RING_OFFSET RAIL_WIDTH STRAP_WIDTH STRAP_PITCH \
                      STRAP_OFFSET SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_OFFSET
 PLACE_SETTINGS     = PLACE_DENSITY TIMING_DRIVEN LAYER_ADJUST MACRO_PIN_HALO
@@ -30,12 +31,14 @@ CTS_SETTINGS       = CLOCK_GATE CLOCK_LAYERS TRUNK_LAYERS TRUNK_ROOT_BUFFER TRUN
                      SINK_SLEW_MAX HOLD_MARGIN
 ROUTE_SETTINGS     = ROUTING_LAYERS CLOCK_LAYERS LAYER_ADJUST ROUTE_HOLD_MARGIN ANTENNA_DIODE \
                      DROUTE_END_ITER
-FINISH_SETTINGS    = FILL_CELLS RCX_RULES
+ECO_SETTINGS       = ROUTING_LAYERS CLOCK_LAYERS LAYER_ADJUST RCX_RULES RC_SLOW RC_FAST \
+                     ECO_SLEW_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE DROUTE_END_ITER
+FINISH_SETTINGS    = FILL_CELLS RCX_RULES RC_SLOW RC_FAST CLOCK_GATE
 
 export DESIGN_JSON BUILD THREADS SDC
-export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS)
+export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(STITCH_SETTINGS)
 export $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CORNER_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
-export $(FINISH_SETTINGS)
+export $(ECO_SETTINGS) $(FINISH_SETTINGS)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
 # the checksums of the input files and the values of the stage's settings,
@@ -117,7 +120,7 @@ stitch: $(BUILD)/stitch/$(DESIGN).odb
 
 $(BUILD)/stitch/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb $(SDC_ALL) flow/open.tcl \
                             flow/stitch.tcl FORCE
-	$(call stamp,$(KIT_SETTINGS) $(SCAN_SETTINGS))
+	$(call stamp,$(KIT_SETTINGS) $(STITCH_SETTINGS))
 
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha
 	$(TIME) $(OPENROAD) -log $(@D)/stitch.log flow/stitch.tcl
@@ -138,7 +141,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/detail_place/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
-                         flow/cts.tcl flow/cts_shift.tcl FORCE
+                         flow/clock_tree.tcl flow/cts.tcl flow/cts_shift.tcl FORCE
 	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(CTS_SETTINGS))
 
 # Function mode builds the tree and repairs, then shift mode repairs hold
@@ -169,45 +172,51 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha
 	$(TIME) $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl
 
 # ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Slew and hold repair on the routed wires, extracted at the sign-off
+# corners, with only the changed nets routed again
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
+                         flow/extract.tcl flow/eco.tcl FORCE
+	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(ECO_SETTINGS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	EXTRACT_ODB=$(BUILD)/detail_route/$(DESIGN).odb EXTRACT_PREFIX=$(@D)/routed \
+	  $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(TIME) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+# ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
 finish: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
-                           flow/finish.tcl FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
+                           flow/clock_tree.tcl flow/finish.tcl flow/extract.tcl flow/report.tcl FORCE
 	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(TIME) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+	EXTRACT_ODB=$@ EXTRACT_PREFIX=$(@D)/$(DESIGN) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(OPENROAD) -log $(@D)/report.log flow/report.tcl
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py flow/picture.py
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py flow/picture.py \
+                             flow/congestion.tcl flow/congestion_image.tcl
 	DESIGN=$(DESIGN) MACROS="$(shell jq -r '.macros[]' $(DESIGN_JSON))" DEF=$(BUILD)/final/$(DESIGN).def \
 	  GDS=$@ klayout -zz -r flow/stream.py > $(@D)/stream.log 2>&1 || { tail $(@D)/stream.log; false; }
 	GDS=$@ PNG=$(@D)/layout.png klayout -zz -r flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/global_route/congestion.log flow/congestion.tcl
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
-
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
-
-# ---------------------------------------------------------------------------
-# ECO
-# ---------------------------------------------------------------------------
-
-# An ECO is a script of edits on the final database, named by ECO_SCRIPT
-# (make eco ECO_SCRIPT=eco/NAME.tcl). Its results go to $(BUILD)/eco.
-eco: $(BUILD)/final/$(DESIGN).odb $(ECO_SCRIPT)
-	@test -n "$(ECO_SCRIPT)" || { echo "eco: ECO_SCRIPT is not set"; false; }
-	@mkdir -p $(BUILD)/eco
-	ECO_SCRIPT=$(ECO_SCRIPT) $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # CI
@@ -233,19 +242,24 @@ ci: ci-place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run, then the project's own checks on the same layout.
-# The slew and idle-power checks read the parasitics that sign-off extracts.
+# The whole sign-off run and the project's own checks on the same layout.
+# The slew and idle-power checks read the flow's parasitics, which are
+# extracted and scaled to the corners as sign-off does.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-PARASITICS  := $(SIGNOFF_OUT)/parasitics
+FINAL_SPEF  := $(BUILD)/final/$(DESIGN)
 
-.PHONY: signoff signoff-run own-checks check-trunk check-slew check-tm2 check-size \
+.PHONY: signoff signoff-run release own-checks check-trunk check-slew check-tm2 check-size \
         idle-power scan-shift reset-x
 signoff:
 	$(MAKE) gds views
-	$(MAKE) -k signoff-run own-checks
+	$(MAKE) -k -j 3 -O signoff-run own-checks
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)
+
+# The release bars, after make signoff and make views
+release:
+	signoff run signoff/$(DESIGN).toml --release -j 8 --out $(BUILD)/signoff/release
 
 own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x
 
@@ -255,8 +269,8 @@ check-trunk:
 
 check-slew:
 	@mkdir -p $(BUILD)/checks
-	ODB=$(BUILD)/final/$(DESIGN).odb SPEF_SLOW=$(PARASITICS)/slow_1p08V_125C.spef \
-	  SPEF_FAST=$(PARASITICS)/fast_1p32V_m40C.spef SPEF_TYP=$(PARASITICS)/typ_1p20V_25C.spef \
+	ODB=$(BUILD)/final/$(DESIGN).odb SPEF_SLOW=$(FINAL_SPEF)_slow.spef \
+	  SPEF_FAST=$(FINAL_SPEF)_fast.spef SPEF_TYP=$(FINAL_SPEF)_typ.spef \
 	  $(OPENROAD) -log $(BUILD)/checks/clock_slew.log scripts/check_clock_slew.tcl
 
 check-tm2:
@@ -271,7 +285,7 @@ check-size:
 
 idle-power:
 	@mkdir -p $(BUILD)/checks
-	ODB=$(BUILD)/final/$(DESIGN).odb SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	ODB=$(BUILD)/final/$(DESIGN).odb SPEF=$(FINAL_SPEF)_slow.spef \
 	  NETLIST=$(BUILD)/final/$(DESIGN).v WORK=$(BUILD)/checks/idle_power \
 	  $(OPENROAD) -log $(BUILD)/checks/idle_power.log scripts/idle_power.tcl
 
@@ -284,4 +298,4 @@ reset-x:
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
 	       $(BUILD)/global_place $(BUILD)/stitch $(BUILD)/detail_place $(BUILD)/cts \
-	       $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/final $(BUILD)/ci
+	       $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/ci

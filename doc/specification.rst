@@ -656,6 +656,25 @@ The SRAM inputs need up to 1.0 ns of hold at the slow corner, so each
 macro's clock pin is clocked 0.5 to 1.0 ns ahead of the mean of its unit's
 flops.
 
+The limits are 1.0 ns of transition on data nets and 0.5 ns on clock nets
+in both modes at every corner, and hold with the 0.05 ns uncertainty. The
+last repairs are made on the routed wires, extracted as sign-off extracts
+them (capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one). They keep the margins in the following table, so that a net rerouted
+after the repair, or a repair buffer whose wire was only estimated, still
+meets the limit.
+
+.. table:: Repair margins
+
+   ============================== ============ ============================
+   figure                         margin       target
+   ============================== ============ ============================
+   data transition, slow corner   20%          0.8 ns
+   clock transition at the sinks  60%          0.2 ns after the tree
+   hold, fast corner              0.10 ns      slack of 0.10 ns or more
+   setup, slow corner             0 ns         slack of 0 ns or more
+   ============================== ============ ============================
+
 10. Cell count
 ==============
 

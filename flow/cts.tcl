@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/corners.tcl
+source flow/clock_tree.tcl
 
 read_db $build/detail_place/$top.odb
 read_constraints
@@ -85,19 +86,6 @@ proc buffer_ahead {iterms master name location} {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   return $buffer
-}
-
-proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 
 # ---------------------------------------------------------------------------
@@ -293,38 +281,6 @@ foreach entry $sram_clocks {
 # ---------------------------------------------------------------------------
 # Latencies
 # ---------------------------------------------------------------------------
-
-# Registers below a net, through the tree's buffers and inverters
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      set out [output_net $inst]
-      if {$out ne "NULL"} {
-        lappend sinks {*}[tree_sinks $out]
-      }
-    } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(CLOCK_GATE)} {
-      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $sinks
-}
-
-proc arrival {pin} {
-  return [get_property [sta::find_pin $pin] arrival_max_rise]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 proc gate_sinks {gate} {
   return [tree_sinks [[$gate findITerm GCLK] getNet]]

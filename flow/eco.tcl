@@ -1,56 +1,157 @@
 # ---------------------------------------------------------------------------
-# eco.tcl    Incremental change on the final database
+# eco.tcl    Repair on routed wires with extracted parasitics
 # ---------------------------------------------------------------------------
 
 source flow/corners.tcl
 
-read_db $build/final/$top.odb
+read_db $build/detail_route/$top.odb
 set ::clock_tree_built 1
 read_constraints
 routing_model
 
 set start [clock seconds]
 set block [ord::get_db_block]
+set file  [open $build/eco/report.txt w]
 
 # ---------------------------------------------------------------------------
-# Change
+# Parasitics
 # ---------------------------------------------------------------------------
 
-# Cells that exist now stay where they are, so only cells that the change
-# adds or resizes are legalized.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
+# The global-route estimate put nine scan data pins of run P5 under the
+# slew limit that they missed once routed, and hold at the fast corner 0.06
+# ns apart from sign-off, so the last repairs read the extracted wires.
+# Nets that the repair changes are estimated on incremental global routes,
+# and the others keep their extracted parasitics. On run P6 a repair buffer
+# that was judged without wires left an SRAM address pin at 0.78 ns.
 global_route -start_incremental
-source $::env(ECO_SCRIPT)
-detailed_placement
-global_route -end_incremental
+estimate_parasitics -global_routing
+read_spef -corner slow $build/eco/routed_slow.spef
+read_spef -corner fast $build/eco/routed_fast.spef
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+proc report_electrical {file label} {
+  report_figure $file "$label slew violations" [sta::max_slew_violation_count]
+  report_figure $file "$label capacitance violations" [sta::max_capacitance_violation_count]
 }
 
+report_timing_figures $file "extracted"
+report_electrical $file "extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical_before.txt
+
 # ---------------------------------------------------------------------------
-# Routing and fill
+# State before the change
 # ---------------------------------------------------------------------------
 
-detailed_route -droute_end_iter $::env(DROUTE_END_ITER)
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Each net is known by its pins with their cells' masters and places, so a
+# net whose pins were added, removed, resized or moved loses its wires.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [net_signatures]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0.0
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+report_timing_figures $file "repaired"
+report_electrical $file "repaired"
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+# Cells that exist unchanged stay where they are, so only cells that the
+# repair added or resized are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+global_connect
 
-set file [open $build/eco/report.txt w]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+report_figure $file "added cells" $added
+report_figure $file "resized cells" $resized
+
+# ---------------------------------------------------------------------------
+# Routing of changed nets
+# ---------------------------------------------------------------------------
+
+# The trunk nets are routed afresh too. On run P6 the router rewrote the
+# untouched pix_clk trunk and dropped its segment from the pin.
+set changed 0
+dict for {name pins} [net_signatures] {
+  set net [$block findNet $name]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins
+      && [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+report_figure $file "rerouted nets" $changed
+
+global_route -end_incremental
+detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+set antenna_rounds 0
+while {[check_antennas -report_file $build/eco/antenna.txt] > 0 && $antenna_rounds < 5} {
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  incr antenna_rounds
+}
+global_connect
+
 report_figure $file "router violations" [drt::detailed_route_num_drvs]
+report_figure $file "antenna rounds" $antenna_rounds
+report_figure $file "antenna nets" [check_antennas]
 report_size $file
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
 close $file
 
-write_db  $build/eco/$top.odb
-write_def $build/eco/$top.def
-write_verilog -remove_cells $::env(FILL_CELLS) $build/eco/$top.v
+write_db $build/eco/$top.odb

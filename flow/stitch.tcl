@@ -117,6 +117,49 @@ foreach flops $chains {
 }
 
 # ---------------------------------------------------------------------------
+# Scan hop buffers
+# ---------------------------------------------------------------------------
+
+# A hop between two flops far apart (across a macro, or at the end of a
+# band) hangs a long wire on a Q pin that also drives the flop's functional
+# loads. On run P5 one such hop of 508 um behind an sdfrbpq_1 gave nine
+# pins 1.05 ns of slew at the slow corner once routed. A buffer beside the
+# driving flop takes the hop, so that the Q pin sees a short stub and the
+# long wire has a driver of its own.
+set hop_limit [expr {round($::env(SCAN_HOP_LENGTH) * $dbu)}]
+set hop_count 0
+foreach inst [$block getInsts] {
+  set scd [$inst findITerm SCD]
+  if {$scd eq "NULL" || [set net [$scd getNet]] eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $hop_limit} {
+    continue
+  }
+  incr hop_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_HOP_BUFFER)] \
+    scan_hop_$hop_count]
+  $buffer setLocation $x0 $y0
+  $buffer setPlacementStatus PLACED
+  set hop_net [odb::dbNet_create $block scan_hop_${hop_count}_net]
+  $scd disconnect
+  $scd connect $hop_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $hop_net
+}
+
+# ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 
@@ -125,6 +168,8 @@ puts $report [format "%-8s %8s" chain flops]
 for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
   puts $report [format "%-8d %8d" $chain [lindex $lengths $chain]]
 }
+puts $report ""
+puts $report [format "%-24s %8d" "hop buffers" $hop_count]
 close $report
 
 write_db $build/stitch/$top.odb

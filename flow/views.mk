@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# views.mk    Hand-off views of the finished block
+# ---------------------------------------------------------------------------
+
+# The final files are named by absolute path, so that make views reads the
+# finished layout and never reruns the flow for it.
+FINAL        = $(abspath $(BUILD)/final)
+VIEWS        = $(BUILD)/views
+VIEWS_LOG    = $(BUILD)/views_log
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow fast
+VIEW_PROBE   = flow/views_probe.tcl
+
+VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN)_pg.v $(DESIGN).lef $(DESIGN)_pins.txt \
+             $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+             $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_min.lib) \
+             $(foreach corner,slow typ fast,$(DESIGN)_$(corner).spef)
+
+.PHONY: views views-check
+
+views: $(VIEWS)/MANIFEST.sha256
+
+# ---------------------------------------------------------------------------
+# Copies of the final layout
+# ---------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v: $(VIEWS)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Constraints by mode
+# ---------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(SDC_ALL) $(FINAL)/$(DESIGN).odb \
+                          $(FINAL)/$(DESIGN)_slow.spef $(FINAL)/$(DESIGN)_fast.spef \
+                          flow/views_sdc.tcl $(VIEW_PROBE)
+	@mkdir -p $(@D) $(VIEWS_LOG)
+	VIEW_MODE=$* $(OPENROAD) -log $(VIEWS_LOG)/sdc_$*.log flow/views_sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Abstract, supply netlist and pin map
+# ---------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN)_pins.txt &: $(FINAL)/$(DESIGN).odb \
+                                                                         flow/views_abstract.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_LOG)
+	$(OPENROAD) -log $(VIEWS_LOG)/abstract.log flow/views_abstract.tcl
+
+# ---------------------------------------------------------------------------
+# Timing views by corner
+# ---------------------------------------------------------------------------
+
+# The flat timing of each mode and corner gives the input transitions of
+# the views and the figures that the black-box check compares against.
+$(VIEWS_LOG)/flat_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN).odb \
+                         $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).spef) \
+                         flow/views_check.tcl $(VIEW_PROBE)
+	@mkdir -p $(@D)
+	VIEW_SIDE=flat VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(VIEWS_LOG)/flat_$*.log flow/views_check.tcl
+
+define timing_view
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib &: $(VIEWS_LOG)/flat_func_$(1).txt \
+    $(VIEWS)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN)_$(1).spef flow/views.tcl $(VIEW_PROBE)
+	VIEW_CORNER=$(1) $(OPENROAD) -log $(VIEWS_LOG)/lib_$(1).log flow/views.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# ---------------------------------------------------------------------------
+# Checksums
+# ---------------------------------------------------------------------------
+
+$(VIEWS)/MANIFEST.sha256: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	cd $(VIEWS) && { echo "# sha256 of every hand-off file of $(DESIGN), written by make views from $(BUILD)/final"; \
+	  sha256sum $(VIEW_FILES); } > MANIFEST.sha256
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Black-box check
+# ---------------------------------------------------------------------------
+
+# The LEF and Liberty views in a top of their own against the flat block,
+# in each mode at each corner. VIEW_LIB="LATE EARLY" puts other Liberty
+# files under test.
+VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+views-check: views $(foreach check,$(VIEW_CHECKS),$(VIEWS_LOG)/flat_$(check).txt)
+	@status=0; for check in $(VIEW_CHECKS); do \
+	  mode=$${check%_*}; corner=$${check#*_}; \
+	  VIEW_SIDE=black_box VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIB="$(VIEW_LIB)" \
+	    $(OPENROAD) -log $(VIEWS_LOG)/check_$$check.log flow/views_check.tcl > /dev/null 2>&1 || status=1; \
+	  sed -n '/^Port timing/,$$p' $(VIEWS_LOG)/check_$$check.log; \
+	done; exit $$status
