@@ -9,73 +9,429 @@ KUBAN-ISP integration notes
 1. Block
 ========
 
-``kuban_isp`` is delivered as a hard block for the SoC top. Its ports, their
-edges and budgets are given in doc/interface.rst section 1, and its
-register map in section 2. The hand-off views are built by ``make views``
-from the finished layout.
+``kuban_isp`` is a hard block of 2,343.36 x 1,580.04 um on IHP SG13G2 with
+its own power grid, ten SRAMs and full scan. The pixel pipeline runs on
+``pix_clk`` at 100 MHz and the register ring on ``ring_clk`` at 20 MHz. The
+SoC top places it as a macro, feeds its supplies at its TopMetal2 pins and
+times it by its Liberty views.
+
+``make views`` writes the hand-off views from the final database of one
+build into ``build/kuban_isp/views/``, and ``make views-check`` times the
+LEF and Liberty views as a black box against the flat block (section 7).
+The files are listed in the table below. ``MANIFEST.sha256`` holds the
+checksum of every other file, and its first line says that ``make views``
+wrote it.
 
 .. table:: Hand-off files
 
-   ========================================== ===========================================
-   file                                       contents
-   ========================================== ===========================================
-   build/kuban_isp/final/kuban_isp.gds        layout, kit cells and SRAMs included
-   build/kuban_isp/final/kuban_isp.v          final netlist with scan
-   build/kuban_isp/final/kuban_isp.spef       parasitics from the flow's extraction
-   build/kuban_isp/views/kuban_isp.lef        abstract with pins and obstructions
-   build/kuban_isp/views/kuban_isp_slow.lib   timing view, slow corner
-   build/kuban_isp/views/kuban_isp_fast.lib   timing view, fast corner
-   build/kuban_isp/views/kuban_isp.sdc        constraints as read by the views
-   constraints/func.sdc, shift.sdc            constraints by mode with the grade rules
-   ========================================== ===========================================
+   ========================== ===============================================
+   file                       contents
+   ========================== ===============================================
+   kuban_isp.gds              layout, kit cells and SRAMs included
+   kuban_isp.v                final netlist without supplies, fill removed
+   kuban_isp_pg.v             final netlist with VDD and VSS, for LVS at the
+                              top
+   kuban_isp.lef              abstract with pins, supply pins and obstructions
+   kuban_isp_pins.txt         pin map by bus (section 2)
+   kuban_isp_func.sdc         function mode constraints, self-contained
+   kuban_isp_shift.sdc        scan shift mode constraints, self-contained
+   kuban_isp_slow.lib         timing view, slow corner, late clock-to-output
+   kuban_isp_slow_min.lib     timing view, slow corner, early clock-to-output
+   kuban_isp_fast.lib         timing view, fast corner, late clock-to-output
+   kuban_isp_fast_min.lib     timing view, fast corner, early clock-to-output
+   kuban_isp_slow.spef        parasitics, slow corner (RC x1.12)
+   kuban_isp_typ.spef         parasitics, typical corner (RC x1.00)
+   kuban_isp_fast.spef        parasitics, fast corner (RC x0.88)
+   ========================== ===============================================
 
-The Liberty views were written from the flow's single nominal parasitics
-file, one corner to a session. The top must read them with the same 5% OCV
-and 4% aging derate as the block.
+The figures in this document are from layout P5 (f0487da), timed with the
+per-corner parasitics that sign-off run S4 extracted from it. The static
+drop is S4's own figure.
 
-2. Floorplan and pins
-=====================
-
-The die of the layout of run P3 is 2,343.84 x 1,580.04 um. The sensor pins
-are on the west edge, the video output on the east edge, the DMA streams and
-``pix_clk`` in an opening of the south SRAM row, and the ring, scan and
-``ring_clk`` pins in an opening of the north row. ``pix_clk`` is on Metal4,
-the other pins on Metal2 (north and south) and Metal3 (east and west).
-Signals of the block use Metal1 to Metal5 only, so the top can route over it
-on TopMetal1 and TopMetal2 away from the block's supply straps.
-
-3. Power
-========
-
-The supply pins are the block's TopMetal2 straps, VDD and VSS, at 1.2 V
-nominal. The workload of the testbench draws 9.49 mW at the slow corner, of
-which 0.37 mW is in the SRAMs. The block's own static drop, fed at its
-TopMetal2 pins, is 0.04%. The specification allows 2% on each rail for the
-whole path, so the top's grid and package take the rest of that budget. No
-TopMetal2 line of the block is wider than 5 um, so the top's straps beside
-it need only the normal TopMetal2 spacing unless they are wider.
-
-4. Clocks and resets
-====================
-
-``pix_clk`` (100 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
-other. The insertion delay of ``pix_clk`` to the registers is about 3.0 ns
-at the slow corner, and that of ``ring_clk`` about 1.3 ns. Port budgets are
-counted from the mean clock arrival, so the top's port timing follows the
-views.
-
-``pix_rst_n`` and ``ring_rst_n`` are asserted asynchronously and must stay
-low for at least four ``ring_clk`` cycles (200 ns). Each clears only its own
-domain. The ring master repeats a DL or PAL write that is answered with
-STATUS 2, and treats a missing answer after a ring reset as dropped.
-
-5. Test
+2. Pins
 =======
 
-``scan_mode`` and ``scan_en`` are static in each mode. In scan mode the
-reset synchronisers are bypassed and the reset pins act directly. Eight
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold 5,809
-``pix_clk`` registers (830 on six chains and 829 on one) and chain 7 the
-153 ``ring_clk`` registers. The scan ports are budgeted at 40% of the shift
-clock period outside the block (20 ns at 50 ns). The SRAMs' BIST ports are
-tied inactive.
+Every signal pin sits on the die edge. The pin map by bus is given below,
+as ``flow/views_abstract.tcl`` reads it from the database of P5
+(``kuban_isp_pins.txt``). Positions are the pin centres along the edge in
+um, x on the north and south edges and y on the west and east edges.
+
+.. table:: Pin map, layout P5
+
+   ================== === ===== ========= ==== ========== ========== =====
+   port               dir edge  layer     pins from       to         pitch
+   ================== === ===== ========= ==== ========== ========== =====
+   ``sen_data``       in  west  Metal3    14   824.88     884.94     4.62
+   ``sen_valid``      in  west  Metal3    1    889.56
+   ``sen_sof``        in  west  Metal3    1    894.18
+   ``sen_eol``        in  west  Metal3    1    898.80
+   ``dma_rd_data``    in  south Metal2    16   1,400.16   1,472.16   4.80
+   ``dma_rd_valid``   in  south Metal2    1    1,476.96
+   ``dma_rd_sof``     in  south Metal2    1    1,481.76
+   ``dma_rd_ready``   out south Metal2    1    1,486.56
+   ``pix_clk``        in  south Metal4    1    1,491.36
+   ``pix_rst_n``      in  south Metal2    1    1,496.16
+   ``dma_wr_ready``   in  south Metal2    1    1,500.96
+   ``dma_wr_valid``   out south Metal2    1    1,505.76
+   ``dma_wr_sof``     out south Metal2    1    1,510.56
+   ``dma_wr_data``    out south Metal2    16   1,515.36   1,587.36   4.80
+   ``out_rgb``        out east  Metal3    24   501.48     607.74     4.62
+   ``out_luma``       out east  Metal3    8    612.36     644.70     4.62
+   ``out_valid``      out east  Metal3    1    649.32
+   ``out_sof``        out east  Metal3    1    653.94
+   ``out_eol``        out east  Metal3    1    658.56
+   ``scan_in``        in  north Metal2    8    1,858.08   1,891.68   4.80
+   ``scan_en``        in  north Metal2    1    1,896.48
+   ``scan_mode``      in  north Metal2    1    1,901.28
+   ``ring_in_data``   in  north Metal2    8    1,906.08   1,939.68   4.80
+   ``ring_in_valid``  in  north Metal2    1    1,944.48
+   ``ring_clk``       in  north Metal2    1    1,949.28
+   ``ring_rst_n``     in  north Metal2    1    1,954.08
+   ``ring_out_valid`` out north Metal2    1    1,958.88
+   ``ring_out_data``  out north Metal2    8    1,963.68   1,997.28   4.80
+   ``scan_out``       out north Metal2    8    2,002.08   2,035.68   4.80
+   ================== === ===== ========= ==== ========== ========== =====
+
+Bit 0 of each bus is at the lower coordinate. Every signal pin is a
+0.2 x 0.8 um shape at the edge, except ``pix_clk``, which is 0.4 um wide.
+
+3. Abstract, keep-outs and routing over the block
+=================================================
+
+The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+block, so the top routes no signal and places no cell inside the outline.
+The block's own core margin (20.16 um east and west, 22.68 um north and
+south) lies inside the outline, so the top may abut the outline with its
+cells and routes.
+
+TopMetal2 is left open. The top may route over the block on TopMetal2 in
+the gaps between the block's horizontal VDD and VSS pins, which are every
+TopMetal2 shape of the block (section 4). Top lines there, and top lines
+beside the block's TopMetal2 at the outline, keep the kit's TopMetal2
+spacing to them: 2.0 um (TM2.b), and 5.0 um where either line is wider
+than 5 um and the two run side by side for more than 50 um (TM2.bR). No
+TopMetal2 line of the block is wider than 4.8 um, so TM2.bR arises only
+from a top line over 5 um wide.
+
+4. Power
+========
+
+The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
+pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
+2,338.20 um, which the top connects to from its own TopMetal2. The lines
+are listed below.
+
+.. table:: Supply pins, layout P5
+
+   ====== ============ ========== ======================== ============
+   net    core straps  ring lines strap width and pitch    ring width
+   ====== ============ ========== ======================== ============
+   VDD    20           2          2.2 um at 75.6 um        4.8 um
+   VSS    21           2          2.2 um at 75.6 um        4.8 um
+   ====== ============ ========== ======================== ============
+
+The block's own static drop, fed at these pins, is given below. The
+specification allows 2% on each rail for the whole path from the package,
+so the top's grid and package may take the rest of that budget.
+
+.. table:: Static drop of the block
+
+   ====== =============== =========================== ==================
+   rail   block's drop    left to the top and package run
+   ====== =============== =========================== ==================
+   VDD    0.040%          1.960%                      S4 on P5, f0487da
+   VSS    0.043%          1.957%                      S4 on P5, f0487da
+   ====== =============== =========================== ==================
+
+S4 read a power of 9.56 mW at the slow corner with the activity that its
+configuration gave. ``scripts/idle_power.tcl`` gave 24.5 mW of standard-cell
+power for the sustained workload on P5, and the top should size its grid
+for the larger figure until one run gives both.
+
+5. Clocks
+=========
+
+``pix_clk`` and ``ring_clk`` are asynchronous. Each enters through one pin
+and drives its own tree, whose insertion delay is given below for
+balancing at the top. The earliest sinks are the SRAM clock pins, which the
+tree advances on purpose. The mean is the mean arrival at the registers,
+from which the port budgets count. The tree is the same in both modes, so
+the figures hold in function and shift mode. They are from the flat timing
+of ``make views-check`` on layout P6 (build r7), with derates in force and
+the pins driven by ``sg13g2_buf_4``.
+
+.. table:: Clock insertion delay, layout P6 (ns, rising edge)
+
+   ============ ====== ========= ======== ======
+   clock        corner earliest  latest   mean
+   ============ ====== ========= ======== ======
+   ``pix_clk``  slow   1.379     2.747    2.281
+   ``pix_clk``  fast   0.567     1.091    0.919
+   ``ring_clk`` slow   0.859     1.413    0.961
+   ``ring_clk`` fast   0.337     0.547    0.374
+   ============ ====== ========= ======== ======
+
+The Liberty views were written with the clock pins switching at the
+transition that an ``sg13g2_buf_4`` gives them (0.06 ns at ``pix_clk`` and
+0.18 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
+lengthens the insertion delay. ``ring_clk`` enters with 0.106 pF of wire to
+its root buffer, against 0.021 pF at ``pix_clk``.
+
+6. Timing views and constraints
+===============================
+
+6.1 Liberty views
+-----------------
+
+The views were written in function mode, one corner to a session, each
+from that corner's own parasitics. ``write_timing_model`` sets the derates
+aside, so ``flow/views.tcl`` times every port again with the block's
+derates in force and writes those figures into the arcs. The arcs therefore
+hold the block's 5% OCV and, at the slow corner, the 4% end-of-life aging
+derate (late cell delays x1.092), as each file's header says. The top must
+not derate the block again:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_isp]
+   set_timing_derate -late  -cell_delay 1.0 [get_cells u_isp]
+
+The top applies the same grade derates to its own paths outside the block:
+at the slow corner late cell delays x1.092 (5% OCV and 4% aging) and late
+net delays x1.05, at the fast corner late x1.05, and early x0.95 at both.
+A Liberty arc holds one delay, so each corner has a second view for hold,
+``*_min.lib``, whose clock-to-output arcs hold the early arrival. It is read
+with ``read_liberty -min`` beside the main view. The clock pins carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs with the insertion
+delay of section 5.
+
+The port figures of the views are summarised below (ns, worst bit of each
+bus). Setup and hold are counted from the clock edge at the block's clock
+pin, and clock-to-output from that edge to the pin.
+
+.. table:: Port timing of the views, function mode, layout P5
+
+   ==================== ============== ============== =============== ===============
+   ports                setup slow     hold slow      setup fast      hold fast
+   ==================== ============== ============== =============== ===============
+   ``sen_*``            -0.492         1.694          -0.244          0.675
+   ``dma_rd_*``         -0.516         1.762          -0.253          0.706
+   ``dma_wr_ready``     0.734          1.516          0.173           0.639
+   ``ring_in_*``        0.030          0.431          -0.012          0.176
+   ``scan_in[6:0]``     -0.730         1.984          -0.323          0.809
+   ``scan_in[7]``       0.112          0.265          0.018           0.115
+   ==================== ============== ============== =============== ===============
+
+.. table:: Clock-to-output of the views, function mode, layout P5
+
+   ==================== ============== ============== =============== ===============
+   ports                latest slow    earliest slow  latest fast     earliest fast
+   ==================== ============== ============== =============== ===============
+   ``dma_wr_*``         3.593          2.825          1.424           1.168
+   ``dma_rd_ready``     3.686          3.058          1.450           1.245
+   ``out_*``            3.487          2.570          1.387           1.092
+   ``ring_out_*``       2.875          1.840          1.060           0.743
+   ``scan_out[6:0]``    4.017          2.927          1.589           1.223
+   ``scan_out[7]``      2.294          1.922          0.874           0.755
+   ==================== ============== ============== =============== ===============
+
+``dma_wr_ready`` loads the store output register directly, which gives it
+the largest setup. ``scan_en`` and ``scan_mode`` have no arcs because each
+mode holds them constant.
+
+6.2 Constraints and port budgets
+--------------------------------
+
+``kuban_isp_func.sdc`` and ``kuban_isp_shift.sdc`` are the block's mode
+constraints, flattened by ``flow/views_sdc.tcl`` with their comments and the
+written reason of every exception. They need no sign-off helper, because
+the register from which the port budgets count is written in as a
+reference pin. They hold the grade settings: 5% OCV, the 4% aging derate at
+the slow corner, 0.3 ns setup and 0.05 ns hold uncertainty, 1.0 ns data and
+0.5 ns clock transition. The slow corner is timed unless ``SIGNOFF_ROLE``
+is set to ``fast``. Read with the final netlist and the SPEF of the same
+corner, they reproduce the block's flat timing (function mode, slow corner:
+worst setup slack +1.131 ns with either the constraints or the hand-off
+file).
+
+The port budgets that the top must meet outside the block are given below.
+They count from the mean clock arrival at the block's registers (section 5),
+and the minimum delays are 0 ns.
+
+.. table:: Port budgets outside the block
+
+   ===================================== ====== =========== =================
+   ports                                 edge   clock       budget each way
+   ===================================== ====== =========== =================
+   ``sen_*``                             west   pix_clk     4.0 ns in
+   ``dma_wr_*``, ``dma_rd_*``            south  pix_clk     5.0 ns
+   ``out_*``                             east   pix_clk     4.5 ns out
+   ``ring_*``                            north  ring_clk    20 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``   north  pix_clk     20 ns shift, 4.0 ns function
+   ``scan_in[7]``, ``scan_out[7]``       north  ring_clk    20 ns
+   ===================================== ====== =========== =================
+
+7. Black-box check
+==================
+
+``make views-check`` reads the LEF and both Liberty views of a corner with
+the kit's views into a top of its own, applies the hand-off constraints
+with a zero delay at every port, and compares each port figure of section
+6.1, by edge, with the flat block timed on the same parasitics. Each mode
+is checked at each corner. A difference over 2% fails unless its cause is
+listed below. The results on layout P6 (build r7) are given in the table
+below.
+
+.. table:: Black-box against flat timing, layout P6
+
+   ====== ====== ======= ===================== ========= ======
+   mode   corner figures largest unexplained   explained fails
+   ====== ====== ======= ===================== ========= ======
+   func   slow   500     1.70%                 30        0
+   func   fast   500     1.99%                 51        0
+   shift  slow   498     1.70%                 29        0
+   shift  fast   498     1.99%                 50        0
+   ====== ====== ======= ===================== ========= ======
+
+The explained differences have three causes.
+
+- Lumped pin wires. A Liberty pin holds one lumped capacitance and its arcs
+  start at the pin, so the top's driving cell sees the whole wire from the
+  pin to the first buffer as load, and the arcs add the RC delay of the
+  same wire, timed from a ramp at the pin. The flat block counts that wire
+  once, as the load of the driving cell. For every input pin and edge the
+  check measures the lag of the first cell behind the pin: the arrival at
+  its output in the black box (the top's arrival at the pin plus the
+  view's own first stage) less the flat arrival there. A setup figure
+  moves by the data pin's lag less the clock pin's lag, a hold figure by
+  the reverse, and a clock-to-output figure by the clock pin's lag. A
+  difference is explained when it matches this sum to 2% or 5 ps. The
+  long pin wires of ``ring_clk`` (0.106 pF) and of ``ring_in_data[2]``,
+  ``[4]`` and ``[6]`` (0.18 to 0.19 pF) give the largest, +32.9 ps on the
+  falling setup of ``ring_in_data[4]`` at the slow corner, from a data lag
+  of 55.5 ps less a ``ring_clk`` lag of 22.6 ps. The measured sums match
+  the differences to 1.1 ps. The views are therefore pessimistic in setup
+  and optimistic in hold at these pins by up to 33 ps, which is negligible
+  against the 20 ns budgets of the ring ports.
+- Reset assertion. ``pix_rst_n`` and ``ring_rst_n`` reach their
+  synchronisers' asynchronous clears within 0.184 ns and 0.144 ns (slow
+  corner), under their own bound of one ``pix_clk`` period. A timing model
+  has no arc for this, so the view leaves it out.
+- Resets in shift mode. There the reset pins act directly on every
+  register, which the function-mode view does not describe. Shift-mode
+  resets are static during a shift.
+
+Differences under 5 ps also pass. A slow-corner check given the fast views
+(``VIEW_LIB``) fails on 498 of 500 figures in function mode and on 496 of
+498 in shift mode (P6, build r7).
+
+8. Resets
+=========
+
+``pix_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchroniser in their own domain. A reset of
+one domain clears that domain only. No port accepts a transfer while the
+logic behind it is in reset. The minimum lengths and the state of the ports
+in reset are given below.
+
+.. table:: Reset rules
+
+   ============== ================================ =======================================
+   reset          minimum low time                 while low
+   ============== ================================ =======================================
+   ``pix_rst_n``  4 ``ring_clk`` cycles (200 ns)   ``dma_rd_ready``, ``dma_wr_valid`` and
+                                                   ``out_valid`` low, sensor and DMA input
+                                                   ignored
+   ``ring_rst_n`` 4 ``ring_clk`` cycles (200 ns)   ``ring_out_valid`` low, ring input
+                                                   ignored
+   ============== ================================ =======================================
+
+The length lets the other domain's synchroniser see the reset with one
+cycle to spare at its slower clock. After a pix reset RUN is 0 and the
+pipeline stays stopped until the ring sets it. After a ring reset the pixel
+pipeline runs on. The ring master repeats a DL or PAL write that is
+answered with STATUS 2 and treats a missing answer after a ring reset as
+dropped. The release is timed to ``pix_clk`` and ``ring_clk`` by the views.
+
+9. Register ring
+================
+
+The block is one node of the SoC's 8-bit daisy-chained register ring. The
+top connects the previous node's ``ring_out_*`` to ``ring_in_*`` and
+``ring_out_*`` to the next node, all on the shared ``ring_clk``. Packets are
+seven bytes on consecutive cycles with ``*_valid`` high, and the HOP field
+of byte 0 counts the nodes still to pass. The block takes a packet whose HOP
+is 0 and STATUS is 0, passes any other packet two cycles after it arrives
+with HOP one lower (or unchanged once taken), and returns a taken packet
+with STATUS set after the access, about 20 ``ring_clk`` cycles in all. The
+ring master keeps at most one packet in the ring, so the block never
+receives a packet while it holds one in normal operation. The packet format
+and register map are in the interface document, sections 2 and 3.
+
+10. Frame store streams
+=======================
+
+The block fetches and stores one history word per pixel over two
+valid/ready streams to the DRAM DMA. A word moves in each cycle in which
+both are high, and ``dma_*_sof`` marks the first word of a frame. The rules
+that the DMA and the sensor must meet are given below.
+
+.. table:: Stream and blanking rules
+
+   ================================= ==============================================
+   rule                              value
+   ================================= ==============================================
+   fetch stream empty                at most 32 cycles in each row period
+   ``dma_wr_ready`` low              at most 32 cycles in each row period
+   fetch and store FIFOs             40 words each
+   horizontal blanking               at least 32 cycles
+   vertical blanking                 at least max(3 x (W + 32) + 64, 2240) cycles
+   ================================= ==============================================
+
+A row period is a row and its blanking. A store word that finds the store
+FIFO full is dropped and the next frame passes unfiltered. A late or
+missing start-of-frame word on the fetch stream makes pixels pass
+unfiltered until the stream is back in step, as the specification's
+section 3.4 states.
+
+11. Scan
+========
+
+The block has eight scan chains, each from ``scan_in[i]`` to
+``scan_out[i]``, listed below for layout P5. ``scan_mode`` and ``scan_en``
+are held at 1 in shift mode and at 0 in function mode. In scan mode the
+reset synchronisers are bypassed and the reset pins act directly. Both
+clocks shift at 20 MHz (50 ns). The SRAMs' BIST ports are tied inactive.
+
+.. table:: Scan chains, layout P5
+
+   ========= ============ ========== ================
+   chain     shift clock  registers  shift at 20 MHz
+   ========= ============ ========== ================
+   0 to 5    pix_clk      829 each   41.45 us
+   6         pix_clk      825        41.25 us
+   7         ring_clk     151        7.55 us
+   ========= ============ ========== ================
+
+12. Density and fill
+====================
+
+The block holds no metal, active or poly fill, and the kit's density rules
+were not run at the block. Fill and density are left to the top, which must
+meet the rules below over the whole chip, the block included.
+
+.. table:: Density rules left to the top
+
+   ======================== ===================================== ===========
+   rules                    layer                                 density
+   ======================== ===================================== ===========
+   AFil.g, AFil.g1          Activ, whole chip                     35% to 55%
+   AFil.g2, AFil.g3         Activ, 800 um windows                 25% to 65%
+   GFil.g                   GatPoly, whole chip                   at least 15%
+   M1.j, M1.k; Mn.j, Mn.k   Metal1 to Metal5                      35% to 60%
+   TM1.c, TM1.d             TopMetal1                             25% to 70%
+   TM2.c, TM2.d             TopMetal2                             25% to 70%
+   ======================== ===================================== ===========
+
+The windowed rules span the outline, so fill is generated and checked at
+the top on the merged layout, the block's GDS included.

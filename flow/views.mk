@@ -56,8 +56,9 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN)_pins.txt &: $(
 # ---------------------------------------------------------------------------
 
 # The flat timing of each mode and corner gives the input transitions of
-# the views and the figures that the black-box check compares against.
-$(VIEWS_LOG)/flat_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN).odb \
+# the views, the figures that the black-box check compares against and the
+# arrivals behind each input pin.
+$(VIEWS_LOG)/flat_%.txt $(VIEWS_LOG)/stages_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN).odb \
                          $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).spef) \
                          flow/views_check.tcl $(VIEW_PROBE)
 	@mkdir -p $(@D)
@@ -65,7 +66,7 @@ $(VIEWS_LOG)/flat_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sd
 	  $(OPENROAD) -log $(VIEWS_LOG)/flat_$*.log flow/views_check.tcl
 
 define timing_view
-$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib &: $(VIEWS_LOG)/flat_func_$(1).txt \
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib $(VIEWS_LOG)/$(DESIGN)_$(1)_stages.txt &: $(VIEWS_LOG)/flat_func_$(1).txt \
     $(VIEWS)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN)_$(1).spef flow/views.tcl $(VIEW_PROBE)
 	VIEW_CORNER=$(1) $(OPENROAD) -log $(VIEWS_LOG)/lib_$(1).log flow/views.tcl
 endef
