@@ -248,7 +248,7 @@ ci: ci-place
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_SPEF  := $(BUILD)/final/$(DESIGN)
 
-.PHONY: signoff signoff-run release own-checks check-trunk check-slew check-tm2 check-size \
+.PHONY: signoff signoff-run release handoff own-checks check-trunk check-slew check-tm2 check-size \
         idle-power scan-shift reset-x
 signoff:
 	$(MAKE) gds views
@@ -260,6 +260,18 @@ signoff-run:
 # The release bars, after make signoff and make views
 release:
 	signoff run signoff/$(DESIGN).toml --release -j 8 --out $(BUILD)/signoff/release
+
+# The sign-off reports and the own checks' outputs beside the views
+HANDOFF_REPORTS := $(BUILD)/views/reports
+
+handoff:
+	@mkdir -p $(HANDOFF_REPORTS)
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/signoff_report.json
+	cp $(BUILD)/signoff/release/report.json $(HANDOFF_REPORTS)/release_report.json
+	cp $(BUILD)/checks/*.log $(BUILD)/final/report.txt $(HANDOFF_REPORTS)/
+	cd $(HANDOFF_REPORTS) && { echo "# sha256 of the reports beside the views of $(DESIGN), written by make handoff"; \
+	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.sha256
+	@cat $(HANDOFF_REPORTS)/MANIFEST.sha256
 
 own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x
 
@@ -290,10 +302,14 @@ idle-power:
 	  $(OPENROAD) -log $(BUILD)/checks/idle_power.log scripts/idle_power.tcl
 
 scan-shift:
-	scripts/scan_shift/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/checks/scan_shift
+	@mkdir -p $(BUILD)/checks
+	scripts/scan_shift/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/checks/scan_shift \
+	  > $(BUILD)/checks/scan_shift.log 2>&1; status=$$?; cat $(BUILD)/checks/scan_shift.log; exit $$status
 
 reset-x:
-	scripts/reset_x.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/checks/reset_x
+	@mkdir -p $(BUILD)/checks
+	scripts/reset_x.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/checks/reset_x \
+	  > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; cat $(BUILD)/checks/reset_x.log; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \

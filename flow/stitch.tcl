@@ -158,6 +158,7 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $hop_net
 }
+global_connect
 
 # ---------------------------------------------------------------------------
 # Results

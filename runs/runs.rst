@@ -28,11 +28,14 @@ column give the cause and fix of each run that decided something.
    S3    on P4        sign-off       +1.473    0        +0.040    0          0      40,136        746,851      p4_route
    P5    f0487da      final, GDS     +1.449    0        -0.009    0          0      40,129        746,970      p5_route
    S4    on P5        no decks       +1.394    0        +0.050    0          n/a    40,129       746,970      p5_route
+   P6    6a5d419      final, GDS     +1.230    0        +0.100    0          0      40,309        748,723      p6_closure
+   S5    on P6        sign-off       +1.456    0        +0.129    0          0      40,309        748,723      p6_closure
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
-P1 used ideal clocks. The hold figures of P2 and P3 are the flow's own
-extracted figures at the fast corner, and those of S1 and S2 are the
-sign-off command's. Two routed runs between P2 and P3 tried the trunk
+P1 used ideal clocks. The hold figures of the P runs are the flow's own
+extracted figures at the fast corner, and those of the S runs are the
+sign-off command's. From P6 on, the flow extracts each corner as sign-off
+does and repairs on those wires in its eco stage. Two routed runs between P2 and P3 tried the trunk
 fixes and are summarised in p3_route. The
 cell counts and areas exclude fill cells and include tie cells. The DRC
 column counts the router's markers for a flow run and the kit deck's for a
