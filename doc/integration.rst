@@ -39,24 +39,33 @@ wrote it.
    kuban_isp_slow_min.lib     timing view, slow corner, early clock-to-output
    kuban_isp_fast.lib         timing view, fast corner, late clock-to-output
    kuban_isp_fast_min.lib     timing view, fast corner, early clock-to-output
-   kuban_isp_slow.spef        parasitics, slow corner (RC x1.12)
-   kuban_isp_typ.spef         parasitics, typical corner (RC x1.00)
-   kuban_isp_fast.spef        parasitics, fast corner (RC x0.88)
+   kuban_isp_slow.spef        parasitics, slow corner (capacitance x1.12)
+   kuban_isp_typ.spef         parasitics, typical corner (as extracted)
+   kuban_isp_fast.spef        parasitics, fast corner (capacitance x0.88)
    ========================== ===============================================
 
-The figures in this document are from layout P5 (f0487da), timed with the
-per-corner parasitics that sign-off run S4 extracted from it. The static
-drop is S4's own figure.
+The figures in this document are from layout P6 (flow commit 6a5d419,
+build r7), timed with the corner parasitics of its final database, which
+are the SPEF files above. The power, the static drop and the sign-off slack
+are from sign-off run S5 on the same database. S5 passed every check except
+one, which failed because an open slew item no longer matched any failing
+pin, so the block is not yet signed off.
+
+The views and reports of a release come from one build. ``make signoff``
+builds the layout, writes the views and runs the sign-off, ``make release``
+runs the sign-off command with its release bars, and ``make handoff``
+copies the sign-off reports and the outputs of the project's own checks
+into ``views/reports/``.
 
 2. Pins
 =======
 
 Every signal pin sits on the die edge. The pin map by bus is given below,
-as ``flow/views_abstract.tcl`` reads it from the database of P5
+as ``flow/views_abstract.tcl`` reads it from the database of P6
 (``kuban_isp_pins.txt``). Positions are the pin centres along the edge in
 um, x on the north and south edges and y on the west and east edges.
 
-.. table:: Pin map, layout P5
+.. table:: Pin map, layout P6
 
    ================== === ===== ========= ==== ========== ========== =====
    port               dir edge  layer     pins from       to         pitch
@@ -118,10 +127,10 @@ from a top line over 5 um wide.
 
 The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
 pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
-2,338.20 um, which the top connects to from its own TopMetal2. The lines
-are listed below.
+2,338.20 um (the VSS ring lines from 12.36 um to 2,331.00 um), which the
+top connects to from its own TopMetal2. The lines are listed below.
 
-.. table:: Supply pins, layout P5
+.. table:: Supply pins, layout P6
 
    ====== ============ ========== ======================== ============
    net    core straps  ring lines strap width and pitch    ring width
@@ -136,17 +145,19 @@ so the top's grid and package may take the rest of that budget.
 
 .. table:: Static drop of the block
 
-   ====== =============== =========================== ==================
-   rail   block's drop    left to the top and package run
-   ====== =============== =========================== ==================
-   VDD    0.040%          1.960%                      S4 on P5, f0487da
-   VSS    0.043%          1.957%                      S4 on P5, f0487da
-   ====== =============== =========================== ==================
+   ====== ==================== =========================== ==================
+   rail   block's drop         left to the top and package run
+   ====== ==================== =========================== ==================
+   VDD    0.0675% (0.729 mV)   1.9325%                     S5 on P6, 6a5d419
+   VSS    0.0687% (0.742 mV)   1.9313%                     S5 on P6, 6a5d419
+   ====== ==================== =========================== ==================
 
-S4 read a power of 9.56 mW at the slow corner with the activity that its
-configuration gave. ``scripts/idle_power.tcl`` gave 24.5 mW of standard-cell
-power for the sustained workload on P5, and the top should size its grid
-for the larger figure until one run gives both.
+S5 computed the drop at the slow corner with a power of 30.03 mW, the
+average over the sustained frames of the testbench's workload run (346,580
+to 538,720 ns), of which 5.71 mW is in the SRAMs. ``scripts/idle_power.tcl``
+reads 24.50 mW of standard-cell power over the same frames on P6 (build
+r7), against 24.32 mW outside the SRAMs in S5. The top should size its
+grid for 30.03 mW.
 
 5. Clocks
 =========
@@ -158,7 +169,9 @@ tree advances on purpose. The mean is the mean arrival at the registers,
 from which the port budgets count. The tree is the same in both modes, so
 the figures hold in function and shift mode. They are from the flat timing
 of ``make views-check`` on layout P6 (build r7), with derates in force and
-the pins driven by ``sg13g2_buf_4``.
+the pins driven by ``sg13g2_buf_4``. At the slow corner the SRAM clock pins
+arrive 0.637 to 0.828 ns ahead of the registers of their unit
+(``flow/report.tcl`` on P6), inside the specification's 0.5 to 1.0 ns.
 
 .. table:: Clock insertion delay, layout P6 (ns, rising edge)
 
@@ -176,6 +189,32 @@ transition that an ``sg13g2_buf_4`` gives them (0.06 ns at ``pix_clk`` and
 0.18 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
 lengthens the insertion delay. ``ring_clk`` enters with 0.106 pF of wire to
 its root buffer, against 0.021 pF at ``pix_clk``.
+
+Sign-off run S5 reads the clock figures below on the same database (ns,
+function and shift mode alike). The port registers are those on the paths
+to and from the ports, whose spread from the mean the command holds to
+0.5 ns for ``pix_clk`` in function mode and to 1.5 ns otherwise.
+
+.. table:: Clock figures of sign-off run S5, layout P6 (ns)
+
+   ================================== ======= ======= =======
+   figure                             slow    typical fast
+   ================================== ======= ======= =======
+   ``pix_clk`` mean arrival           2.281   1.411   0.946
+   ``ring_clk`` mean arrival          0.961   0.587   0.388
+   ``pix_clk`` port registers, skew   0.264   0.135   0.095
+   ``ring_clk`` port registers, skew  0.094   0.047   0.024
+   ================================== ======= ======= =======
+
+The latest port register of ``pix_clk`` is ``u_sensor_if.cap_valid``. S5
+also reports a clock skew (``clock_skew_ns``) of 0.492 ns and a worst clock
+pin slew of 122.6 ps at the typical corner, against its limit of 150 ps. At
+the fast corner S5 reads the mean arrivals 27 ps (``pix_clk``) and 14 ps
+(``ring_clk``) later than ``make views-check`` does. The views and the
+flow read the kit's Liberty in ``$PDK_ROOT`` (revision 0.1.4), whose pin
+capacitance ranges make early arrivals earlier, while S5 reads the flow
+platform's copy (revision 0.1.3). That is the likely cause, but it was not
+confirmed pin by pin.
 
 6. Timing views and constraints
 ===============================
@@ -209,35 +248,38 @@ The port figures of the views are summarised below (ns, worst bit of each
 bus). Setup and hold are counted from the clock edge at the block's clock
 pin, and clock-to-output from that edge to the pin.
 
-.. table:: Port timing of the views, function mode, layout P5
+.. table:: Port timing of the views, function mode, layout P6
 
    ==================== ============== ============== =============== ===============
    ports                setup slow     hold slow      setup fast      hold fast
    ==================== ============== ============== =============== ===============
-   ``sen_*``            -0.492         1.694          -0.244          0.675
-   ``dma_rd_*``         -0.516         1.762          -0.253          0.706
-   ``dma_wr_ready``     0.734          1.516          0.173           0.639
-   ``ring_in_*``        0.030          0.431          -0.012          0.176
-   ``scan_in[6:0]``     -0.730         1.984          -0.323          0.809
-   ``scan_in[7]``       0.112          0.265          0.018           0.115
+   ``sen_*``            -0.481         1.685          -0.224          0.655
+   ``dma_rd_*``         -0.494         1.586          -0.229          0.620
+   ``dma_wr_ready``     0.730          1.509          0.172           0.615
+   ``ring_in_*``        0.930          0.417          0.316           0.165
+   ``scan_in[6:0]``     -0.541         1.664          -0.254          0.658
+   ``scan_in[7]``       0.207          0.163          0.042           0.084
    ==================== ============== ============== =============== ===============
 
-.. table:: Clock-to-output of the views, function mode, layout P5
+.. table:: Clock-to-output of the views, function mode, layout P6
 
    ==================== ============== ============== =============== ===============
    ports                latest slow    earliest slow  latest fast     earliest fast
    ==================== ============== ============== =============== ===============
-   ``dma_wr_*``         3.593          2.825          1.424           1.168
-   ``dma_rd_ready``     3.686          3.058          1.450           1.245
-   ``out_*``            3.487          2.570          1.387           1.092
-   ``ring_out_*``       2.875          1.840          1.060           0.743
-   ``scan_out[6:0]``    4.017          2.927          1.589           1.223
-   ``scan_out[7]``      2.294          1.922          0.874           0.755
+   ``dma_wr_*``         3.573          2.809          1.372           1.130
+   ``dma_rd_ready``     3.666          3.044          1.396           1.202
+   ``out_*``            3.372          2.555          1.326           1.066
+   ``ring_out_*``       2.728          1.786          0.974           0.715
+   ``scan_out[6:0]``    3.936          2.995          1.508           1.186
+   ``scan_out[7]``      2.230          1.864          0.828           0.716
    ==================== ============== ============== =============== ===============
 
 ``dma_wr_ready`` loads the store output register directly, which gives it
-the largest setup. ``scan_en`` and ``scan_mode`` have no arcs because each
-mode holds them constant.
+the largest setup of the ``pix_clk`` inputs. A hold delay cell
+(``sg13g2_dlygate4sd3_1``) sits behind ``ring_in_data[7]``, which gives
+that bit the setup of 0.930 ns at the slow corner, small against the 20 ns
+budget of the ring ports. ``scan_en`` and ``scan_mode`` have no arcs
+because each mode holds them constant.
 
 6.2 Constraints and port budgets
 --------------------------------
@@ -251,8 +293,23 @@ the slow corner, 0.3 ns setup and 0.05 ns hold uncertainty, 1.0 ns data and
 0.5 ns clock transition. The slow corner is timed unless ``SIGNOFF_ROLE``
 is set to ``fast``. Read with the final netlist and the SPEF of the same
 corner, they reproduce the block's flat timing (function mode, slow corner:
-worst setup slack +1.131 ns with either the constraints or the hand-off
-file).
+worst setup slack +1.230 ns and hold slack +0.298 ns with either the
+constraints or the hand-off file).
+
+Sign-off run S5 reads the worst slacks below on the same database. On the
+same worst setup path (``u_spatial.product_mid[99]``) it reads 0.226 ns
+more than the hand-off files give, so those files are the more cautious.
+The difference is in the data path (arrival 10.217 against 9.989 ns) and
+comes from the two Liberty revisions described in section 5.
+
+.. table:: Worst slack by mode and corner, sign-off run S5 (ns)
+
+   ====== ========== ========== ========== ========== ========== ==========
+   mode   setup slow setup typ  setup fast hold slow  hold typ   hold fast
+   ====== ========== ========== ========== ========== ========== ==========
+   func   +1.456     +2.932     +3.585     +0.345     +0.224     +0.129
+   shift  +5.341     +7.238     +8.251     +0.346     +0.223     +0.129
+   ====== ========== ========== ========== ========== ========== ==========
 
 The port budgets that the top must meet outside the block are given below.
 They count from the mean clock arrival at the block's registers (section 5),
@@ -398,12 +455,12 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for layout P5. ``scan_mode`` and ``scan_en``
+``scan_out[i]``, listed below for layout P6. ``scan_mode`` and ``scan_en``
 are held at 1 in shift mode and at 0 in function mode. In scan mode the
 reset synchronisers are bypassed and the reset pins act directly. Both
 clocks shift at 20 MHz (50 ns). The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, layout P5
+.. table:: Scan chains, layout P6
 
    ========= ============ ========== ================
    chain     shift clock  registers  shift at 20 MHz

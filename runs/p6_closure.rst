@@ -78,9 +78,8 @@ The flow read one nominal SPEF at both corners, while sign-off scales the
 capacitance by 1.12 and 0.88, and the flow's last hold repair was at global
 route. The ``eco`` stage now repairs hold on the extracted wires at both
 corners with the specification's 0.10 ns margin beyond the 0.05 ns
-uncertainty (22 hold buffers on P6). The flow's figure is taken with the
-scan enable free, so it times the shift paths in function mode too and
-stays below sign-off's.
+uncertainty (22 hold buffers on P6). The flow's figure stays below
+sign-off's for the reason given in section 3.
 
 .. table:: Hold, worst slack
 
@@ -108,8 +107,14 @@ balance buffers ahead of it::
 3. Setup
 ========
 
-Setup slack at the slow corner is +1.456 ns in function mode (flow +1.230
-ns with the scan paths included). The three worst paths all start at a
+Setup slack at the slow corner is +1.456 ns in function mode, against the
+flow's +1.230 ns on the same path. The flow reads the kit's Liberty in
+``$PDK_ROOT`` (revision 0.1.4), whose input pins carry capacitance ranges,
+while the sign-off command reads the flow platform's copy (revision 0.1.3)
+with one value a pin. The upper end of each range slows the flow's late
+paths (data arrival 10.217 against 9.989 ns here) and the lower end speeds
+its early ones, so the flow is the more pessimistic in setup and in hold.
+The three worst paths all start at a
 weight register of the first weighting unit of the spatial filter and end
 at the multiplier's middle pipeline register, through the weight table
 select (``mux4``, ``mux2``), four fanout buffers and the partial product
@@ -166,8 +171,8 @@ The drop is the block's own, fed at its TopMetal2 pins with ideal supplies.
 =================================
 
 The SRAM clock advance on P6's extracted tree at the slow corner
-(``flow/report.tcl``) is 0.639 to 0.828 ns, inside the 0.5 to 1.0 ns of
-R12. The tightest are TT (0.639 ns) and PAL (0.641 ns). The global route
+(``flow/report.tcl``) is 0.637 to 0.828 ns, inside the 0.5 to 1.0 ns of
+R12. The tightest are TT (0.637 ns) and PAL (0.641 ns). The global route
 of P6 had no overflow, and its congestion map is ``runs/congestion.png``.
 The densest area is the spatial unit's weighting logic in the middle of the
 core, where Metal2 and Metal3 reach 80 to 100% in some cells.
@@ -177,6 +182,6 @@ core, where Metal2 and Metal3 reach 80 to 100% in some cells.
 
 The DRC density rules were not run (the command notes it). The ECO is
 judged by sign-off on the full layout, and its own report gives the counts
-on estimated wires only. The flow's hold figure is below sign-off's by 0.03
-ns because of the scan paths that it includes, and no closer agreement was
-sought.
+on estimated wires only. The flow's slack is below sign-off's by 0.23 ns in
+setup and 0.03 ns in hold because of the two Liberty revisions, and no
+closer agreement was sought.
