@@ -73,6 +73,31 @@ set signatures [net_signatures]
 # ---------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# repair_design leaves a load pin over its own limit where the driver's
+# output meets the limit and the wire does not (an SRAM data pin at 0.63
+# ns against 0.60 ns in the first clean build). Such a buffer is sized up.
+report_check_types -max_slew -violators > $build/eco/electrical_repaired.txt
+set upsized 0
+set report [open $build/eco/electrical_repaired.txt]
+while {[gets $report line] >= 0} {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    set inst [$driver getInst]
+    if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_([124])$} [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] $::env(ECO_LOAD_BUFFER)
+      incr upsized
+    }
+  }
+}
+close $report
+report_figure $file "buffers sized up at load pins" $upsized
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }

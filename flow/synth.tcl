@@ -100,7 +100,11 @@ hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO) {*}$units
 hilomap -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO) $top
 
 # ABC and hilomap give private names, which flatten would strip of the unit
-# prefix, so every private name becomes public first.
+# prefix, so every private name becomes public first. The design is sorted
+# ahead of the numbering, because the order of connections after ABC
+# changes from run to run and gave each build other names and another
+# placement.
+sort
 yosys rename -enumerate
 setattr -mod -unset keep_hierarchy {*}$units
 flatten
