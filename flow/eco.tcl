@@ -145,15 +145,13 @@ report_figure $file "resized cells" $resized
 # Routing of changed nets
 # ---------------------------------------------------------------------------
 
-# The trunk's port net is routed afresh too. On run P6 the router rewrote
-# the untouched pix_clk net and dropped its segment from the pin. The
-# longer trunk nets keep their wires, because in the first clean build they
-# were routed afresh with antenna diodes on Metal2 and Metal3 jogs.
+# The trunk nets are routed afresh too. On run P6 the router rewrote the
+# untouched pix_clk trunk and dropped its segment from the pin.
 set changed 0
 dict for {name pins} [net_signatures] {
   set net [$block findNet $name]
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins
-      && ([$net getNonDefaultRule] eq "NULL" || ![llength [$net getBTerms]])} {
+      && [$net getNonDefaultRule] eq "NULL"} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
