@@ -47,9 +47,18 @@ wrote it.
 The figures in this document are from layout P6 (flow commit 6a5d419,
 build r7), timed with the corner parasitics of its final database, which
 are the SPEF files above. The power, the static drop and the sign-off slack
-are from sign-off run S5 on the same database. S5 passed every check except
-one, which failed because an open slew item no longer matched any failing
-pin, so the block is not yet signed off.
+are from sign-off run S5 on the same database.
+
+Release 1.0 is built by release run R1 on commit 42d609a, from the same
+RTL, floorplan and pins with a netlist whose private names are numbered
+in a fixed order, so its cells are placed and routed somewhat differently.
+The sign-off command passed R1 whole. Its figures differ from P6's by less
+than the 2% that sign-off allows its record (static drop VDD 0.071% and
+VSS 0.072%, 29.98 mW, setup +1.431 ns, hold +0.116 ns) and are given in
+runs/r1_release.rst. The views of a release carry their own figures, and
+``make views-check`` compares them with the flat block of that build. On
+R1 the clock trunk west of the pin reaches five antenna diodes on Metal2
+and Metal3, where the trunks must run on Metal4 and Metal5 alone.
 
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``

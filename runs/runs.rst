@@ -30,6 +30,7 @@ column give the cause and fix of each run that decided something.
    S4    on P5        no decks       +1.394    0        +0.050    0          n/a    40,129       746,970      p5_route
    P6    6a5d419      final, GDS     +1.230    0        +0.100    0          0      40,309        748,723      p6_closure
    S5    on P6        sign-off       +1.456    0        +0.129    0          0      40,309        748,723      p6_closure
+   R1    42d609a      release        +1.431    0        +0.116    0          0      40,287        748,567      r1_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -39,4 +40,5 @@ does and repairs on those wires in its eco stage. Two routed runs between P2 and
 fixes and are summarised in p3_route. The
 cell counts and areas exclude fill cells and include tie cells. The DRC
 column counts the router's markers for a flow run and the kit deck's for a
-sign-off run.
+sign-off run. R1 is the release run from a clean checkout, with its
+sign-off figures, and its record names the clean builds that were stopped.
