@@ -20,8 +20,8 @@ of the pin reaches five antenna diodes on Metal2 and Metal3, and
 `make signoff` exits with that failure. The item stands in
 `signoff/pending` and in the tables below.
 
-Release 1.0 is the commit whose message begins with "Release 1.0". It
-holds the records of the release run R1, which is `make signoff`,
+Release 1.0 is commit 9f3b828, whose message begins with "Release 1.0".
+It holds the records of the release run R1, which is `make signoff`,
 `make release`, `make handoff` and `make views-check` from a clean checkout
 of commit 42d609a with an empty build folder. Later commits change no
 file that the flow reads, and add the project's own row `trunk_layers` to
