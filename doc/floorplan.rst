@@ -267,7 +267,18 @@ two abutting buffers on Metal2 and Metal3 whatever its layer range. Each
 gate and trunk buffer keeps two free sites on either side and stands at
 least 8 um from every TopMetal1 strap. The grid drops a via stack from each
 strap to every row rail, and beside such a column the double-width trunk
-reached its pins only by jogs of 5.8 to 9.6 um on Metal3. The table below gives the gate
+reached its pins only by jogs of 5.8 to 9.6 um on Metal3.
+
+A trunk net carries over 1,500 um of Metal4 and Metal5 to gate inputs of
+0.40 um2 (sg13g2_slgcp_1 CLK), which breaks the kit's cumulative antenna
+ratio of 200. Each load pin of a trunk net (gates, branch buffers, the root
+buffer and a balance buffer on the trunk) therefore gets one antenna diode
+(sg13g2_antennanp, 2.0 um2 of diffusion, which raises the net's limit to
+about 40,000) abutting the side of its cell nearest the input pin. The
+clock tree script legalizes each load once more with room for the diode
+and fixes both. Without them, the antenna repair at global route placed
+diodes wherever the fixed gates left room, up to five rows away, and the
+trunk reached them by 6.7 um of Metal2 (run R1). The table below gives the gate
 positions in core coordinates and the latencies from the clock pin, read
 on placed wires at the slow corner after repair, from the clock tree stage
 of P5.

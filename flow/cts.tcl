@@ -426,6 +426,87 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Trunk antenna diodes
+# ---------------------------------------------------------------------------
+
+# A trunk net carries over 1,500 um of Metal4 and Metal5 to a few gate
+# inputs of 0.40 um2, which breaks the cumulative antenna ratio of 200. In
+# run R1 the antenna repair at global route put its diodes where the fixed
+# gates left room, up to five rows away, and the trunk then ran 6.7 um on
+# Metal2 to reach them. Each trunk load gets one diode here instead,
+# abutting the side of the cell nearest its input pin. One diode (2.0 um2
+# of diffusion) raises the net's limit to about 40,000. Each load is
+# legalized once more with room for the diode on that side, and the pair
+# keeps the trunk's free sites on its outer sides.
+proc fixed_overlap {x0 y0 x1 y1} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc pin_side {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  return [expr {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax] ? "east" : "west"}]
+}
+
+proc pad_sides {inst side near far} {
+  if {$side eq "east"} {
+    set_placement_padding -instances [get_cells [$inst getName]] -left $far -right $near
+  } else {
+    set_placement_padding -instances [get_cells [$inst getName]] -left $near -right $far
+  }
+}
+
+set diode_master [master_of $::env(ANTENNA_DIODE)]
+set diode_width  [$diode_master getWidth]
+set diode_sites  [expr {$diode_width / $site_x}]
+set trunk_loads {}
+foreach name $trunk_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend trunk_loads $iterm
+      [$iterm getInst] setPlacementStatus PLACED
+      pad_sides [$iterm getInst] [pin_side $iterm] [expr {$::env(TRUNK_PADDING) + $diode_sites}] \
+        $::env(TRUNK_PADDING)
+    }
+  }
+}
+detailed_placement
+
+set trunk_diodes {}
+foreach iterm $trunk_loads {
+  set load [$iterm getInst]
+  set box  [$load getBBox]
+  set side [pin_side $iterm]
+  set x [expr {$side eq "east" ? [$box xMax] : [$box xMin] - $diode_width}]
+  set blocker [fixed_overlap $x [$box yMin] [expr {$x + $diode_width}] [$box yMax]]
+  if {$blocker ne ""} {
+    error "cts: the diode beside [$load getName] would overlap $blocker"
+  }
+  set diode [odb::dbInst_create $block $diode_master trunk_diode_[llength $trunk_diodes]]
+  $diode setOrient [$load getOrient]
+  $diode setLocation $x [$box yMin]
+  [$diode findITerm A] connect [$iterm getNet]
+  foreach inst [list $load $diode] {
+    $inst setPlacementStatus FIRM
+  }
+  pad_sides $load $side 0 $::env(TRUNK_PADDING)
+  pad_sides $diode [expr {$side eq "east" ? "west" : "east"}] 0 $::env(TRUNK_PADDING)
+  lappend trunk_diodes [$diode getName]
+}
+puts "cts: [llength $trunk_diodes] trunk antenna diodes"
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
 # Repair with the tree in place
 # ---------------------------------------------------------------------------
 
@@ -483,6 +564,7 @@ foreach entry $sram_branches {
 
 puts $file ""
 puts $file "trunk nets: [lsort $trunk_nets]"
+report_figure $file "trunk antenna diodes" [llength $trunk_diodes]
 report_figure $file "delay buffers" $delay_count
 report_figure $file "leaf buffers" $leaf_count
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
