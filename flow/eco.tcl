@@ -74,29 +74,57 @@ set signatures [net_signatures]
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
-# repair_design leaves a load pin over its own limit where the driver's
-# output meets the limit and the wire does not (an SRAM data pin at 0.63
-# ns against 0.60 ns in the first clean build). Such a buffer is sized up.
+# repair_design leaves pins over the repair aim: a load pin over its own
+# limit where the driver's output meets the limit and the wire does not (an
+# SRAM data pin at 0.63 ns against 0.60 ns in the first clean build), and
+# nets of a small gate over 200 um long that it reports but does not buffer
+# (R1: an xnor2_1 at 0.97 ns against the aim of 0.8 ns). The aim is read
+# as the data limit of constraints/grade.sdc less ECO_SLEW_MARGIN. A buffer driving such a net is
+# sized up; any other driver gets a buffer beside it for all its loads.
+set limit 1.0
+set aim [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition $aim [current_design]
 report_check_types -max_slew -violators > $build/eco/electrical_repaired.txt
-set upsized 0
+set_max_transition $limit [current_design]
+set margin_nets {}
 set report [open $build/eco/electrical_repaired.txt]
 while {[gets $report line] >= 0} {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
     continue
   }
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  if {![$iterm isInputSignal]} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
     continue
   }
-  foreach driver [[$iterm getNet] getITerms] {
+  dict set margin_nets [[$iterm getNet] getName] [get_nets -of_objects [get_pins $pin]]
+}
+close $report
+set upsized 0
+set margin_buffers 0
+foreach name [lsort [dict keys $margin_nets]] {
+  set net [$block findNet $name]
+  set loads [get_pins -of_objects [dict get $margin_nets $name] -filter "direction == input"]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
     set inst [$driver getInst]
-    if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_([124])$} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_([124])$} $master]} {
       replace_cell [$inst getName] $::env(ECO_LOAD_BUFFER)
       incr upsized
+    } elseif {![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      incr margin_buffers
+      insert_buffer -buffer_cell $::env(ECO_MARGIN_BUFFER) -load_pins $loads \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                        [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name eco_margin_$margin_buffers -net_name eco_margin_net_$margin_buffers
     }
   }
 }
-close $report
+report_figure $file "nets over the aim of $aim ns" [dict size $margin_nets]
+report_figure $file "buffers added for the aim" $margin_buffers
 report_figure $file "buffers sized up at load pins" $upsized
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0

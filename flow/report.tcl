@@ -46,3 +46,14 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -cor
   > $build/final/paths_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/final/electrical.txt
+
+# The repairs aim at 0.8 ns on data nets (20% below the limit, doc/
+# specification.rst section 9), so that a net rerouted after them still
+# meets 1.0 ns. The count of pins over that aim is read here on the final
+# wires; a pin whose own Liberty limit is lower is counted against that.
+set_max_transition 0.8 [current_design]
+set file [open $build/final/report.txt a]
+puts $file ""
+report_figure $file "pins over 0.8 ns or own limit" [sta::max_slew_violation_count]
+close $file
+report_check_types -max_slew -violators > $build/final/slew_margin.txt
