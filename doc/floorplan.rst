@@ -277,7 +277,7 @@ buffer and a balance buffer on the trunk) therefore gets one antenna diode
 about 40,000) abutting the side of its cell nearest the input pin. The
 clock tree script legalizes each load once more with room for the diode
 and fixes both. Without them, the antenna repair at global route placed
-diodes wherever the fixed gates left room, up to five rows away, and the
+diodes wherever the fixed gates left room, up to nine rows away, and the
 trunk reached them by 6.7 um of Metal2 (run R1). The table below gives the gate
 positions in core coordinates and the latencies from the clock pin, read
 on placed wires at the slow corner after repair, from the clock tree stage

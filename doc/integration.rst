@@ -60,6 +60,15 @@ runs/r1_release.rst. The views of a release carry their own figures, and
 R1 the clock trunk west of the pin reaches five antenna diodes on Metal2
 and Metal3, where the trunks must run on Metal4 and Metal5 alone.
 
+Release 1.1 is built by release run R2 on commit 2e76f46, which gives each
+trunk load its own antenna diode and repairs data nets to the 0.8 ns aim
+in the eco stage. The sign-off command and every one of the project's own
+checks passed R2. Its figures differ from P6's by less than the record's
+2%, slack by less than 2% of the 10 ns period (static drop VDD 0.071% and
+VSS 0.072%, 29.98 mW, setup +1.356 ns, hold +0.124 ns), and are given in
+runs/r2_release.rst. R2 adds 12 diodes (cells named ``trunk_diode_*``)
+beside the clock gates and trunk buffers.
+
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``
 runs the sign-off command with its release bars, and ``make handoff``

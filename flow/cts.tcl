@@ -432,7 +432,7 @@ foreach inst [$block getInsts] {
 # A trunk net carries over 1,500 um of Metal4 and Metal5 to a few gate
 # inputs of 0.40 um2, which breaks the cumulative antenna ratio of 200. In
 # run R1 the antenna repair at global route put its diodes where the fixed
-# gates left room, up to five rows away, and the trunk then ran 6.7 um on
+# gates left room, four to nine rows away, and the trunk then ran 6.7 um on
 # Metal2 to reach them. Each trunk load gets one diode here instead,
 # abutting the side of the cell nearest its input pin. One diode (2.0 um2
 # of diffusion) raises the net's limit to about 40,000. Each load is

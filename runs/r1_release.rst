@@ -63,6 +63,16 @@ On P6 the same stage gave the trunk no diode. A change that kept the long
 trunk nets out of the eco routing was tried in a further clean build
 (section 5) and was worse. The item stays open in ``signoff/pending``.
 
+Correction, from a later reading of R1's databases: check_trunk already
+fails on R1's detailed-route database, before the eco stage, with the same
+6.7 um segment on Metal2. The five diodes on the net (``ANTENNA_97``,
+``_99``, ``_100``, ``_101`` and ``_102``) come from the antenna repair at
+global route, which put four of them in a column above and below the fixed
+gate ``u_defect.u_gate.u_cell``, four to nine rows away, and one five rows
+from ``u_regs.u_gate.u_cell``. The eco stage's rerouting of the trunk is
+not the cause.
+The fix is in runs/r2_release.rst.
+
 2. Figures
 ==========
 

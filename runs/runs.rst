@@ -31,6 +31,7 @@ column give the cause and fix of each run that decided something.
    P6    6a5d419      final, GDS     +1.230    0        +0.100    0          0      40,309        748,723      p6_closure
    S5    on P6        sign-off       +1.456    0        +0.129    0          0      40,309        748,723      p6_closure
    R1    42d609a      release        +1.431    0        +0.116    0          0      40,287        748,567      r1_release
+   R2    2e76f46      release        +1.356    0        +0.124    0          0      40,253        747,921      r2_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -42,3 +43,5 @@ cell counts and areas exclude fill cells and include tie cells. The DRC
 column counts the router's markers for a flow run and the kit deck's for a
 sign-off run. R1 is the release run from a clean checkout, with its
 sign-off figures, and its record names the clean builds that were stopped.
+R2 is the release run after the trunk diodes and the slew aim repair; its
+own checks all pass.
