@@ -19,7 +19,7 @@ pass (`make release`), and every one of the project's own checks passes, so
 `make signoff` ends without an error. `signoff/pending` is empty and has
 been removed.
 
-Release 1.1 is the commit whose message begins with "Release 1.1". It
+Release 1.1 is commit ac27f41, whose message begins with "Release 1.1". It
 holds the records of R2, which is `make signoff`, `make release`,
 `make handoff` and `make views-check` from that clean checkout. Of the
 files that the flow reads, it changes only one comment line in
