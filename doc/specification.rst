@@ -675,6 +675,12 @@ meets the limit.
    setup, slow corner             0 ns         slack of 0 ns or more
    ============================== ============ ============================
 
+The eco stage buffers or sizes up the driver of any data net still over
+0.8 ns after repair_design, and the final report
+(``build/kuban_isp/final/report.txt``) counts the pins over 0.8 ns, or
+over a lower limit of their own, on the final wires at the slow corner.
+Release run R2 has none.
+
 10. Cell count
 ==============
 

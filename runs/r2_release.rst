@@ -207,6 +207,12 @@ exactly. Its DEF is the same file as R2's. A third change was tried on it
 and dropped: an antenna repair margin of 30% at global route in place of
 10%, which gave the same 103 violations, 69 jumpers and 82 diodes.
 
+The figures of ``runs/signoff.csv``, against which the ``record`` check
+holds later runs to 2%, were rewritten from R2: a further run of the
+sign-off command with ``--record`` on R2's build gave SIGNOFF PASS with 29
+checks (``record`` is not applicable while recording) and the same
+figures.
+
 6. Not run, left out, and a probe
 =================================
 
