@@ -23,7 +23,9 @@ Release 1.1 is commit ac27f41, whose message begins with "Release 1.1". It
 holds the records of R2, which is `make signoff`, `make release`,
 `make handoff` and `make views-check` from that clean checkout. Of the
 files that the flow reads, it changes only one comment line in
-`flow/cts.tcl` from 2e76f46, and it removes `signoff/pending`. Release 1.0
+`flow/cts.tcl` from 2e76f46, and it removes `signoff/pending`. Commit
+47fe532 then rewrites `runs/signoff.csv`, the sign-off record, from R2's
+build (`--record`). Release 1.0
 (commit 9f3b828, run R1 on 42d609a) passed the sign-off command but failed
 the project's trunk check. The RTL is frozen at commit fd1a5af.
 
