@@ -176,6 +176,7 @@ module temporal (
   ) u_fetch_fifo (
     .clk        (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (!run),
     .push       (fetch_valid),
     .push_data  ({fetch_sof, fetch_data}),
@@ -220,10 +221,24 @@ module temporal (
 
   always_ff @(posedge gated_clk) begin
     pixel_data <= in_data;
-    if (run && in_valid && in_sof) begin
-      alpha <= cfg_alpha;
-      shift <= cfg_shift;
-    end
+  end
+
+  // Settings gate, open at the first pixel of a frame
+  logic setting_load;
+  logic setting_clk;
+
+  assign setting_load = run && in_valid && in_sof;
+
+  clock_gate u_alpha_gate (
+    .clk         (gated_clk),
+    .enable      (setting_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    alpha <= cfg_alpha;
+    shift <= cfg_shift;
   end
 
   // ---------------------------------------------------------------------------
@@ -302,38 +317,50 @@ module temporal (
   assign debt_down = !pixel_valid && aligned && head_owed && !debt_zero;
   assign debt_step = debt_up ? debt + 1'b1 : debt - 1'b1;
 
-  always_comb begin
-    if (pixel_valid && pixel_sof) begin
-      debt_next = DEBT_BITS'(fetch_empty);
-    end else if (debt_up || debt_down) begin
-      debt_next = debt_step;
-    end else begin
-      debt_next = debt;
-    end
-  end
+  assign debt_next = (pixel_valid && pixel_sof) ? DEBT_BITS'(fetch_empty) : debt_step;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned                  <= 1'b0;
       start_late               <= 1'b0;
-      debt                     <= '0;
       evt_fetch_underrun       <= 1'b0;
       evt_fetch_sof_unexpected <= 1'b0;
       evt_fetch_sof_missing    <= 1'b0;
     end else if (!run) begin
       aligned                  <= 1'b0;
       start_late               <= 1'b0;
-      debt                     <= '0;
       evt_fetch_underrun       <= 1'b0;
       evt_fetch_sof_unexpected <= 1'b0;
       evt_fetch_sof_missing    <= 1'b0;
     end else begin
       aligned                  <= aligned_next;
       start_late               <= start_late_next;
-      debt                     <= debt_next;
       evt_fetch_underrun       <= underrun;
       evt_fetch_sof_unexpected <= unexpected;
       evt_fetch_sof_missing    <= missing;
+    end
+  end
+
+  // Debt gate, open while stopped, at a frame start and for a step
+  logic debt_load;
+  logic debt_clk;
+
+  assign debt_load = !run || (pixel_valid && pixel_sof) || debt_up || debt_down;
+
+  clock_gate u_debt_gate (
+    .clk         (gated_clk),
+    .enable      (debt_load),
+    .test_enable (scan_en),
+    .gated_clk   (debt_clk)
+  );
+
+  always_ff @(posedge debt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      debt <= '0;
+    end else if (!run) begin
+      debt <= '0;
+    end else begin
+      debt <= debt_next;
     end
   end
 
@@ -481,6 +508,7 @@ module temporal (
   ) u_store_fifo (
     .clk        (gated_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (!run),
     .push       (store_push),
     .push_data  ({out_sof, out_word}),

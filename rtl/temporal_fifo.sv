@@ -8,6 +8,7 @@ module temporal_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       clear,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -47,11 +48,26 @@ module temporal_fifo #(
   // ---------------------------------------------------------------------------
 
   // The free entry at the write index is written on every push, because
-  // only the index update may wait for a late pop
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  // only the index update may wait for a late pop. Each entry is a register
+  // of its own behind its own clock gate, so it is clocked only when it is
+  // written. Synthesis keeps an array written from several clocks as an
+  // unmapped memory.
+  for (genvar index = 0; index < BODY; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_BITS'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign entry[index] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
