@@ -296,6 +296,7 @@ module defect #(
   defect_list u_list (
     .clk                  (gated_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .run                  (run),
     .frame_sof            (frame_sof),
     .drain                (drain),

@@ -5,6 +5,7 @@
 module defect_list (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        frame_sof,
   input  logic        drain,
@@ -103,16 +104,22 @@ module defect_list (
       assign above = g_slot[i + 1].value;
     end
 
+    logic        slot_clk;
+
     // Both fill cases are decoded ahead of pop, which arrives late
     assign fill_after_pop = push & (queue_count == 3'(i + 1));
     assign fill_in_place  = push & (queue_count == 3'(i));
 
-    always_ff @(posedge clk) begin
-      if (pop ? fill_after_pop : fill_in_place) begin
-        value <= entry;
-      end else if (pop) begin
-        value <= above;
-      end
+    // A slot is clocked only when it fills or the queue moves
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (pop | fill_in_place),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= (pop ? fill_after_pop : fill_in_place) ? entry : above;
     end
   end
 
@@ -134,56 +141,34 @@ module defect_list (
   logic [10:0] count_uncorrectable;
   logic [9:0]  count_order;
   logic        list_end;
+  logic        list_restart;
 
-  assign list_end = drain & (read_ptr == cfg_dl_count) & !read_1 & !read_2 & !read_3;
+  assign list_end     = drain & (read_ptr == cfg_dl_count) & !read_1 & !read_2 & !read_3;
+  assign list_restart = !run | frame_sof;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active              <= 1'b0;
-      read_ptr            <= '0;
-      read_1              <= 1'b0;
-      read_2              <= 1'b0;
-      read_3              <= 1'b0;
-      queue_count         <= '0;
-      any_used            <= 1'b0;
-      last_addr           <= '0;
-      count_corrected     <= '0;
-      count_uncorrectable <= '0;
-      count_order         <= '0;
-    end else if (!run | frame_sof) begin
-      active              <= run;
-      read_ptr            <= '0;
-      read_1              <= 1'b0;
-      read_2              <= 1'b0;
-      read_3              <= 1'b0;
-      queue_count         <= '0;
-      any_used            <= 1'b0;
-      count_corrected     <= '0;
-      count_uncorrectable <= '0;
-      count_order         <= '0;
+      active      <= 1'b0;
+      read_1      <= 1'b0;
+      read_2      <= 1'b0;
+      read_3      <= 1'b0;
+      queue_count <= '0;
+      any_used    <= 1'b0;
+    end else if (list_restart) begin
+      active      <= run;
+      read_1      <= 1'b0;
+      read_2      <= 1'b0;
+      read_3      <= 1'b0;
+      queue_count <= '0;
+      any_used    <= 1'b0;
     end else begin
       read_1      <= dl_read;
       read_2      <= read_1;
       read_3      <= read_2;
       queue_count <= queue_count + 3'(push) - 3'(pop);
 
-      if (dl_read) begin
-        read_ptr <= read_ptr + 11'd1;
-      end
-
       if (push) begin
-        last_addr <= entry[19:0];
-        any_used  <= 1'b1;
-      end
-
-      if (read_3 & entry_corrected) begin
-        count_corrected <= count_corrected + 11'd1;
-      end
-      if (read_3 & entry_uncorrectable) begin
-        count_uncorrectable <= count_uncorrectable + 11'd1;
-      end
-      if (order_error) begin
-        count_order <= count_order + 10'd1;
+        any_used <= 1'b1;
       end
 
       if (active & list_end) begin
@@ -192,11 +177,122 @@ module defect_list (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Gated banks
+  // ---------------------------------------------------------------------------
+
+  // Each bank below loads a few times per frame, so it has its own gate.
+  // Every gate enable is the bank's full load condition, restart included.
+  logic pointer_load;
+  logic last_load;
+  logic corrected_load;
+  logic uncorrectable_load;
+  logic order_load;
+  logic counts_load;
+  logic pointer_clk;
+  logic last_clk;
+  logic corrected_clk;
+  logic uncorrectable_clk;
+  logic order_clk;
+  logic counts_clk;
+
+  assign pointer_load       = list_restart | dl_read;
+  assign last_load          = !list_restart & push;
+  assign corrected_load     = list_restart | (read_3 & entry_corrected);
+  assign uncorrectable_load = list_restart | (read_3 & entry_uncorrectable);
+  assign order_load         = list_restart | order_error;
+  assign counts_load        = run & active & list_end;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  clock_gate u_corrected_gate (
+    .clk         (clk),
+    .enable      (corrected_load),
+    .test_enable (scan_en),
+    .gated_clk   (corrected_clk)
+  );
+
+  clock_gate u_uncorrectable_gate (
+    .clk         (clk),
+    .enable      (uncorrectable_load),
+    .test_enable (scan_en),
+    .gated_clk   (uncorrectable_clk)
+  );
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (order_load),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  clock_gate u_counts_gate (
+    .clk         (clk),
+    .enable      (counts_load),
+    .test_enable (scan_en),
+    .gated_clk   (counts_clk)
+  );
+
+  // Read pointer
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else begin
+      read_ptr <= list_restart ? '0 : read_ptr + 11'd1;
+    end
+  end
+
+  // Last pushed address, kept across a restart
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_addr <= '0;
+    end else begin
+      last_addr <= entry[19:0];
+    end
+  end
+
+  // Event counts of the list in progress
+  always_ff @(posedge corrected_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_corrected <= '0;
+    end else begin
+      count_corrected <= list_restart ? '0 : count_corrected + 11'd1;
+    end
+  end
+
+  always_ff @(posedge uncorrectable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_uncorrectable <= '0;
+    end else begin
+      count_uncorrectable <= list_restart ? '0 : count_uncorrectable + 11'd1;
+    end
+  end
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_order <= '0;
+    end else begin
+      count_order <= list_restart ? '0 : count_order + 10'd1;
+    end
+  end
+
   // Counts of the last completed list, kept while the pipeline is stopped
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counts_clk or negedge rst_n) begin
     if (!rst_n) begin
       dl_counts <= '0;
-    end else if (run & active & list_end) begin
+    end else begin
       dl_counts <= {count_order, count_uncorrectable, count_corrected};
     end
   end

@@ -176,10 +176,18 @@ module histogram (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (frame_first) begin
-      plateau <= cfg_plateau;
-    end
+  // Plateau gate, open at the first pixel of a counted frame
+  logic plateau_clk;
+
+  clock_gate u_plateau_gate (
+    .clk         (gated_clk),
+    .enable      (frame_first),
+    .test_enable (scan_en),
+    .gated_clk   (plateau_clk)
+  );
+
+  always_ff @(posedge plateau_clk) begin
+    plateau <= cfg_plateau;
   end
 
   // ---------------------------------------------------------------------------
