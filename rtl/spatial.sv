@@ -101,11 +101,24 @@ module spatial #(
     pixel_data <= in_data;
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Settings gate, open at the first pixel of a frame
+  logic setting_load;
+  logic setting_clk;
+
+  assign setting_load = run && in_valid && in_sof;
+
+  clock_gate u_weight_gate (
+    .clk         (gated_clk),
+    .enable      (setting_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_setting <= '0;
       shift_setting  <= '0;
-    end else if (run && in_valid && in_sof) begin
+    end else begin
       weight_setting <= cfg_weight;
       shift_setting  <= cfg_shift;
     end
@@ -375,6 +388,69 @@ module spatial #(
   end
 
   // =========================================================================
+  // Stage clock gates
+  // =========================================================================
+
+  // Stage k takes the data of the pixel in mark_valid[k - 1] on the next
+  // edge and is read only while mark_valid[k] is set, so its gate opens on
+  // that marker alone. Rows and blanking must not enter these enables,
+  // because the tail slots and the flush rows still carry real pixels.
+  logic [STAGE_QUOTIENT:0] mark_valid;
+  wire  [STAGE_QUOTIENT:1] stage_clk;
+
+  clock_gate u_centre_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[1])
+  );
+
+  clock_gate u_difference_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[2])
+  );
+
+  clock_gate u_index_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[STAGE_INDEX - 1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[STAGE_INDEX])
+  );
+
+  clock_gate u_product_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[STAGE_INDEX]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[STAGE_INDEX + 1])
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[STAGE_NUMERATOR - 2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[STAGE_NUMERATOR - 1])
+  );
+
+  clock_gate u_numerator_gate (
+    .clk         (gated_clk),
+    .enable      (mark_valid[STAGE_NUMERATOR - 1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[STAGE_NUMERATOR])
+  );
+
+  // Divide steps
+  for (genvar step = STAGE_NUMERATOR + 1; step <= STAGE_QUOTIENT; step++) begin : g_step
+    clock_gate u_step_gate (
+      .clk         (gated_clk),
+      .enable      (mark_valid[step - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[step])
+    );
+  end
+
+  // =========================================================================
   // Centre copies
   // =========================================================================
 
@@ -386,7 +462,7 @@ module spatial #(
   for (genvar group = 0; group <= GROUPS; group++) begin : g_centre
     (* keep *) logic [13:0] copy;
 
-    (* keep *) always_ff @(posedge gated_clk) begin
+    (* keep *) always_ff @(posedge stage_clk[1]) begin
       copy <= window[RADIUS + 3][RADIUS];
     end
 
@@ -397,9 +473,9 @@ module spatial #(
   // Weighting units
   // =========================================================================
 
-  wire  [TERMS-1:0][13:0]        term_value;
-  wire  [TERMS-1:0][3:0]         term_weight;
-  logic [STAGE_QUOTIENT:2][13:0] centre_delay;
+  wire [TERMS-1:0][13:0]        term_value;
+  wire [TERMS-1:0][3:0]         term_weight;
+  wire [STAGE_QUOTIENT:1][13:0] centre_delay;
 
   // The window has moved on by one column when a unit subtracts and by three
   // when its product is formed.
@@ -409,12 +485,13 @@ module spatial #(
     localparam int TAP_ROW    = PLACE / SPATIAL_SIZE;
 
     spatial_weight u_weight (
-      .clk       (gated_clk),
-      .neighbour (window[TAP_COLUMN + 2][TAP_ROW]),
-      .centre    (centre_copy[unit / 4]),
-      .shift     (shift_setting),
-      .weights   (weight_setting),
-      .weight    (term_weight[unit])
+      .difference_clk (stage_clk[2]),
+      .index_clk      (stage_clk[STAGE_INDEX]),
+      .neighbour      (window[TAP_COLUMN + 2][TAP_ROW]),
+      .centre         (centre_copy[unit / 4]),
+      .shift          (shift_setting),
+      .weights        (weight_setting),
+      .weight         (term_weight[unit])
     );
 
     assign term_value[unit] = window[TAP_COLUMN][TAP_ROW];
@@ -436,7 +513,9 @@ module spatial #(
   wire  [WEIGHT_MID-1:0][8:0]    weight_mid_next;
   logic [WEIGHT_MID-1:0][8:0]    weight_mid;
   wire  [1:0][22:0]              product_pair_next;
-  logic [1:0][22:0]              product_pair;
+  wire  [1:0][22:0]              product_pair;
+  logic [21:0]                   pair_sum;
+  logic [22:0]                   pair_carry;
   wire  [1:0][8:0]               weight_pair_next;
   logic [8:0]                    weight_total;
 
@@ -466,7 +545,7 @@ module spatial #(
     .rows_out (weight_mid_next)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_INDEX + 1]) begin
     product_mid <= product_mid_next;
     weight_mid  <= weight_mid_next;
   end
@@ -489,29 +568,33 @@ module spatial #(
     .rows_out (weight_pair_next)
   );
 
-  always_ff @(posedge gated_clk) begin
-    product_pair <= product_pair_next;
+  // Bit 22 of the first row is 0 for every window, so it is not registered
+  always_ff @(posedge stage_clk[STAGE_NUMERATOR - 1]) begin
+    pair_sum     <= product_pair_next[0][21:0];
+    pair_carry   <= product_pair_next[1];
     weight_total <= weight_pair_next[0] + weight_pair_next[1];
   end
+
+  assign product_pair = {pair_carry, 1'b0, pair_sum};
 
   // =========================================================================
   // Normalizing divide
   // =========================================================================
 
-  logic [22:0]                           numerator;
-  logic [8:0]                            divisor;
-  logic [10:0]                           divisor3;
-  wire  [13:0]                           quotient;
-  logic [STAGE_QUOTIENT:STAGE_NUMERATOR] zero_delay;
+  logic [22:0]                               numerator;
+  logic [8:0]                                divisor;
+  logic [10:0]                               divisor3;
+  wire  [13:0]                               quotient;
+  wire  [STAGE_QUOTIENT:STAGE_NUMERATOR - 1] zero_delay;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[STAGE_NUMERATOR]) begin
     numerator <= product_pair[0] + product_pair[1] + 23'(weight_total[8:1]);
     divisor   <= weight_total;
     divisor3  <= {2'b00, weight_total} + {1'b0, weight_total, 1'b0};
   end
 
   spatial_divide u_divide (
-    .clk       (gated_clk),
+    .step_clk  (stage_clk[STAGE_QUOTIENT:STAGE_NUMERATOR + 1]),
     .numerator (numerator),
     .divisor   (divisor),
     .divisor3  (divisor3),
@@ -519,9 +602,27 @@ module spatial #(
   );
 
   // Centre bypass and zero weight sum
-  always_ff @(posedge gated_clk) begin
-    centre_delay <= {centre_delay[STAGE_QUOTIENT-1:2], centre_copy[GROUPS]};
-    zero_delay   <= {zero_delay[STAGE_QUOTIENT-1:STAGE_NUMERATOR], weight_total == '0};
+  assign centre_delay[1]                 = centre_copy[GROUPS];
+  assign zero_delay[STAGE_NUMERATOR - 1] = (weight_total == '0);
+
+  for (genvar stage = 2; stage <= STAGE_QUOTIENT; stage++) begin : g_bypass
+    logic [13:0] centre;
+
+    always_ff @(posedge stage_clk[stage]) begin
+      centre <= centre_delay[stage - 1];
+    end
+
+    assign centre_delay[stage] = centre;
+
+    if (stage >= STAGE_NUMERATOR) begin : g_zero
+      logic zero;
+
+      always_ff @(posedge stage_clk[stage]) begin
+        zero <= zero_delay[stage - 1];
+      end
+
+      assign zero_delay[stage] = zero;
+    end
   end
 
   // =========================================================================
@@ -531,7 +632,6 @@ module spatial #(
   // The data output loads only with a pixel. Between pixels the pipeline
   // carries unwritten line buffer words, which must not reach the next unit.
 
-  logic [STAGE_QUOTIENT:0] mark_valid;
   logic [STAGE_QUOTIENT:0] mark_sof;
   logic [STAGE_QUOTIENT:0] mark_eol;
   logic [STAGE_QUOTIENT:0] mark_eof;

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module spatial_divide (
-  input  logic        clk,
+  input  logic [6:0]  step_clk,
   input  logic [22:0] numerator,
   input  logic [8:0]  divisor,
   input  logic [10:0] divisor3,
@@ -58,7 +58,7 @@ module spatial_divide (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge step_clk[step]) begin
       digits_reg <= {digits[step][11:0], digit};
     end
 
@@ -70,7 +70,7 @@ module spatial_divide (
       logic [8:0]  divisor_reg;
       logic [10:0] divisor3_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge step_clk[step]) begin
         remainder_reg <= remainder_next;
         divisor_reg   <= divisor_stage[step];
         divisor3_reg  <= divisor3_stage[step];

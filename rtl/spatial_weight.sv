@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module spatial_weight (
-  input  logic        clk,
+  input  logic        difference_clk,
+  input  logic        index_clk,
   input  logic [13:0] neighbour,
   input  logic [13:0] centre,
   input  logic [3:0]  shift,
@@ -17,7 +18,7 @@ module spatial_weight (
   logic [2:0]  index;
 
   // Difference to the centre
-  always_ff @(posedge clk) begin
+  always_ff @(posedge difference_clk) begin
     difference <= {1'b0, neighbour} - {1'b0, centre};
   end
 
@@ -27,7 +28,7 @@ module spatial_weight (
     scaled    = magnitude >> shift;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     index <= (scaled > 14'd7) ? 3'd7 : scaled[2:0];
   end
 
