@@ -28,7 +28,7 @@ PLACE_SETTINGS     = PLACE_DENSITY TIMING_DRIVEN LAYER_ADJUST MACRO_PIN_HALO
 CTS_SETTINGS       = CLOCK_GATE CLOCK_LAYERS TRUNK_LAYERS TRUNK_ROOT_BUFFER TRUNK_BUFFER TRUNK_PADDING \
                      STRAP_CLEARANCE SRAM_CLOCK_BUFFER DELAY_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE ADVANCE_MIN ADVANCE_MAX BALANCE_STEP \
-                     SINK_SLEW_MAX HOLD_MARGIN ANTENNA_DIODE
+                     SINK_SLEW_MAX HOLD_MARGIN ANTENNA_DIODE CLOCK_TRIM_SLEW CLOCK_TRIM_LEVELS
 ROUTE_SETTINGS     = ROUTING_LAYERS CLOCK_LAYERS LAYER_ADJUST ROUTE_HOLD_MARGIN ANTENNA_DIODE \
                      DROUTE_END_ITER
 ECO_SETTINGS       = ROUTING_LAYERS CLOCK_LAYERS LAYER_ADJUST RCX_RULES RC_SLOW RC_FAST \
@@ -142,7 +142,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/detail_place/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
-                         flow/clock_tree.tcl flow/cts.tcl flow/cts_shift.tcl FORCE
+                         flow/clock_tree.tcl flow/cts.tcl flow/clock_trim.tcl flow/cts_shift.tcl FORCE
 	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(CTS_SETTINGS))
 
 # Function mode builds the tree and repairs, then shift mode repairs hold

@@ -15,8 +15,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# Register clock pins below a net, through the tree's buffers and
-# inverters, or with kind "macros" the macro clock pins
+# Register clock pins below a net, through the tree's buffers, inverters
+# and bank gates, or with kind "macros" the macro clock pins
 proc tree_sinks {net {kind registers}} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -25,18 +25,67 @@ proc tree_sinks {net {kind registers}} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[is_repeater $inst]} {
+    if {[is_repeater $inst] || [$master getName] eq $::env(CLOCK_GATE)} {
       set out [output_net $inst]
       if {$out ne "NULL"} {
         lappend sinks {*}[tree_sinks $out $kind]
       }
-    } elseif {[$master getName] eq $::env(CLOCK_GATE)} {
-      continue
     } elseif {[$master isBlock] == ($kind eq "macros")} {
       lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
   return $sinks
+}
+
+# Clock gates whose CLK is on a net or below it through repeaters
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend gates {*}[gates_below $out]
+      }
+    } elseif {[[$inst getMaster] getName] eq $::env(CLOCK_GATE) && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# A unit gate is clocked from the pix_clk port through buffers only and
+# belongs on the trunk. A bank gate is clocked from a unit gate's GCLK, or
+# from another bank gate's, and is a leaf of that unit's tree. The result
+# maps each unit gate to the bank gates below it.
+proc gate_kinds {} {
+  set block [ord::get_db_block]
+  set units {}
+  set classified {}
+  foreach unit [gates_below [[$block findBTerm pix_clk] getNet]] {
+    set banks {}
+    set pending [list $unit]
+    while {[llength $pending]} {
+      set pending [lassign $pending gate]
+      foreach bank [gates_below [[$gate findITerm GCLK] getNet]] {
+        lappend banks $bank
+        lappend pending $bank
+      }
+    }
+    dict set units $unit $banks
+    foreach gate [concat [list $unit] $banks] {
+      dict set classified $gate 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE) && ![dict exists $classified $inst]} {
+      error "[$inst getName] is clocked neither from pix_clk nor from a unit gate"
+    }
+  }
+  return $units
 }
 
 proc arrival {pin} {

@@ -92,15 +92,17 @@ proc buffer_ahead {iterms master name location} {
 # Clock gates at their units
 # ---------------------------------------------------------------------------
 
+# Unit gates go on the trunk. Bank gates stay leaves of their unit's tree.
 # Each gate stands at the mean position of the registers that it clocks,
-# so that its tree starts at the middle of the unit.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE)} {
-    lappend gates $inst
-  }
+# so that its tree starts at the middle of the unit or bank.
+proc by_name {insts} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
-set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set kinds       [gate_kinds]
+set unit_gates  [by_name [dict keys $kinds]]
+set bank_gates  [by_name [concat {*}[dict values $kinds]]]
+set gates       [concat $unit_gates $bank_gates]
+puts "cts: [llength $unit_gates] unit gates, [llength $bank_gates] bank gates"
 
 foreach gate $gates {
   set sum_x 0
@@ -117,7 +119,9 @@ foreach gate $gates {
     incr count
   }
   snap_location $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  clear_of_straps $gate
+  if {$gate in $unit_gates} {
+    clear_of_straps $gate
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -135,6 +139,39 @@ foreach gate $gates {
       $iterm disconnect
     }
   }
+}
+
+# ---------------------------------------------------------------------------
+# Bank gate branches
+# ---------------------------------------------------------------------------
+
+# The bank gates of a unit hang from its gate on a branch of their own,
+# beside the register tree, so that the bank gate and its small tree take
+# the place of the register tree's upper levels and bank registers arrive
+# with the unit's others. The branch buffer's input is left open until its
+# tree is built, because the tree builder would take the buffer for a macro
+# and split the unit's register tree around it.
+set bank_branches {}
+foreach gate $unit_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set clocks {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] in $bank_gates} {
+      lappend clocks $iterm
+    }
+  }
+  if {![llength $clocks]} {
+    continue
+  }
+  set name   [string map {. _} [regsub {\.u_gate\.u_cell$} [$gate getName] ""]]_banks
+  set buffer [new_buffer ${name}_buffer $::env(DELAY_BUFFER) {*}[$gate getLocation]]
+  set net    [new_clock_net $name]
+  foreach iterm $clocks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  dict set bank_branches [$gate getName] ${name}_buffer
 }
 
 # ---------------------------------------------------------------------------
@@ -157,11 +194,11 @@ clear_of_straps $free
 
 set ungated {}
 foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] ni $gates} {
+  if {[$iterm getInst] ni $unit_gates} {
     lappend ungated $iterm
   }
 }
-foreach iterm [concat $ungated [lmap gate $gates {$gate findITerm CLK}]] {
+foreach iterm [concat $ungated [lmap gate $unit_gates {$gate findITerm CLK}]] {
   $iterm disconnect
 }
 [$root findITerm A] connect $port_net
@@ -175,7 +212,7 @@ foreach iterm $ungated {
 set trunk_nets [list [$port_net getName] clock_trunk]
 foreach side {west east} {
   set members {}
-  foreach gate $gates {
+  foreach gate $unit_gates {
     set x [lindex [$gate getLocation] 0]
     if {($side eq "west") == ($x < $pin_x)} {
       lappend members $gate
@@ -203,9 +240,9 @@ foreach side {west east} {
   lappend trunk_nets clock_trunk_$side
 }
 
-# Gates and trunk buffers are legalized once and then fixed. Two free
+# Unit gates and trunk buffers are legalized once and then fixed. Two free
 # sites on each side leave room for the trunk's vias down to their pins.
-set trunk_cells [lmap gate $gates {$gate getName}]
+set trunk_cells [lmap gate $unit_gates {$gate getName}]
 foreach name {clock_root clock_free_buffer clock_west clock_east} {
   if {[$block findInst $name] ne "NULL"} {
     lappend trunk_cells $name
@@ -214,10 +251,18 @@ foreach name {clock_root clock_free_buffer clock_west clock_east} {
 set_placement_padding -instances [get_cells $trunk_cells] -left $::env(TRUNK_PADDING) \
   -right $::env(TRUNK_PADDING)
 detailed_placement
-foreach inst [concat $gates [list $root $free] [lmap side {west east} {$block findInst clock_$side}]] {
+foreach inst [concat $unit_gates [list $root $free] [lmap side {west east} {$block findInst clock_$side}]] {
   if {$inst ne "NULL"} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# The tree builder clones a gate or buffer that is not fixed where the
+# sinks of its net lie far apart. Bank gates and their branch buffers are
+# held in place while it runs and released after.
+set held [concat $bank_gates [lmap name [dict values $bank_branches] {$block findInst $name}]]
+foreach inst $held {
+  $inst setPlacementStatus FIRM
 }
 
 # ---------------------------------------------------------------------------
@@ -228,12 +273,24 @@ set tree_nets [list clock_free [[[$block findBTerm ring_clk] getNet] getName]]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+foreach name [dict values $bank_branches] {
+  lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
+}
 
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) \
+# The nets go in as one plain string. As a Tcl list, a name with escaped
+# brackets from a generate block would be braced and not found.
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(TRUNK_BUFFER) -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+
+dict for {name buffer} $bank_branches {
+  [[$block findInst $buffer] findITerm A] connect [[[$block findInst $name] findITerm GCLK] getNet]
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
@@ -250,7 +307,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE)} {
+  if {[$iterm getInst] in $unit_gates} {
     continue
   }
   dict lappend slow_leaves [[$iterm getNet] getName] $iterm
@@ -308,6 +365,76 @@ proc other_loads {net excluded} {
   return $iterms
 }
 
+# Registers of a unit below its bank branch, and the unit's others
+proc bank_sinks {name} {
+  global block bank_branches
+  set buffer [$block findInst [dict get $bank_branches $name]]
+  return [tree_sinks [[$buffer findITerm X] getNet]]
+}
+
+proc own_sinks {name} {
+  set banked {}
+  foreach pin [bank_sinks $name] {
+    dict set banked $pin 1
+  }
+  set own {}
+  foreach pin [gate_sinks [[ord::get_db_block] findInst $name]] {
+    if {![dict exists $banked $pin]} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+
+# SRAM branch buffers below a gate
+proc sram_buffers {gate} {
+  set buffers {}
+  foreach entry $::sram_branches {
+    if {[lindex $entry 2] eq $gate} {
+      lappend buffers [lindex $entry 3]_buffer
+    }
+  }
+  return $buffers
+}
+
+# ---------------------------------------------------------------------------
+# Bank balance
+# ---------------------------------------------------------------------------
+
+# Bank registers and the unit's other registers exchange data every cycle,
+# so their mean latencies are brought within BALANCE_STEP of each other by
+# a buffer on the earlier side: ahead of the register tree where the banks
+# are late, else ahead of the bank branch.
+set delay_count 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name branch} $bank_branches {
+    set own [own_sinks $name]
+    if {![llength $own]} {
+      continue
+    }
+    set skew [expr {[mean_arrival [bank_sinks $name]] - [mean_arrival $own]}]
+    puts [format "cts: bank registers below %s %+.3f ns from the others" $name $skew]
+    set gate [$block findInst $name]
+    if {$skew > $::env(BALANCE_STEP)} {
+      incr delay_count
+      buffer_ahead [other_loads [[$gate findITerm GCLK] getNet] [concat [list $branch] [sram_buffers $gate]]] \
+        $::env(DELAY_BUFFER) clock_delay_$delay_count [$gate getLocation]
+      set changed 1
+    } elseif {$skew < -$::env(BALANCE_STEP)} {
+      incr delay_count
+      set buffer [$block findInst $branch]
+      buffer_ahead [list [$buffer findITerm A]] $::env(DELAY_BUFFER) clock_delay_$delay_count \
+        [$buffer getLocation]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
 # ---------------------------------------------------------------------------
 # SRAM clock advance
 # ---------------------------------------------------------------------------
@@ -315,7 +442,6 @@ proc other_loads {net excluded} {
 # A macro must be clocked ADVANCE_MIN to ADVANCE_MAX ahead of its unit's
 # flops. Where it is too early, a buffer goes into its branch. Where it is
 # too late, a buffer goes between the gate and the register tree.
-set delay_count 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -324,12 +450,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {![llength $advances]} {
       continue
     }
-    set branches {}
-    foreach entry $sram_branches {
-      if {[lindex $entry 2] eq $gate} {
-        lappend branches [lindex $entry 3]_buffer
-      }
-    }
+    set branches [sram_buffers $gate]
     if {[tcl::mathfunc::min {*}$advances] < $::env(ADVANCE_MIN)} {
       incr delay_count
       set gate_net [[$gate findITerm GCLK] getNet]
@@ -362,9 +483,9 @@ for {set round 0} {$round < 8} {incr round} {
 # wires a net between two abutting buffers on Metal2 and Metal3 whatever
 # its layer range.
 proc branch_latencies {} {
-  global gates block
+  global unit_gates block
   set latencies {}
-  foreach gate $gates {
+  foreach gate $unit_gates {
     dict set latencies [$gate getName] [mean_arrival [gate_sinks $gate]]
   }
   dict set latencies clock_free [mean_arrival [tree_sinks [$block findNet clock_free]]]
@@ -506,6 +627,8 @@ puts "cts: [llength $trunk_diodes] trunk antenna diodes"
 detailed_placement
 global_connect
 
+source flow/clock_trim.tcl
+
 # ---------------------------------------------------------------------------
 # Repair with the tree in place
 # ---------------------------------------------------------------------------
@@ -537,7 +660,7 @@ report_size $file
 set latencies [branch_latencies]
 puts $file ""
 puts $file [format "%-28s %10s %10s %10s %10s %s" branch registers mean_ns min_ns max_ns "gate x, y (um)"]
-foreach gate $gates {
+foreach gate $unit_gates {
   set sinks [gate_sinks $gate]
   set values [lmap pin $sinks {arrival $pin}]
   lassign [$gate getLocation] x y
@@ -554,11 +677,46 @@ set values [lmap pin $sinks {arrival $pin}]
 puts $file [format "%-28s %10d %10.3f %10.3f %10.3f" ring_clk [llength $sinks] \
   [mean_arrival $sinks] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
+# Bank registers against the unit's others, and the largest distance of a
+# bank gate from the mean position of its registers
+proc register_offset {gate} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins [gate_sinks $gate]
+  foreach pin $pins {
+    set box [[[ord::get_db_block] findInst [regsub {/[^/]+$} $pin ""]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$gate getBBox]
+  set dx [expr {$sum_x / [llength $pins] - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$sum_y / [llength $pins] - ([$box yMin] + [$box yMax]) / 2.0}]
+  return [expr {hypot($dx, $dy) / $::dbu}]
+}
+
+puts $file ""
+puts $file [format "%-28s %6s %10s %10s %10s %10s %10s %10s %10s" "bank gates below" gates registers \
+  own_ns bank_ns skew_ns min_ns max_ns offset_um]
+dict for {name branch} $bank_branches {
+  set banks  [dict get $kinds [$block findInst $name]]
+  set sinks  [bank_sinks $name]
+  set values [lmap pin $sinks {arrival $pin}]
+  if {![llength [own_sinks $name]]} {
+    continue
+  }
+  set own    [mean_arrival [own_sinks $name]]
+  set mean   [mean_arrival $sinks]
+  set offset [tcl::mathfunc::max {*}[lmap gate $banks {register_offset $gate}]]
+  puts $file [format "%-28s %6d %10d %10.3f %10.3f %10.3f %10.3f %10.3f %10.1f" $name [llength $banks] \
+    [llength $sinks] $own $mean [expr {$mean - $own}] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] $offset]
+}
+
 puts $file ""
 puts $file [format "%-36s %10s %10s" "SRAM clock" arrival_ns advance_ns]
 foreach entry $sram_branches {
   lassign $entry macro pin gate
-  set mean [dict get $latencies [$gate getName]]
+  set mean [mean_arrival [gate_sinks $gate]]
   puts $file [format "%-36s %10.3f %10.3f" $macro/$pin [arrival $macro/$pin] [expr {$mean - [arrival $macro/$pin]}]]
 }
 

@@ -116,6 +116,8 @@ ADVANCE_MIN          =  0.55
 ADVANCE_MAX          =  0.95
 BALANCE_STEP         =  0.12
 SINK_SLEW_MAX        =  0.20
+CLOCK_TRIM_SLEW      =  0.15
+CLOCK_TRIM_LEVELS    =  2
 HOLD_MARGIN          =  0.05
 
 # ---------------------------------------------------------------------------

@@ -17,7 +17,8 @@ report_figure $file "slew violations" [sta::max_slew_violation_count]
 report_figure $file "capacitance violations" [sta::max_capacitance_violation_count]
 report_size $file
 
-# SRAM clock advance on the extracted tree at the slow corner
+# SRAM clock advance on the extracted tree at the slow corner, against
+# the mean of every register below the macro's gate, bank registers too
 puts $file ""
 puts $file [format "%-44s %10s %10s %10s" "SRAM clock" arrival_ns flops_ns advance_ns]
 set block [ord::get_db_block]
@@ -37,6 +38,34 @@ foreach gate [lsort $gates] {
   foreach pin $macros {
     puts $file [format "%-44s %10.3f %10.3f %10.3f" $pin [arrival $pin] $flops [expr {$flops - [arrival $pin]}]]
   }
+}
+
+# Bank registers against the other registers of their unit
+puts $file ""
+puts $file [format "%-28s %6s %10s %10s %10s %10s %10s %10s" "bank gates below" gates registers own_ns \
+  bank_ns skew_ns min_ns max_ns]
+dict for {unit banks} [gate_kinds] {
+  set banked {}
+  foreach bank $banks {
+    foreach pin [tree_sinks [[$bank findITerm GCLK] getNet]] {
+      dict set banked $pin 1
+    }
+  }
+  set own {}
+  foreach pin [tree_sinks [[$unit findITerm GCLK] getNet]] {
+    if {![dict exists $banked $pin]} {
+      lappend own $pin
+    }
+  }
+  if {![dict size $banked] || ![llength $own]} {
+    continue
+  }
+  set own_mean  [mean_arrival $own]
+  set bank_mean [mean_arrival [dict keys $banked]]
+  set values    [lmap pin [dict keys $banked] {arrival $pin}]
+  puts $file [format "%-28s %6d %10d %10.3f %10.3f %10.3f %10.3f %10.3f" [$unit getName] [llength $banks] \
+    [dict size $banked] $own_mean $bank_mean [expr {$bank_mean - $own_mean}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 close $file
 

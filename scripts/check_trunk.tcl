@@ -6,6 +6,13 @@ set root         pix_clk
 set gate_master  sg13g2_slgcp_1
 set trunk_layers {Metal4 Metal5}
 
+# A gate's kind is read from the logical hierarchy, not from its clock
+# net, because a bank gate that was moved onto the trunk has its CLK on a
+# trunk net like a unit gate. Each unit's own gate is the instance u_gate
+# of the unit's top module (u_temporal.u_gate.u_cell). Every other clock
+# gate is a bank gate, which must be clocked from a unit gate's GCLK.
+set unit_gate    {^[^.]+\.u_gate\.u_cell$}
+
 # A trunk net leaves Metal4 only to reach a cell pin, which takes a few
 # microns of wire. A longer segment below Metal4 is routing, not access.
 set access_um    5.0
@@ -41,7 +48,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 proc follow {net} {
-  global repeaters gate_master trunk
+  global repeaters gate_master trunk trunk_of
   set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -51,6 +58,7 @@ proc follow {net} {
     set master [[$inst getMaster] getName]
     if {$master eq $gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend gates [$inst getName]
+      dict set trunk_of [$inst getName] [$net getName]
     } elseif {[dict exists $repeaters $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -66,6 +74,7 @@ proc follow {net} {
 }
 
 set trunk {}
+set trunk_of {}
 set port [$block findBTerm $root]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   lappend failures "no net on port $root"
@@ -74,15 +83,67 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   set reached [lsort -unique [follow [$port getNet]]]
 }
 
-set gates {}
+# Unit gates on the trunk, bank gates off it
+set unit_gates {}
+set bank_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $gate_master} {
-    lappend gates [$inst getName]
+    if {[regexp $unit_gate [$inst getName]]} {
+      lappend unit_gates [$inst getName]
+    } else {
+      lappend bank_gates [$inst getName]
+    }
   }
 }
-foreach gate [lsort $gates] {
+foreach gate [lsort $unit_gates] {
   if {$gate ni $reached} {
-    lappend failures "$gate is not reached from $root through buffers"
+    lappend failures "unit gate $gate is not reached from $root through buffers"
+  }
+}
+set banks_on_trunk 0
+foreach gate [lsort $bank_gates] {
+  if {$gate in $reached} {
+    lappend failures "bank gate $gate is on trunk net [dict get $trunk_of $gate]"
+    incr banks_on_trunk
+  }
+}
+
+# Gates below the unit gates, through repeaters and bank gates
+proc gates_below {net} {
+  global repeaters gate_master
+  set gates {}
+  if {$net eq "NULL"} {
+    return $gates
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates [$inst getName]
+      lappend gates {*}[gates_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[dict exists $repeaters $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend gates {*}[gates_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+set below {}
+foreach gate $unit_gates {
+  foreach name [gates_below [[[$block findInst $gate] findITerm GCLK] getNet]] {
+    dict set below $name 1
+  }
+}
+foreach gate [lsort $bank_gates] {
+  if {![dict exists $below $gate] && $gate ni $reached} {
+    lappend failures "bank gate $gate is not clocked from a unit gate"
   }
 }
 
@@ -204,8 +265,10 @@ foreach name [lsort [dict keys $trunk]] {
 # ---------------------------------------------------------------------------
 
 puts ""
-puts [format "%-28s %6d" "clock gates" [llength $gates]]
+puts [format "%-28s %6d" "unit gates" [llength $unit_gates]]
+puts [format "%-28s %6d" "bank gates" [llength $bank_gates]]
 puts [format "%-28s %6d" "gates reached from $root" [llength $reached]]
+puts [format "%-28s %6d" "bank gates on trunk nets" $banks_on_trunk]
 puts [format "%-28s %6d" "trunk nets checked" $checked]
 foreach name $trunk_layers {
   puts [format "%-28s %6.2f um" "double width on $name" [expr {double([dict get $double $name]) / $dbu}]]
@@ -213,8 +276,8 @@ foreach name $trunk_layers {
 if {$checked == 0} {
   lappend failures "no trunk net was checked"
 }
-if {[llength $gates] == 0} {
-  lappend failures "no $gate_master instance in the layout"
+if {[llength $unit_gates] == 0} {
+  lappend failures "no unit gate ($unit_gate) in the layout"
 }
 foreach failure $failures {
   puts $failure
