@@ -249,10 +249,10 @@ ci: ci-place
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_SPEF  := $(BUILD)/final/$(DESIGN)
 
-.PHONY: signoff signoff-run release handoff own-checks check-trunk check-slew check-tm2 check-size \
-        idle-power scan-shift reset-x
+.PHONY: signoff signoff-run release handoff own-checks check-trunk check-trunk-fail check-slew check-tm2 \
+        check-size idle-power scan-shift reset-x
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds views-files
 	$(MAKE) -k -j 3 -O signoff-run own-checks
 
 signoff-run:

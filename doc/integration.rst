@@ -42,12 +42,17 @@ wrote it.
    kuban_isp_slow.spef        parasitics, slow corner (capacitance x1.12)
    kuban_isp_typ.spef         parasitics, typical corner (as extracted)
    kuban_isp_fast.spef        parasitics, fast corner (capacitance x0.88)
+   kuban_isp_integration.rst  figures for the top (section 13), generated
    ========================== ===============================================
 
-The figures in this document are from layout P6 (flow commit 6a5d419,
-build r7), timed with the corner parasitics of its final database, which
-are the SPEF files above. The power, the static drop and the sign-off slack
-are from sign-off run S5 on the same database.
+The figures that the top reads (clock insertion delay, power and static
+drop by rail, port timing of the views) are given in section 13. They are
+not typed in. ``make views`` writes them, with
+``flow/views_table.tcl``, into ``kuban_isp_integration.rst`` from the build
+that it runs on, and section 13 holds a copy of that file with the run and
+commit that it came from. Figures elsewhere in this document that name
+layout P6 (flow commit 6a5d419, build r7) or sign-off run S5 are from that
+earlier layout and are marked so.
 
 Release 1.0 is built by release run R1 on commit 42d609a, from the same
 RTL, floorplan and pins with a netlist whose private names are numbered
@@ -71,9 +76,12 @@ beside the clock gates and trunk buffers.
 
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``
-runs the sign-off command with its release bars, and ``make handoff``
-copies the sign-off reports and the outputs of the project's own checks
-into ``views/reports/``.
+runs the sign-off command with its release bars, and ``make views`` then
+writes the integration figures and the checksums. The figures of power and
+static drop are read from the sign-off command's report of the same
+database, so ``make views`` fails when that report is missing or is of
+another database. ``make handoff`` copies the sign-off reports and the
+outputs of the project's own checks into ``views/reports/``.
 
 2. Pins
 =======
@@ -157,50 +165,31 @@ top connects to from its own TopMetal2. The lines are listed below.
    VSS    21           2          2.2 um at 75.6 um        4.8 um
    ====== ============ ========== ======================== ============
 
-The block's own static drop, fed at these pins, is given below. The
-specification allows 2% on each rail for the whole path from the package,
-so the top's grid and package may take the rest of that budget.
-
-.. table:: Static drop of the block
-
-   ====== ==================== =========================== ==================
-   rail   block's drop         left to the top and package run
-   ====== ==================== =========================== ==================
-   VDD    0.0675% (0.729 mV)   1.9325%                     S5 on P6, 6a5d419
-   VSS    0.0687% (0.742 mV)   1.9313%                     S5 on P6, 6a5d419
-   ====== ==================== =========================== ==================
-
-S5 computed the drop at the slow corner with a power of 30.03 mW, the
-average over the sustained frames of the testbench's workload run (346,580
-to 538,720 ns), of which 5.71 mW is in the SRAMs. ``scripts/idle_power.tcl``
-reads 24.50 mW of standard-cell power over the same frames on P6 (build
-r7), against 24.32 mW outside the SRAMs in S5. The top should size its
-grid for 30.03 mW.
+The block's own static drop, fed at these pins, and the power that gives
+it are in section 13. Both rails carry the whole power of the block. The
+sign-off command computes the drop at the slow corner (1.08 V), with the
+power averaged over the sustained frames of the testbench's workload run
+and the supplies held ideal at the TopMetal2 pins. The specification allows
+2% on each rail for the whole path from the package, so the top's grid and
+package may take 2% less the block's drop. The top should size its grid for
+the total power of section 13. ``scripts/idle_power.tcl`` gives its own
+standard-cell figure for the same frames, which is recorded with each run
+in runs/.
 
 5. Clocks
 =========
 
 ``pix_clk`` and ``ring_clk`` are asynchronous. Each enters through one pin
-and drives its own tree, whose insertion delay is given below for
-balancing at the top. The earliest sinks are the SRAM clock pins, which the
-tree advances on purpose. The mean is the mean arrival at the registers,
-from which the port budgets count. The tree is the same in both modes, so
-the figures hold in function and shift mode. They are from the flat timing
-of ``make views-check`` on layout P6 (build r7), with derates in force and
-the pins driven by ``sg13g2_buf_4``. At the slow corner the SRAM clock pins
-arrive 0.637 to 0.828 ns ahead of the registers of their unit
-(``flow/report.tcl`` on P6), inside the specification's 0.5 to 1.0 ns.
-
-.. table:: Clock insertion delay, layout P6 (ns, rising edge)
-
-   ============ ====== ========= ======== ======
-   clock        corner earliest  latest   mean
-   ============ ====== ========= ======== ======
-   ``pix_clk``  slow   1.379     2.747    2.281
-   ``pix_clk``  fast   0.567     1.091    0.919
-   ``ring_clk`` slow   0.859     1.413    0.961
-   ``ring_clk`` fast   0.337     0.547    0.374
-   ============ ====== ========= ======== ======
+and drives its own tree, whose insertion delay is given in section 13 for
+balancing at the top, by mode and by corner. The earliest sinks are the
+SRAM clock pins, which the tree advances on purpose. The mean is the mean
+arrival at the registers, from which the port budgets count. Each corner is
+timed in an OpenROAD session of its own, with the hand-off constraints of
+the mode, the derates in force and the clock pins driven by
+``sg13g2_buf_4``. The sign-off command's own mean arrival is given beside
+it. At the slow corner the SRAM clock pins arrive 0.637 to 0.828 ns ahead
+of the registers of their unit (``flow/report.tcl`` on P6), inside the
+specification's 0.5 to 1.0 ns.
 
 The Liberty views were written with the clock pins switching at the
 transition that an ``sg13g2_buf_4`` gives them (0.06 ns at ``pix_clk`` and
@@ -260,43 +249,22 @@ A Liberty arc holds one delay, so each corner has a second view for hold,
 ``*_min.lib``, whose clock-to-output arcs hold the early arrival. It is read
 with ``read_liberty -min`` beside the main view. The clock pins carry
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs with the insertion
-delay of section 5.
+delay from a ramp at the pin, without the driving cell, so they are about
+20 to 30 ps below the figures of section 13 at the slow corner.
 
-The port figures of the views are summarised below (ns, worst bit of each
-bus). Setup and hold are counted from the clock edge at the block's clock
-pin, and clock-to-output from that edge to the pin.
-
-.. table:: Port timing of the views, function mode, layout P6
-
-   ==================== ============== ============== =============== ===============
-   ports                setup slow     hold slow      setup fast      hold fast
-   ==================== ============== ============== =============== ===============
-   ``sen_*``            -0.481         1.685          -0.224          0.655
-   ``dma_rd_*``         -0.494         1.586          -0.229          0.620
-   ``dma_wr_ready``     0.730          1.509          0.172           0.615
-   ``ring_in_*``        0.930          0.417          0.316           0.165
-   ``scan_in[6:0]``     -0.541         1.664          -0.254          0.658
-   ``scan_in[7]``       0.207          0.163          0.042           0.084
-   ==================== ============== ============== =============== ===============
-
-.. table:: Clock-to-output of the views, function mode, layout P6
-
-   ==================== ============== ============== =============== ===============
-   ports                latest slow    earliest slow  latest fast     earliest fast
-   ==================== ============== ============== =============== ===============
-   ``dma_wr_*``         3.573          2.809          1.372           1.130
-   ``dma_rd_ready``     3.666          3.044          1.396           1.202
-   ``out_*``            3.372          2.555          1.326           1.066
-   ``ring_out_*``       2.728          1.786          0.974           0.715
-   ``scan_out[6:0]``    3.936          2.995          1.508           1.186
-   ``scan_out[7]``      2.230          1.864          0.828           0.716
-   ==================== ============== ============== =============== ===============
+The port figures of the views are summarised in section 13 (ns, worst bit
+and edge of each group of ports). Setup and hold are counted from the clock
+edge at the block's clock pin, and clock-to-output from that edge to the
+pin. The budgets beside them are the hand-off constraints' maximum input and
+output delays in each mode, which count from the clock arrival at the
+reference register (section 6.2). The reset pins show their release
+(recovery) figure only.
 
 ``dma_wr_ready`` loads the store output register directly, which gives it
 the largest setup of the ``pix_clk`` inputs. A hold delay cell
 (``sg13g2_dlygate4sd3_1``) sits behind ``ring_in_data[7]``, which gives
-that bit the setup of 0.930 ns at the slow corner, small against the 20 ns
-budget of the ring ports. ``scan_en`` and ``scan_mode`` have no arcs
+the ring inputs their setup, small against the 20 ns budget of the ring
+ports. ``scan_en`` and ``scan_mode`` have no arcs
 because each mode holds them constant.
 
 6.2 Constraints and port budgets
@@ -510,3 +478,91 @@ meet the rules below over the whole chip, the block included.
 
 The windowed rules span the outline, so fill is generated and checked at
 the top on the merged layout, the block's GDS included.
+
+13. Figures of the build
+========================
+
+The tables below are the content of ``kuban_isp_integration.rst`` as
+``make views`` wrote it, copied in unchanged. A release replaces them with
+the file of its own release run and names that run and its commit here.
+
+The figures below are those of release run R2 (release 1.1, built from
+commit 2e76f46). They were written by ``make views`` of the current flow on
+a copy of R2's build, whose views it rewrote unchanged, with the power and
+static drop of R2's own sign-off report.
+
+.. Generated by flow/views_table.tcl (make views), do not edit. Final database
+.. kuban_isp.odb sha256 5c98a978e28f3013, checkout 41ead71 with uncommitted changes,
+.. sign-off verdict PASS.
+
+.. table:: Clock insertion delay (ns)
+
+   ============ ===== ====== ============= =========== ============= =========== ===== =============
+   clock        mode  corner rise earliest rise latest fall earliest fall latest mean  sign-off mean
+   ============ ===== ====== ============= =========== ============= =========== ===== =============
+   ``pix_clk``  func  slow   1.419         2.737       1.285         2.540       2.323 2.323
+   ``pix_clk``  func  typ    0.899         1.629       0.817         1.545       1.435 1.436
+   ``pix_clk``  func  fast   0.577         1.076       0.523         1.007       0.934 0.962
+   ``pix_clk``  shift slow   1.419         2.737       1.285         2.540       2.323 2.323
+   ``pix_clk``  shift typ    0.899         1.629       0.817         1.545       1.435 1.436
+   ``pix_clk``  shift fast   0.577         1.076       0.523         1.007       0.934 0.962
+   ``ring_clk`` func  slow   0.850         1.470       0.839         1.394       0.961 0.961
+   ``ring_clk`` func  typ    0.528         0.893       0.526         0.850       0.587 0.587
+   ``ring_clk`` func  fast   0.337         0.566       0.339         0.547       0.374 0.389
+   ``ring_clk`` shift slow   0.850         1.470       0.839         1.394       0.961 0.961
+   ``ring_clk`` shift typ    0.528         0.893       0.526         0.850       0.587 0.587
+   ``ring_clk`` shift fast   0.337         0.566       0.339         0.547       0.374 0.389
+   ============ ===== ====== ============= =========== ============= =========== ===== =============
+
+.. table:: Power and static drop by rail, corner slow_1p08V_125C
+
+   ==== ====== ======== ======== =========== ======= ===== ========================================
+   rail supply power    current  static drop drop %  limit worst point
+   ==== ====== ======== ======== =========== ======= ===== ========================================
+   VDD  1.08 V 29.98 mW 27.76 mA 0.769 mV    0.0712% 2%    ``clkbuf_leaf_206_u_temporal.gated_clk``
+   VSS  0 V    29.98 mW 27.76 mA 0.780 mV    0.0722% 2%    ``clkbuf_leaf_205_u_temporal.gated_clk``
+   ==== ====== ======== ======== =========== ======= ===== ========================================
+
+.. table:: Power by group, workload run from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
+
+   ===================== =====
+   group                 mW
+   ===================== =====
+   standard cells        24.27
+   of them clock network 7.74
+   of them registers     13.21
+   of them combinational 3.31
+   SRAMs                 5.71
+   internal              23.58
+   switching             6.34
+   leakage               0.06
+   total                 29.98
+   ===================== =====
+
+.. table:: Input timing of the views, function mode (ns)
+
+   ================ ======== =========== ============ ========== ========= ========== =========
+   ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
+   ================ ======== =========== ============ ========== ========= ========== =========
+   ``sen_*``        pix_clk  4.0         4.0          -0.459     1.683     -0.205     0.639
+   ``dma_rd_*``     pix_clk  5.0         5.0          -0.477     1.590     -0.212     0.610
+   ``dma_wr_ready`` pix_clk  5.0         5.0          0.589      1.624     0.115      0.661
+   ``ring_in_*``    ring_clk 20.0        20.0         0.820      0.550     0.283      0.189
+   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.545     1.431     -0.230     0.553
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.087      0.248     0.005      0.110
+   ``pix_rst_n``    pix_clk  -           -            -1.850     -         -0.768     -
+   ``ring_rst_n``   ring_clk -           -            -0.758     -         -0.315     -
+   ================ ======== =========== ============ ========== ========= ========== =========
+
+.. table:: Clock-to-output of the views, function mode (ns)
+
+   ================= ======== =========== ============ =========== ============= =========== =============
+   ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
+   ================= ======== =========== ============ =========== ============= =========== =============
+   ``dma_wr_*``      pix_clk  5.0         5.0          3.867       2.856         1.457       1.146
+   ``dma_rd_ready``  pix_clk  5.0         5.0          3.842       3.161         1.463       1.243
+   ``out_*``         pix_clk  4.5         4.5          3.496       2.570         1.379       1.081
+   ``ring_out_*``    ring_clk 20.0        20.0         2.679       1.774         0.972       0.680
+   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.647       3.035         1.828       1.212
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.169       1.774         0.803       0.680
+   ================= ======== =========== ============ =========== ============= =========== =============

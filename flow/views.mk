@@ -11,14 +11,25 @@ VIEW_MODES   = func shift
 VIEW_CORNERS = slow fast
 VIEW_PROBE   = flow/views_probe.tcl
 
+# The integration table adds the typical corner and the sign-off report
+VIEW_SIGNOFF    = $(BUILD)/signoff/full
+TABLE_CORNERS   = slow typ fast
+TYP_LIB         = $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_CORNER = typ_1p20V_25C
+export VIEW_SIGNOFF TYP_LIB SRAM_TYP_CORNER
+
 VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN)_pg.v $(DESIGN).lef $(DESIGN)_pins.txt \
              $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
              $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_min.lib) \
-             $(foreach corner,slow typ fast,$(DESIGN)_$(corner).spef)
+             $(foreach corner,slow typ fast,$(DESIGN)_$(corner).spef) \
+             $(DESIGN)_integration.rst
 
-.PHONY: views views-check
+.PHONY: views views-files views-check
 
 views: $(VIEWS)/MANIFEST.sha256
+
+# The views without the integration table, which needs the sign-off report
+views-files: $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_integration.rst,$(VIEW_FILES)))
 
 # ---------------------------------------------------------------------------
 # Copies of the final layout
@@ -66,11 +77,38 @@ $(VIEWS_LOG)/flat_%.txt $(VIEWS_LOG)/stages_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $
 	  $(OPENROAD) -log $(VIEWS_LOG)/flat_$*.log flow/views_check.tcl
 
 define timing_view
-$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib $(VIEWS_LOG)/$(DESIGN)_$(1)_stages.txt &: $(VIEWS_LOG)/flat_func_$(1).txt \
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib $(VIEWS_LOG)/$(DESIGN)_$(1)_stages.txt \
+    $(VIEWS_LOG)/$(DESIGN)_$(1)_figures.txt &: $(VIEWS_LOG)/flat_func_$(1).txt \
     $(VIEWS)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN)_$(1).spef flow/views.tcl $(VIEW_PROBE)
 	VIEW_CORNER=$(1) $(OPENROAD) -log $(VIEWS_LOG)/lib_$(1).log flow/views.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# ---------------------------------------------------------------------------
+# Integration table
+# ---------------------------------------------------------------------------
+
+# Insertion delay and port budgets of each mode and corner, one session each
+TABLE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(TABLE_CORNERS),$(mode)_$(corner)))
+
+$(VIEWS_LOG)/latency_%.txt: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN).odb \
+                            $(foreach corner,$(TABLE_CORNERS),$(FINAL)/$(DESIGN)_$(corner).spef) \
+                            flow/views_table.tcl $(VIEW_PROBE)
+	@mkdir -p $(@D)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(VIEWS_LOG)/latency_$*.log flow/views_table.tcl
+
+# Power and static drop come from the sign-off command's report of this
+# build, so make views runs after make signoff-run.
+$(VIEWS)/$(DESIGN)_integration.rst: $(foreach run,$(TABLE_RUNS),$(VIEWS_LOG)/latency_$(run).txt) \
+                                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_LOG)/$(DESIGN)_$(corner)_figures.txt) \
+                                    $(VIEW_SIGNOFF)/report.json $(FINAL)/$(DESIGN).odb flow/views_table.tcl
+	$(OPENROAD) -log $(VIEWS_LOG)/table.log flow/views_table.tcl
+
+$(VIEW_SIGNOFF)/report.json:
+	@echo "views: $@ is missing. The integration table takes power and static drop from it, so run make signoff-run first."
+	@echo "VIEWS TABLE FAIL"
+	@false
 
 # ---------------------------------------------------------------------------
 # Checksums
