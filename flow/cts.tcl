@@ -294,6 +294,45 @@ foreach inst $held {
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Clock fanout
+# ---------------------------------------------------------------------------
+
+# The tree builder left the first buffer below three spatial stage gates
+# with 16 loads, against the kit's fanout limit of 8. The loads of such a
+# driver are split by position into groups of CTS_CLUSTER_SIZE, each behind
+# a buffer of its own at the group's mean position.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_repeater $inst]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+  for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+    set group [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr split_count
+    buffer_ahead $group $::env(TRUNK_BUFFER) clock_split_$split_count \
+      [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+}
+puts "cts: $split_count buffers to keep clock fanout within $::env(CTS_CLUSTER_SIZE)"
+
+# ---------------------------------------------------------------------------
 # Leaf slew
 # ---------------------------------------------------------------------------
 

@@ -81,9 +81,12 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # (R1: an xnor2_1 at 0.97 ns against the aim of 0.8 ns). The aim is read
 # as the data limit of constraints/grade.sdc less ECO_SLEW_MARGIN. A buffer driving such a net is
 # sized up; any other driver gets a buffer beside it for all its loads.
+# Nets within ECO_AIM_GUARD of the aim are taken too, because the reroute
+# and the hold buffers below moved seven pins of one net from under the
+# aim to 0.800 ns in the first build with stage gates.
 set limit 1.0
 set aim [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set_max_transition $aim [current_design]
+set_max_transition [expr {$aim - $::env(ECO_AIM_GUARD)}] [current_design]
 report_check_types -max_slew -violators > $build/eco/electrical_repaired.txt
 set_max_transition $limit [current_design]
 set margin_nets {}

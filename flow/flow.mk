@@ -135,6 +135,7 @@ DROUTE_END_ITER      =  64
 RC_SLOW              =  1.12
 RC_FAST              =  0.88
 ECO_SLEW_MARGIN      =  20
+ECO_AIM_GUARD        =  0.03
 ECO_HOLD_MARGIN      =  0.10
 ECO_LOAD_BUFFER      =  sg13g2_buf_8
 ECO_MARGIN_BUFFER    =  sg13g2_buf_4

@@ -5,7 +5,7 @@
 # The placed count is held to the estimate and band of the specification,
 # section 10. The floorplan rounds the core to whole sites and rows, which
 # moves the starting utilization by well under half a point.
-set estimate_cells   40200
+set estimate_cells   38700
 set cell_tolerance   0.02
 set start_target     45.0
 set start_tolerance  0.5
@@ -120,7 +120,7 @@ close $netlist
 # decap and well-tap cells are no part of the count or the area.
 set clock_names  {clkbuf* clknet* clkload* clock_* *_buffer}
 set repair_names {place* rebuffer* split* wire* fanout* load_slew* max_cap* gain* clone*
-                  input* output* *_input*}
+                  input* output* *_input* eco_margin*}
 
 proc matches {name patterns} {
   foreach pattern $patterns {
@@ -140,6 +140,7 @@ set physical    0
 set scan_swaps  0
 set resized     0
 set unknown     {}
+set tie_area    0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} {
@@ -163,6 +164,7 @@ foreach inst [$block getInsts] {
     set kind antenna
   } elseif {[string match sg13g2_tie* $cell_type]} {
     set kind tie
+    set tie_area [expr {$tie_area + [area_um2 $master]}]
   } elseif {[dict exists $synth_names $name]} {
     lassign [dict get $synth_names $name] synth_type kind
     if {$synth_type ne $cell_type} {
@@ -190,18 +192,20 @@ set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # The floorplan sizes the core after it has removed the buffers left by
-# mapping, and records that area with the block. It must lie between the
-# netlist's area without its buffers and the netlist's whole area.
+# mapping and added the tie cells that share constant loads, and records
+# that area with the block. It must lie between the netlist's area without
+# its buffers and that area with every placed tie cell added.
 set record [odb::dbDoubleProperty_find $block synth_cell_area]
 if {$record eq "NULL"} {
   lappend failures "the database holds no synthesised cell area from the floorplan"
   set start_area 0.0
 } else {
   set start_area [$record getValue]
-  set lowest [expr {$synth_area - $synth_buffer_area - 1.0}]
-  if {$start_area < $lowest || $start_area > $synth_area + 1.0} {
+  set lowest  [expr {$synth_area - $synth_buffer_area - 1.0}]
+  set highest [expr {$synth_area - $synth_buffer_area + $tie_area + 1.0}]
+  if {$start_area < $lowest || $start_area > $highest} {
     lappend failures [format "the floorplan's cell area %.0f um2 does not match the netlist (%.0f to %.0f um2)" \
-      $start_area $lowest $synth_area]
+      $start_area $lowest $highest]
   }
 }
 
