@@ -274,11 +274,25 @@ handoff:
 	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.sha256
 	@cat $(HANDOFF_REPORTS)/MANIFEST.sha256
 
-own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x
+own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x \
+            check-trunk-fail equiv-release equiv-release-fail
 
 check-trunk:
 	@mkdir -p $(BUILD)/checks
 	ODB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) -log $(BUILD)/checks/trunk.log scripts/check_trunk.tcl
+
+# The trunk check must fail on a copy of the layout with one bank gate
+# moved onto the trunk, and pass on the layout itself
+TRUNK_ODB ?= $(BUILD)/final/$(DESIGN).odb
+
+check-trunk-fail:
+	@mkdir -p $(BUILD)/checks
+	ODB=$(TRUNK_ODB) BAD_ODB=$(BUILD)/checks/bank_on_trunk.odb \
+	  $(OPENROAD) -log $(BUILD)/checks/bank_on_trunk.log tests/cases/trunk/bank_on_trunk.tcl
+	ODB=$(TRUNK_ODB) $(OPENROAD) -log $(BUILD)/checks/trunk_proper.log scripts/check_trunk.tcl
+	! ODB=$(BUILD)/checks/bank_on_trunk.odb $(OPENROAD) -log $(BUILD)/checks/trunk_bank.log \
+	  scripts/check_trunk.tcl
+	grep '^bank gate .* is on trunk net' $(BUILD)/checks/trunk_bank.log
 
 check-slew:
 	@mkdir -p $(BUILD)/checks
@@ -311,6 +325,25 @@ reset-x:
 	@mkdir -p $(BUILD)/checks
 	scripts/reset_x.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/checks/reset_x \
 	  > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; cat $(BUILD)/checks/reset_x.log; exit $$status
+
+# Every unit in formal/release_units.txt proved against its release 1.1
+# RTL, and the proof seen to fail on a unit with a wrong change applied
+EQUIV_OUT           := $(BUILD)/checks/equiv_release
+EQUIV_TRIAL         := tests/cases/equiv/temporal_entry_gate_open.patch
+EQUIV_TRIAL_SPATIAL := tests/cases/equiv/spatial_weight_gate_open.patch
+
+.PHONY: equiv-release equiv-release-fail
+equiv-release:
+	@mkdir -p $(BUILD)/checks
+	formal/equiv_release.sh $(EQUIV_OUT) > $(BUILD)/checks/equiv_release.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/equiv_release.log; exit $$status
+
+equiv-release-fail:
+	@mkdir -p $(BUILD)/checks
+	{ formal/equiv_release.sh $(EQUIV_OUT)/trial temporal $(EQUIV_TRIAL) && \
+	  formal/equiv_release.sh $(EQUIV_OUT)/trial_spatial spatial $(EQUIV_TRIAL_SPATIAL); } \
+	  > $(BUILD)/checks/equiv_release_fail.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/equiv_release_fail.log; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \

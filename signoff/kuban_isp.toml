@@ -38,6 +38,11 @@ workload = "+test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+# Standard-cell power, the sustained power less the SRAMs'
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
