@@ -173,3 +173,148 @@ word layout, the Hsiao (32,26) columns, the line-buffer alternation at widths
 16 and 1,024, the clock-gate test enables, the chains by clock domain, the
 port budgets counted from the mean clock arrival and the ring crossing bound
 were worked through and held.
+
+3. Findings of the power change
+===============================
+
+The plan to lower the sustained power for release 1.2 (bank clock gates,
+operand holds in the spatial filter, a trim of the clock tree and power
+recovery in the eco stage, with the testbench and its cases locked) was
+reviewed in the same way before its RTL changes. The five findings below
+were fixed in the plan. The release run R3 is the release run of release
+1.2 (runs/runs.rst).
+
+.. list-table:: Findings of the power change
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - A bank gate is an ``sg13g2_slgcp_1`` like the unit gates. The clock
+       tree stage took every such cell for a trunk gate, so it would connect
+       a bank gate to a trunk branch and fix it there. The bank is then
+       clocked without its unit's gate, the double-width trunk runs to it,
+       and the trunk check can still pass.
+     - high
+     - Gates are told apart by their clock net. Only the unit gates,
+       clocked from ``pix_clk``, are trunk gates. Bank and stage gates are
+       leaf gates, placed at the mean position of their registers with
+       trees of their own, and hang from their unit gate on a balanced
+       branch (doc/floorplan.rst section 8). ``check_trunk`` fails a bank
+       gate on a trunk net.
+     - ``make check-trunk-fail``: the trunk check fails on a copy of the
+       layout with one bank gate moved onto its unit gate's trunk net, and
+       passes on the layout itself. ``check_trunk`` on the release run R3
+   * - R20
+     - A trim of the leaf buffers judged against the 0.5 ns clock limit at
+       the slow corner passes trees that break the 150 ps clock pin limit
+       of the typical corner (118.6 ps on R2, met through the 0.20 ns sink
+       aim at the slow corner). A shallower tree can also move an SRAM clock
+       advance out of 0.5 to 1.0 ns.
+     - medium
+     - ``flow/clock_trim.tcl`` removes the dummy loads and sizes the last
+       two buffer levels down only as far as every clock pin stays under
+       0.15 ns at placement, for the 0.20 ns aim after routing. The stage
+       stops if an SRAM clock advance leaves 0.55 to 0.95 ns.
+     - the clock pin slew at the typical corner and the SRAM clock
+       advances of the release run R3
+   * - R21
+     - An operand hold keyed on the row or on the blanking holds real
+       pixels, because input rows H and H + 1 produce output rows H - 2 and
+       H - 1, and the first cycles of each horizontal blanking carry the
+       right-edge clamp, the last line buffer write and the drain of the
+       divide.
+     - high
+     - The 13 stage gates of ``u_spatial`` are keyed only on the marker
+       chain ``mark_valid``. The window, the line buffers, the row, column
+       and slot logic and the markers run on every unit edge
+       (specification section 5.5).
+     - workload and size runs of the locked testbench, and the proof of
+       ``spatial`` against release 1.1
+   * - R22
+     - ``equiv`` and ``rtl`` compare the netlist of release 1.2 with its own
+       RTL. Once a feedback multiplexer is removed, an enable stuck open
+       reloads a held word on every gated edge, which neither check judges
+       and the locked testbench may miss.
+     - high
+     - Each changed unit is proved against its release 1.1 RTL at its
+       outputs by a sequential equivalence run (doc/verification.rst
+       section 9), which ``make signoff`` runs. An enable counts as
+       power-only only where its register keeps its load multiplexer.
+     - ``make equiv-release`` in the release run R3, and
+       ``make equiv-release-fail``, in which a FIFO entry gate held open
+       fails the proof of ``temporal`` and a settings gate held open fails
+       the proof of ``spatial``
+   * - R23
+     - The release run of the plan could not pass. The record check holds
+       power within 2% of the committed record, which the change moves by
+       far more. Removing multiplexers takes the placed count below the
+       size band, a pending row fails the release bars, and the two power
+       targets, one for the standard cells and one for the whole block,
+       disagree once the SRAMs' 5.71 mW is added.
+     - high
+     - The candidate build is recorded before the clean release run. The
+       size estimate and its band are corrected for the cells removed and
+       added. The power goal is bound only once a run meets it. The targets
+       are 19.4 mW in standard cells and 25.1 mW in all, as the sign-off
+       command reads them.
+     - the verdicts of the release run R3
+
+4. Findings on release 1.1
+==========================
+
+Three findings of the review of release 1.1 (release run R2) are closed in
+release 1.2.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The integration notes gave the tables of layout P6, not those of the
+       release build, so the clock insertion delays, the power and static
+       drop per rail and the port timing that the top reads came from
+       another layout.
+     - medium
+     - ``make views`` writes these figures with ``flow/views_table.tcl``
+       from the build that it runs on, into a file that says it is
+       generated, and doc/integration.rst section 13 takes them from the
+       release run.
+     - ``make views`` and ``make views-check`` in the release run R3
+   * - R25
+     - The strict antenna probe on R2 read ratios of 250 and 231 at the
+       tonemap SRAM's address inputs, whose nets ran 180 to 225 um on
+       Metal2 from the pin edge. OpenROAD's checker reads those pins from
+       the SRAM's LEF at up to 189 of 200, so its repair left them.
+     - medium
+     - After the first detailed route, every SRAM input whose routed Metal2
+       piece from the pin is over 80 um gets an ``sg13g2_buf_2`` at the pin
+       edge, and the changed nets are routed again
+       (``flow/detail_route.tcl``).
+     - the probe on a copy of R2: ``A_ADDR[4]``, ``A_ADDR[5]``,
+       ``A_ADDR[1]`` and ``A_WEN`` went from 190, 162, 177 and 187 um of
+       Metal2 to 0.7, 1.1, 14.8 and 2.8 um, and their ratios from 250, 231,
+       215 and 201 to 62, 71 and under 20. The probe on the GDS of the
+       release run R3
+   * - R26
+     - The README said that the netlist is proved against the RTL, but the
+       ``rtl`` check notes that 14 of its 19,758 compare points
+       (``u_temporal.out_data[10]`` and 13 more) rest on 20,000 random
+       cycles.
+     - medium
+     - ``u_spatial.product_pair[22]``, a register that synthesis left with
+       its D input tied low and no reset, is no longer registered. The 13
+       points ``u_temporal.out_data[1]`` to ``[13]`` stay undecided because
+       the check's own ABC step stops at 3,000 conflicts, inside the
+       sign-off command. They are listed as a weakness with that reason
+       (doc/verification.rst section 10).
+     - the note of the ``rtl`` check in the release run R3

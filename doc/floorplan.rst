@@ -41,6 +41,16 @@ table.
    die                            2,343.36 x 1,580.04 um
    ============================== ====================================
 
+The RTL of release 1.2 synthesises to a smaller netlist (specification
+section 10.4), and the floorplan records 553,715 um\ :sup:`2` of cells, so
+the core is 2,284.32 x 1,523.34 um (4,759 sites x 403 rows) and the die
+2,324.64 x 1,568.70 um, at a starting utilization of 44.99% (candidate
+layout C2). The macros keep their rule. Those at the south and west edges
+keep their positions in the core, those placed from the north and east
+edges move with those edges (LB0 to LB3 and TT by 11.34 um south, TT, HIST
+and PAL by 18.72 um west), and PAL stays midway between HIST and TT. The
+other figures of this document are those of release 1.1.
+
 The margins hold the supply ring (section 5), which needs
 3.0 + 4.8 + 2.4 + 4.8 = 15.0 um outside the core. The north and south
 margins are whole rows because initialize_floorplan snaps the core origin to
@@ -241,17 +251,25 @@ constrained in both modes. The minimum delays are 0 ns.
 ``pix_clk`` enters on Metal4 in the south opening, at x = 1471.20 um. A
 root buffer (sg13g2_buf_16) stands in the row at the pin and drives the
 trunk net. Two branch buffers (sg13g2_buf_8) stand at the mean position of
-the gates west and east of the pin, and each drives the clock pins of its
-gates. A third buffer above the root drives the ungated registers, which
-are the input capture registers and the registers of the gate enables.
-Every net from the pin to a gate is a trunk net. It carries the
+the unit gates west and east of the pin, and each drives the clock pins of
+its gates. A third buffer above the root drives the ungated registers,
+which are the input capture registers and the registers of the unit gate
+enables. Every net from the pin to a unit gate is a trunk net. It carries the
 non-default rule ``clock_trunk``, with twice the Metal4 and Metal5 width
 (0.40 um) and twice their spacing (0.42 um), and routes on Metal4
 (north-south) and Metal5 (east-west) only.
 
-Each unit has one clock gate (sg13g2_slgcp_1), which the script places at
-the mean position of the registers that it clocks and then fixes. The tree
-builder drives each gated clock below its gate and the ungated branch
+Each unit has one unit gate (sg13g2_slgcp_1, ``<unit>.u_gate.u_cell``),
+which the script places at the mean position of the registers that it
+clocks and then fixes. Only the unit gates, clocked from ``pix_clk``, are
+trunk gates. The bank and stage gates of the specification (section 5.5)
+are clocked from their unit gate and are leaf gates. The script tells the
+two kinds apart by their clock net, places each leaf gate at the mean
+position of its registers and builds a tree below it. The leaf gates of a
+unit hang from its gate on a branch of their own (``<unit>_banks``), which
+is balanced to within 0.12 ns of the mean latency of the unit's registers.
+``scripts/check_trunk.tcl`` fails on a bank gate found on a trunk net. The
+tree builder drives each gated clock below its gate and the ungated branch
 below its buffer, with clusters of at most 8 sinks, at most 60 um across,
 and buffers at most 200 um apart, so that every driver in the tree has a
 fanout of 8 or less. ``ring_clk`` gets a tree of its own from its pin on
@@ -264,7 +282,7 @@ right after the faster gates, and ahead of the ungated branch, until every
 branch is within 0.12 ns of the slowest. The balance buffers stand below
 the gates rather than on the trunk, because the router wires a net between
 two abutting buffers on Metal2 and Metal3 whatever its layer range. Each
-gate and trunk buffer keeps two free sites on either side and stands at
+unit gate and trunk buffer keeps two free sites on either side and stands at
 least 8 um from every TopMetal1 strap. The grid drops a via stack from each
 strap to every row rail, and beside such a column the double-width trunk
 reached its pins only by jogs of 5.8 to 9.6 um on Metal3.
@@ -349,6 +367,12 @@ repair after the tree added 207 buffers, of which 34 drive SRAM inputs, and
 after global routing the layout holds 458, of which 64 drive SRAM inputs.
 These advances are read on placed wires. The figures on the routed and
 extracted tree have not been measured.
+
+After balancing, ``flow/clock_trim.tcl`` removes the tree builder's dummy
+loads and sizes the buffers of the last two levels down to the smallest
+size that keeps every clock pin under 0.15 ns at placement, which leaves
+room for the 0.20 ns sink aim after routing. The stage stops if an SRAM
+clock advance then lies outside 0.55 to 0.95 ns.
 
 9. Floorplan check
 ==================

@@ -9,7 +9,9 @@ KUBAN-ISP integration notes
 1. Block
 ========
 
-``kuban_isp`` is a hard block of 2,343.36 x 1,580.04 um on IHP SG13G2 with
+``kuban_isp`` is a hard block of 2,324.64 x 1,568.70 um (release 1.2; release
+1.1 was 2,343.36 x 1,580.04 um, so the pin positions of the pin map moved
+with the edges) on IHP SG13G2 with
 its own power grid, ten SRAMs and full scan. The pixel pipeline runs on
 ``pix_clk`` at 100 MHz and the register ring on ``ring_clk`` at 20 MHz. The
 SoC top places it as a macro, feeds its supplies at its TopMetal2 pins and

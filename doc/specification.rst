@@ -517,13 +517,121 @@ The clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 5.5 Clock gating
 ----------------
 
-Each unit has one clock gate, open while a pixel, a table operation or a
-register access is in the unit and for the cycles that it needs to drain.
-Only the input capture registers and the gate enables run on the ungated
-clock. ``regs`` opens its gate only for a ring access, a status event or the
-shadow copy. With the sensor stopped and the clocks running, only the
-clock trunk, the input registers, the gate enables and the ring domain
-toggle.
+The clock is gated at two levels. Each ``pix_clk`` unit has one unit gate
+(``u_gate``), clocked from the ungated ``pix_clk`` and open while a pixel,
+a table operation or a register access is in the unit and for the cycles
+that it needs to drain. Only the input capture registers and the unit gate
+enables run on the ungated clock. ``regs`` opens its gate only for a ring
+access, a status event or the shadow copy. With the sensor stopped and the
+clocks running, only the clock trunk, the input registers, the unit gate
+enables and the ring domain toggle.
+
+Below the unit gate, register banks that load rarely have a bank gate of
+their own, and the stages of the spatial filter after the window have stage
+gates. Both are ``clock_gate`` wrappers clocked from the unit's gated clock,
+with the test enable on ``scan_en``. The enable of a bank gate is the load
+condition that the bank had in release 1.1, so the bank loads on the same
+edges as before and its feedback multiplexer is removed. An enable stuck
+open is therefore a functional fault in every gated bank, and the
+equivalence proof against release 1.1 covers it (doc/verification.rst
+section 9). An enable counts as power-only only where its register keeps
+its load multiplexer. The bank gates are listed in the following table, in
+which ``list_restart`` is ``!run | frame_sof``.
+
+.. table:: Bank gates
+
+   =================== ====================================== ======= =========================== ================================
+   unit                registers                              flops   gate                        enable
+   =================== ====================================== ======= =========================== ================================
+   ``u_temporal``      ``u_fetch_fifo`` and ``u_store_fifo``, 17 each ``g_entry[i].u_entry_gate`` ``push && write_index == i``
+                       39 entries each (``g_entry[i].value``)
+   ``u_temporal``      ``alpha``, ``shift``                   32 + 4  ``u_alpha_gate``            ``run && in_valid && in_sof``
+   ``u_temporal``      ``debt``                               20      ``u_debt_gate``             ``!run ||
+                                                                                                  (pixel_valid && pixel_sof) ||
+                                                                                                  debt_up || debt_down``
+   ``u_spatial``       ``weight_setting``, ``shift_setting``  32 + 4  ``u_weight_gate``           ``run && in_valid && in_sof``
+   ``u_histogram``     ``plateau``                            20      ``u_plateau_gate``          ``frame_first``
+   ``u_defect.u_list`` ``g_slot[0..4].value``                 26 each ``g_slot[i].u_slot_gate``   ``pop | fill_in_place``
+   ``u_defect.u_list`` ``read_ptr``                           11      ``u_pointer_gate``          ``list_restart | dl_read``
+   ``u_defect.u_list`` ``last_addr``                          20      ``u_last_gate``             ``!list_restart & push``
+   ``u_defect.u_list`` ``count_corrected``                    11      ``u_corrected_gate``        ``list_restart |
+                                                                                                  (read_3 & entry_corrected)``
+   ``u_defect.u_list`` ``count_uncorrectable``                11      ``u_uncorrectable_gate``    ``list_restart |
+                                                                                                  (read_3 & entry_uncorrectable)``
+   ``u_defect.u_list`` ``count_order``                        10      ``u_order_gate``            ``list_restart | order_error``
+   ``u_defect.u_list`` ``dl_counts``                          32      ``u_counts_gate``           ``run & active & list_end``
+   =================== ====================================== ======= =========================== ================================
+
+The 93 bank gates clock 1,663 flops, 1,326 of them in the FIFO entries. The other enable registers keep their multiplexers, for the
+reasons below.
+
+- ``regs`` gains nothing, because its unit gate is closed in 99.95% of
+  the sustained cycles. The write enable of its settings is also decoded
+  from the request words held by the ring side.
+- ``ring_node`` has no unit gate, and its enable registers draw about
+  0.03 mW.
+- The pass registers of the histogram's table build load in 21 to 43% of
+  the workload cycles, too often for a gate to pay.
+- Banks that load with every pixel, and banks of fewer than 8 flops, would
+  save less than their gate costs.
+
+The 13 stage gates of ``u_spatial`` hold the operands of each stage still
+while no pixel is in it. Stage k loads the data of a pixel on the edge
+after ``mark_valid[k - 1]`` is 1, and is read only while ``mark_valid[k]``
+is 1, so its gate is opened by ``mark_valid[k - 1]`` alone. The stages and
+their gates are listed in the following table.
+
+.. table:: Stage gates of u_spatial
+
+   ====== ================================== ==================================================== =====================
+   stage  gate                               registers                                            enable
+   ====== ================================== ==================================================== =====================
+   1      ``u_centre_gate``                  centre copies (``g_centre[*].copy``)                 ``mark_valid[0]``
+   2      ``u_difference_gate``              differences of the weighting units, centre bypass    ``mark_valid[1]``
+   3      ``u_index_gate``                   weight indices of the weighting units, centre bypass ``mark_valid[2]``
+   4      ``u_product_gate``                 ``product_mid``, ``weight_mid``, centre bypass       ``mark_valid[3]``
+   5      ``u_pair_gate``                    ``pair_sum``, ``pair_carry``, ``weight_total``,      ``mark_valid[4]``
+                                             centre bypass
+   6      ``u_numerator_gate``               ``numerator``, ``divisor``, ``divisor3``, centre     ``mark_valid[5]``
+                                             bypass, zero flag
+   7 - 13 ``u_divide.g_step[k].u_step_gate`` divide step k, centre bypass, zero flag              ``mark_valid[k - 1]``
+   ====== ================================== ==================================================== =====================
+
+The stage gates clock 1,314 flops. Their enables never use the row, the
+column or the blanking. The window shift, the line buffers, the row, column
+and slot logic and the markers run on every edge of the unit clock, because
+the first cycles of each horizontal blanking carry the right-edge clamp, the
+last line buffer write and the drain of the divide, and input rows H and
+H + 1 produce output rows H - 2 and H - 1. Between pixels a stage keeps the
+operands of its last pixel, where release 1.1 loaded unwritten line buffer
+words, so the stage registers of the two releases are equal only while
+``mark_valid[k]`` is 1. The outputs of the unit are equal to those of
+release 1.1 in every cycle.
+
+Every SRAM is enabled only for a real access, with the enables below.
+
+.. table:: SRAM enables
+
+   ============ =====================================================
+   macro        enable
+   ============ =====================================================
+   LB0          ``in_valid``
+   LB1          ``lb_read | lb1_write_2``
+   DL           ``tbl_req | list_read``
+   LB2 to LB5   ``lb_enable``
+   HIST, port A read on ``accept`` and in passes 1 and 2 of the build
+   HIST, port B write on ``s2_write``
+   TT           ``tt_write | (s1_valid & frame_table)``
+   PAL          ``tbl_req | in_valid``
+   ============ =====================================================
+
+The spatial line buffers are also read in the top rows of the frame, where
+``row_select`` discards the words. Those reads stay, because leaving them
+out would key the enable on the row.
+
+The unit gates are trunk gates. The bank and stage gates are leaf gates of
+their unit's tree, placed by the clock tree stage at the mean position of
+their registers (doc/floorplan.rst section 8).
 
 6. Memories
 ===========
@@ -559,8 +667,8 @@ Every ``pix_clk`` unit has the inputs ``clk`` (ungated ``pix_clk``),
 ``run_toggle``. ``run`` is CTRL.RUN as registered by ``regs``, and
 ``run_toggle`` is high for one cycle, the first cycle in which ``run`` has
 its new value. While ``run`` is 0 a unit clears its state at each clock
-edge, and every gate enable includes ``run_toggle`` so that the clear is
-clocked.
+edge, and every unit gate enable includes ``run_toggle`` so that the clear
+is clocked.
 
 A pixel stream has ``valid``, ``sof`` (pixel (0, 0)), ``eol`` (last pixel
 of each row), ``eof`` (last pixel of row H - 1), ``err`` (with ``eof``: the
@@ -792,7 +900,69 @@ yet. The band allows the hold buffers to double, another 458 cells or
    layout P5                    40,129 cells
    ============================ ==================
 
-``scripts/check_size.tcl`` holds the placed count of a layout to this band,
-together with the starting utilization of 45% within 0.5 points and the
-ten macros, and prints the cells by kind in the form of the table in
-section 10.2.
+``scripts/check_size.tcl`` holds the placed count of a layout to the band
+of section 10.4, together with the starting utilization of 45% within 0.5
+points and the ten macros, and prints the cells by kind in the form of the
+table in section 10.2.
+
+10.4 Release 1.2
+----------------
+
+The bank and stage gates of section 5.5 change the count in both
+directions, so the estimate is corrected by kind. The RTL of release 1.2
+synthesises to 30,977 standard cells. The logic and flops fall by 2,110,
+because the gated banks lose their feedback multiplexers (2,143 ``mux2``
+cells become 933) and the enable logic around them, and one flop goes with
+bit 22 of the first product sum row. The clock gates rise from 8 to 114,
+and the buffers left by mapping fall from 1,474 to 1,168. The growth of
+each kind was read on the candidate layout C2 of release 1.2 (runs/runs.rst)
+and is compared with layout P5 in the following table.
+
+.. table:: Cells by kind, release 1.2 (C2) against release 1.1 (P5)
+
+   =========================== ========= ========= ======= ======= ===========================
+   kind                        synthesis synthesis growth  growth  reason of the change
+                               1.1       1.2       P5      C2
+   =========================== ========= ========= ======= ======= ===========================
+   logic and flops             31,781    29,671    0       0       feedback multiplexers
+                                                                   removed
+   buffers left by mapping     1,474     1,168     -1,474  -1,168  fewer enable nets
+   tie cells                   24        24        +1,244  +1,243
+   repair and port buffers     0         0         +4,945  +4,767  smaller netlist
+   hold buffers                0         0         +458    +1,059  gated registers arrive
+                                                                   at their own latency
+   clock buffers, gates, loads 8         114       +1,605  +1,627  trees below 106 gates,
+                                                                   no dummy loads
+   scan hop buffers            0         0         (110)   +106
+   antenna diodes              0         0         +64     +96
+   total                       33,287    30,977    +6,842  +7,730
+   =========================== ========= ========= ======= ======= ===========================
+
+The hold buffers more than double because a register behind a bank or
+stage gate is clocked through the gate and a tree of its own, so its
+arrival differs from the unit's other registers by up to 0.2 ns more than
+before, and hold repair mends the paths between them. The clock kind gains
+the trees below the bank and stage gates and loses the 645 dummy loads that
+the clock trim removes.
+
+   30,977 - 1,168 + 1,243 + 4,767 + 1,059 + 1,627 + 106 + 96 = 38,707
+
+The block therefore holds about 38,700 standard cells as placed, which
+replaces the estimate of 40,200 of release 1.1. The band stays at 2% either
+side for the reasons of section 10.3, because the kinds that follow
+placement and routing are the same.
+
+.. table:: Cell count, release 1.2
+
+   ============================ ==================
+   figure                       value
+   ============================ ==================
+   estimate                     38,700 cells
+   band                         37,926 to 39,474
+   layout C2                    38,707 cells
+   ============================ ==================
+
+The core is sized at the floorplan from the synthesised area at the
+starting utilization of 45%, so the smaller netlist gives a smaller core
+and die, 2,324.64 x 1,568.70 um against 2,343.36 x 1,580.04 um in release
+1.1, within the outline limit of 3,703,000 um2.

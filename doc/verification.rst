@@ -99,8 +99,8 @@ the cases that it reads and the review findings that it covers.
    run                 stimulus and checks                                              cases            findings
    =================== ================================================================ ================ ==========
    ``workload``        all frames at the minimum blanking, every pixel, word and        workload         R1, R5,
-                       register checked. Prints ``workload_start_ns`` (first                             R6, R10
-                       ``sen_sof``), ``workload_end_ns`` (last output pixel),
+                       register checked. Prints ``workload_start_ns`` (first                             R6, R10,
+                       ``sen_sof``), ``workload_end_ns`` (last output pixel),                            R21
                        ``throughput_pct`` (lowest row, percent) and ``cycles``
    ``idle``            two frames checked, then the sensor stops with the clocks        workload         R1, R10
                        running and no fetch is offered. From 3,000 cycles after the
@@ -150,12 +150,15 @@ the cases that it reads and the review findings that it covers.
                        packets, a packet sent while one is held, partial packets,
                        and the shadow registers written while frames run
                        (section 6)
-   ``size``            the narrowest and the widest frame, all units active             size_min,        R1, R5
-                                                                                        size_max
+   ``size``            the narrowest and the widest frame, all units active             size_min,        R1, R5,
+                                                                                        size_max         R21
    =================== ================================================================ ================ ==========
 
 Findings R7, R11, R12 and R13 concern timing, netlist structure and the
 floorplan and are covered by the flow and sign-off, not by this testbench.
+Of the findings of release 1.2, R21 is covered by the workload and size
+runs, and R19, R20 and R22 to R26 by the flow, the project's own checks and
+the equivalence proof of section 9.
 The fault of R16, a held word sampled while it changes, cannot appear in
 zero-delay simulation, so no run covers it.
 
@@ -315,21 +318,25 @@ sign-off run S4 (layout P5).
 ==================
 
 The mutants below survive every run and are left as they are, because no
-input within the specification makes them change a port. The numbers are
-those of the draw in sign-off run S4, which caught 28 of 30 mutants and 18
-of 20 in control logic.
+input within the specification makes them change a port, or because the
+change lies in a gate enable that the equivalence proof of section 9
+covers. Mutants 0 to 97 are numbered, with their lines, as in the draw of
+sign-off run S4 on release 1.1, which caught 28 of 30 mutants and 18 of 20
+in control logic. Mutant 100 is numbered as in a draw on the RTL of release
+1.2. The list of release 1.2 is the one of the draw in the release run R3.
 
 .. table:: Known survivors
 
-   ====== ========================= ============================================
-   mutant place                     change
-   ====== ========================= ============================================
-   0      ``rtl/spatial.sv:174``    ``even_delay`` loses its reset
-   5      ``rtl/sensor_if.sv:75``   ``evt_sof_early`` inverted in
-                                    ``event_pending``
-   90     ``rtl/defect.sv:421``     ``valid_1`` stuck at 0 in ``pipe_busy``
-   97     ``rtl/temporal.sv:223``   latch condition of ``alpha`` inverted
-   ====== ========================= ============================================
+   ====== ========================== ============================================
+   mutant place                      change
+   ====== ========================== ============================================
+   0      ``rtl/spatial.sv:174``     ``even_delay`` loses its reset
+   5      ``rtl/sensor_if.sv:75``    ``evt_sof_early`` inverted in
+                                     ``event_pending``
+   90     ``rtl/defect.sv:421``      ``valid_1`` stuck at 0 in ``pipe_busy``
+   97     ``rtl/temporal.sv:223``    latch condition of ``alpha`` inverted
+   100    ``rtl/defect_list.sv:204`` ``list_end`` inverted in ``counts_load``
+   ====== ========================== ============================================
 
 **Mutant 0.** ``even_delay`` only selects, for the column entering the spatial
 window, between the line buffer output and its hold register. It is still
@@ -369,6 +376,152 @@ blanking of frame 1 set 48 cycles below the minimum, the shadow test fails
 on this mutant in the last pixels of frame 1 and passes on the design, so the
 test will catch it if the pipeline ever grows by that much.
 
+**Mutant 100.** ``counts_load`` is the enable of ``u_counts_gate``, which
+clocks ``dl_counts`` (DL_COUNT). With ``list_end`` inverted the gate is
+open in every cycle of a list except the one in which it ends. ``dl_counts``
+then follows the live counts while a list runs, keeps them when RUN falls
+in the middle of a list, and at the end of a list holds the counts of the
+cycle before ``list_end``. Those differ from the final counts only where
+the last entry's count event is taken in that cycle. The testbench reads
+DL_COUNT only after a list has run to its end, and none of its lists ends
+that way, so only a read in the middle of a list or after a stop would see
+the mutant. The bank has no load multiplexer, so this enable is
+functional, and the equivalence proof of section 9 compares ``dl_counts``
+with release 1.1 at every step.
+
 Mutant 103 (``rtl/regs.sv:344``, shadow copy condition of TF_ALPHA inverted)
 was a survivor too. The shadow test of section 6 fails on it from pixel
 (0, 0) of frame 1, because set 1 then acts one frame early.
+
+9. Equivalence with release 1.1
+===============================
+
+The sign-off command's ``equiv`` and ``rtl`` checks compare the netlist with
+the RTL of the same release, and the locked testbench may miss an enable
+that loads a held word too often. Each unit whose RTL changed in release
+1.2 is therefore proved against the same unit of release 1.1 (commit
+ac27f41) by a sequential equivalence run. ``make equiv-release`` runs the
+proofs from ``formal/``, and ``make signoff`` runs it with the project's
+own checks. The target fails on a failed, undecided or timed-out proof, and
+on any RTL file changed since ac27f41 that no listed unit holds.
+
+For each unit a miter holds the release 1.1 unit and the release 1.2 unit
+with shared inputs, and asserts that every output is equal at every step
+after reset. For ``temporal``, ``defect`` and ``histogram`` the proof runs
+in SBY with ``multiclock on``, so every clock is an input sampled at each
+step and a gated clock rises only where the clock gate latch lets it. The
+engine is ``abc`` with signal correspondence (``scorr``), which merges the
+registers that it proves equal by induction, followed by PDR on the rest.
+A counterexample is replayed with z3 (``aigsmt z3``). The installed Yices is
+never used, because it can pass a false property on wide sums.
+
+``spatial`` needs its stage assertions to be inductive in one step per
+clock edge, which the sampled clocks of ``multiclock`` break. Its model
+therefore turns every gated clock into the load enable of its flops on the
+one root clock: a flop behind a chain of gates loads on an edge exactly when
+every enable of the chain was 1 before it. This holds because each gate
+enable settles before the rising edge, which the sign-off clock gating
+checks require, and a stuck-open enable still loads its flops on every
+edge. The outputs and stage assertions are combined into one property
+(``orpos``), ``scorr`` proves it by induction with the property as a
+constraint, and PDR then closes it. A register records whether every
+assertion held in the step before, and the miter assumes it. The first step
+at which any assertion fails still meets that assumption, so the failure is
+still found.
+
+The proof rests on the conditions below.
+
+.. table:: Conditions of the proof
+
+   ========================== ==========================================================
+   item                       condition
+   ========================== ==========================================================
+   ``scan_en``                tied to 0. Shift mode is covered by the scan shift check
+                              through every chain
+   resets                     asserted in the first step, free after it
+   registers without reset    start from the same arbitrary value on both sides where
+                              the name is the same, and at 0 where the register is
+                              renamed or new
+   SRAM macros                cut. Their read data is one input shared by both sides,
+                              and every other macro pin is compared as an output
+   spatial stage registers    asserted equal while ``mark_valid[k]`` is 1, for each
+                              stage k, and the unchanged state asserted equal at every
+                              step (``formal/spatial_helpers.txt``). These assertions
+                              are proved with the outputs, never assumed
+   spatial clock gates        modelled as load enables on the root clock, valid while
+                              every gate enable settles before the rising edge
+   ========================== ==========================================================
+
+Because the SRAMs are cut, the proof also shows that every macro sees the
+same enables, addresses and write data as in release 1.1. The stage
+assertions of ``u_spatial`` are needed because its stage registers hold
+between pixels where those of release 1.1 load unwritten line buffer words,
+so they pair with release 1.1 only while a pixel is in them.
+
+The proofs of the release run R3 are listed below.
+
+.. table:: Equivalence with release 1.1, release run R3
+
+   ================ ============================================== ========= ==========
+   unit             changed                                        verdict   time (s)
+   ================ ============================================== ========= ==========
+   ``temporal``     FIFO entry, settings and debt bank gates
+   ``defect``       list slot, pointer, address and count gates
+   ``histogram``    plateau gate
+   ``spatial``      settings gate, 13 stage gates, bit 22 of the
+                    first product sum row no longer registered
+   ================ ============================================== ========= ==========
+
+``make equiv-release-fail`` shows that the proof finds a wrong enable. It
+applies ``tests/cases/equiv/temporal_entry_gate_open.patch``, which holds
+one FIFO entry gate of ``temporal`` open, and
+``tests/cases/equiv/spatial_weight_gate_open.patch``, which holds the
+settings gate of ``spatial`` open, each to a copy of the work tree, and
+passes only if both proofs fail. On the work tree of commit 0498458 the
+first failed at step 14 on ``evt_fetch_sof_unexpected`` after 39 s and the
+second at step 2 on ``shift_setting`` after 125 s.
+
+A wrong stage enable of ``spatial`` (the product pair gate opened one stage
+late) was tried by hand and not found. Its effect reaches an output only
+after three input rows and five stages, deeper than the bounded search
+reached, and PDR timed out after 900 s. An undecided proof fails the
+target, so such a change cannot pass it, but the proof does not give a
+counterexample for it.
+
+The proof does not cover shift mode, the units that did not change
+(``sensor_if``, ``tonemap``, ``palette``, ``regs``, ``ring_node``), the
+contents of the SRAMs, or start states in which a renamed register without
+reset holds a value other than 0. The netlist is compared with the RTL of
+release 1.2 by the sign-off command (section 10), and the timing of the
+gate enables by the sign-off timing checks.
+
+10. Netlist against the RTL
+===========================
+
+The sign-off command's ``rtl`` check compares the netlist with the RTL. In
+release run R2, 14 of its 19,758 compare points rested on 20,000 random
+cycles and not on a proof. This remains a listed weakness for 13 of them.
+
+Those 13 points are ``u_temporal.out_data[1]`` to ``out_data[13]``, the
+next states of ``out_word[3]`` to ``out_word[15]``. ``out_word`` is bits
+19:4 of the blend sum 16 h + 8 + k d (section 3.4 of the specification), a
+shift-add that ABC restructures. The check's own ABC step stops at 3,000
+conflicts, as its log shows::
+
+   &fraig -x -C 3000; &sat -a -z -C 3000
+
+and its leftover miter has 13 live outputs. With a limit of 100,000
+conflicts the same ABC command proves all 13 equal in 3 s. That was a
+diagnostic run outside the repository and is not a check of the project.
+The limit lies inside the sign-off command, so the points stay undecided
+there. Registering the blend as a carry-save pair could let the check
+decide them, but it would add flops and power, so the design was not changed.
+The gate-level testbench runs of section 7 exercise these bits on every
+netlist.
+
+The fourteenth point, ``u_spatial.product_pair[22]``, was a register that
+synthesis left with its D input tied low and no reset, which the check
+cannot decide. Bit 22 of the first product sum row is 0 for every window,
+and release 1.2 no longer registers it. The note of the ``rtl`` check in
+the release run R3 gives the compare points of release 1.2 that rest on
+random cycles.

@@ -32,6 +32,8 @@ column give the cause and fix of each run that decided something.
    S5    on P6        sign-off       +1.456    0        +0.129    0          0      40,309        748,723      p6_closure
    R1    42d609a      release        +1.431    0        +0.116    0          0      40,287        748,567      r1_release
    R2    2e76f46      release        +1.356    0        +0.124    0          0      40,253        747,921      r2_release
+   C1    fec58e1+     sign-off       +0.973    0        +0.087    0          0      38,741        717,666      c1_candidate
+   C2    8fbf378      record         +0.994    0        +0.096    0          n/a    38,707        717,044      c1_candidate
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -44,4 +46,6 @@ column counts the router's markers for a flow run and the kit deck's for a
 sign-off run. R1 is the release run from a clean checkout, with its
 sign-off figures, and its record names the clean builds that were stopped.
 R2 is the release run after the trunk diodes and the slew aim repair; its
-own checks all pass.
+own checks all pass. C1 and C2 are the candidate builds of release 1.2
+(bank and stage gates, clock trim); C2's sign-off figures are those of its
+record run, which left out the decks.

@@ -38,10 +38,17 @@ workload = "+test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# Standard-cell power, the sustained power less the SRAMs'
+# Release 1.2 power targets, bound once the candidate build C2 met them:
+# standard-cell power 20% below R2's 24.27 mW, and the sustained power with
+# the SRAMs kept at R2's 5.71 mW
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
+max    = 19.4
+
+[[goal]]
+figure = "power_mw"
+max    = 25.1
 
 # ---------------------------------------------------------------------------
 # Macros
