@@ -27,7 +27,7 @@ column give the cause and fix of each run that decided something.
    P4    a68279f      final, GDS     +1.518    0        -0.013    0          0      40,136        746,851      p4_route
    S3    on P4        sign-off       +1.473    0        +0.040    0          0      40,136        746,851      p4_route
    P5    f0487da      final, GDS     +1.449    0        -0.009    0          0      40,129        746,970      p5_route
-   S4    on P5        no decks       +1.394    0        +0.050    0          n/a    40,129       746,970      p5_route
+   S4    on P5        no decks       +1.394    0        +0.050    0          n/a    40,129        746,970      p5_route
    P6    6a5d419      final, GDS     +1.230    0        +0.100    0          0      40,309        748,723      p6_closure
    S5    on P6        sign-off       +1.456    0        +0.129    0          0      40,309        748,723      p6_closure
    R1    42d609a      release        +1.431    0        +0.116    0          0      40,287        748,567      r1_release
