@@ -208,7 +208,8 @@ were fixed in the plan. The release run R3 is the release run of release
        gate on a trunk net.
      - ``make check-trunk-fail``: the trunk check fails on a copy of the
        layout with one bank gate moved onto its unit gate's trunk net, and
-       passes on the layout itself. ``check_trunk`` on the release run R3
+       passes on the layout itself. ``check_trunk`` on the release run R3:
+       8 unit gates, 106 bank and stage gates, none on a trunk net
    * - R20
      - A trim of the leaf buffers judged against the 0.5 ns clock limit at
        the slow corner passes trees that break the 150 ps clock pin limit
@@ -221,7 +222,8 @@ were fixed in the plan. The release run R3 is the release run of release
        0.15 ns at placement, for the 0.20 ns aim after routing. The stage
        stops if an SRAM clock advance leaves 0.55 to 0.95 ns.
      - the clock pin slew at the typical corner and the SRAM clock
-       advances of the release run R3
+       advances of the release run R3: 120.2 ps at the typical corner
+       (limit 150 ps) and 0.658 to 0.935 ns
    * - R21
      - An operand hold keyed on the row or on the blanking holds real
        pixels, because input rows H and H + 1 produce output rows H - 2 and
@@ -245,7 +247,8 @@ were fixed in the plan. The release run R3 is the release run of release
        outputs by a sequential equivalence run (doc/verification.rst
        section 9), which ``make signoff`` runs. An enable counts as
        power-only only where its register keeps its load multiplexer.
-     - ``make equiv-release`` in the release run R3, and
+     - ``make equiv-release`` in the release run R3 (four units proved,
+       the longest, ``spatial``, in 214 s), and
        ``make equiv-release-fail``, in which a FIFO entry gate held open
        fails the proof of ``temporal`` and a settings gate held open fails
        the proof of ``spatial``
@@ -262,7 +265,9 @@ were fixed in the plan. The release run R3 is the release run of release
        added. The power goal is bound only once a run meets it. The targets
        are 19.4 mW in standard cells and 25.1 mW in all, as the sign-off
        command reads them.
-     - the verdicts of the release run R3
+     - the verdicts of the release run R3: SIGNOFF PASS with the record
+       and both power goals, the release bars, 38,707 cells in the band,
+       every own check
 
 4. Findings on release 1.1
 ==========================
@@ -289,7 +294,9 @@ release 1.2.
        from the build that it runs on, into a file that says it is
        generated, and doc/integration.rst section 13 takes them from the
        release run.
-     - ``make views`` and ``make views-check`` in the release run R3
+     - ``make views`` and ``make views-check`` in the release run R3, which
+       wrote the table of doc/integration.rst section 13 and passed at
+       every mode and corner
    * - R25
      - The strict antenna probe on R2 read ratios of 250 and 231 at the
        tonemap SRAM's address inputs, whose nets ran 180 to 225 um on
@@ -303,8 +310,9 @@ release 1.2.
      - the probe on a copy of R2: ``A_ADDR[4]``, ``A_ADDR[5]``,
        ``A_ADDR[1]`` and ``A_WEN`` went from 190, 162, 177 and 187 um of
        Metal2 to 0.7, 1.1, 14.8 and 2.8 um, and their ratios from 250, 231,
-       215 and 201 to 62, 71 and under 20. The probe on the GDS of the
-       release run R3
+       215 and 201 to 62, 71 and under 20. The probe on the GDS of
+       candidate C2, whose layout R3 repeats: two gates at 205.6 and
+       205.4, none over 220 (R2: six over 200, highest 251.1)
    * - R26
      - The README said that the netlist is proved against the RTL, but the
        ``rtl`` check notes that 14 of its 19,758 compare points
@@ -317,4 +325,5 @@ release 1.2.
        the check's own ABC step stops at 3,000 conflicts, inside the
        sign-off command. They are listed as a weakness with that reason
        (doc/verification.rst section 10).
-     - the note of the ``rtl`` check in the release run R3
+     - the note of the ``rtl`` check in the release run R3: 13 of 19,740
+       compare points on random cycles, the 13 of the temporal blend

@@ -322,8 +322,10 @@ input within the specification makes them change a port, or because the
 change lies in a gate enable that the equivalence proof of section 9
 covers. Mutants 0 to 97 are numbered, with their lines, as in the draw of
 sign-off run S4 on release 1.1, which caught 28 of 30 mutants and 18 of 20
-in control logic. Mutant 100 is numbered as in a draw on the RTL of release
-1.2. The list of release 1.2 is the one of the draw in the release run R3.
+in control logic. The draw of the release run R3 on release 1.2 caught 28
+of 30 and 18 of 20, and its survivors are 0 (now at
+``rtl/spatial.sv:187``), 5, 90 (now at ``rtl/defect.sv:422``) and 101,
+numbered as in that draw. Mutant 97 was not drawn there.
 
 .. table:: Known survivors
 
@@ -335,7 +337,7 @@ in control logic. Mutant 100 is numbered as in a draw on the RTL of release
                                      ``event_pending``
    90     ``rtl/defect.sv:421``      ``valid_1`` stuck at 0 in ``pipe_busy``
    97     ``rtl/temporal.sv:223``    latch condition of ``alpha`` inverted
-   100    ``rtl/defect_list.sv:204`` ``list_end`` inverted in ``counts_load``
+   101    ``rtl/defect_list.sv:204`` ``list_end`` inverted in ``counts_load``
    ====== ========================== ============================================
 
 **Mutant 0.** ``even_delay`` only selects, for the column entering the spatial
@@ -376,7 +378,7 @@ blanking of frame 1 set 48 cycles below the minimum, the shadow test fails
 on this mutant in the last pixels of frame 1 and passes on the design, so the
 test will catch it if the pipeline ever grows by that much.
 
-**Mutant 100.** ``counts_load`` is the enable of ``u_counts_gate``, which
+**Mutant 101.** ``counts_load`` is the enable of ``u_counts_gate``, which
 clocks ``dl_counts`` (DL_COUNT). With ``list_end`` inverted the gate is
 open in every cycle of a list except the one in which it ends. ``dl_counts``
 then follows the live counts while a list runs, keeps them when RUN falls
@@ -465,10 +467,10 @@ The proofs of the release run R3 are listed below.
    ================ ============================================== ========= ==========
    unit             changed                                        verdict   time (s)
    ================ ============================================== ========= ==========
-   ``temporal``     FIFO entry, settings and debt bank gates
-   ``defect``       list slot, pointer, address and count gates
-   ``histogram``    plateau gate
-   ``spatial``      settings gate, 13 stage gates, bit 22 of the
+   ``temporal``     FIFO entry, settings and debt bank gates        pass      29
+   ``defect``       list slot, pointer, address and count gates     pass      8
+   ``histogram``    plateau gate                                   pass      4
+   ``spatial``      settings gate, 13 stage gates, bit 22 of the   pass      214
                     first product sum row no longer registered
    ================ ============================================== ========= ==========
 
@@ -477,9 +479,9 @@ applies ``tests/cases/equiv/temporal_entry_gate_open.patch``, which holds
 one FIFO entry gate of ``temporal`` open, and
 ``tests/cases/equiv/spatial_weight_gate_open.patch``, which holds the
 settings gate of ``spatial`` open, each to a copy of the work tree, and
-passes only if both proofs fail. On the work tree of commit 0498458 the
-first failed at step 14 on ``evt_fetch_sof_unexpected`` after 39 s and the
-second at step 2 on ``shift_setting`` after 125 s.
+passes only if both proofs fail. In the release run R3 the first failed at
+step 14 on ``evt_fetch_sof_missing`` after 32 s and the second at step 2 on
+``shift_setting`` after 95 s.
 
 A wrong stage enable of ``spatial`` (the product pair gate opened one stage
 late) was tried by hand and not found. Its effect reaches an output only
@@ -522,6 +524,9 @@ netlist.
 The fourteenth point, ``u_spatial.product_pair[22]``, was a register that
 synthesis left with its D input tied low and no reset, which the check
 cannot decide. Bit 22 of the first product sum row is 0 for every window,
-and release 1.2 no longer registers it. The note of the ``rtl`` check in
-the release run R3 gives the compare points of release 1.2 that rest on
-random cycles.
+and release 1.2 no longer registers it. In the release run R3 the note of
+the ``rtl`` check reads::
+
+   not a full proof: 13 of 19740 compare points rest on 20000 random cycles
+   (u_temporal.out_data[10], u_temporal.out_data[11], u_temporal.out_data[12]
+   and 10 more)

@@ -34,6 +34,7 @@ column give the cause and fix of each run that decided something.
    R2    2e76f46      release        +1.356    0        +0.124    0          0      40,253        747,921      r2_release
    C1    fec58e1+     sign-off       +0.973    0        +0.087    0          0      38,741        717,666      c1_candidate
    C2    8fbf378      record         +0.994    0        +0.096    0          n/a    38,707        717,044      c1_candidate
+   R3    40ff5f9      release        +0.994    0        +0.096    0          0      38,707        717,044      r3_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -48,4 +49,5 @@ sign-off figures, and its record names the clean builds that were stopped.
 R2 is the release run after the trunk diodes and the slew aim repair; its
 own checks all pass. C1 and C2 are the candidate builds of release 1.2
 (bank and stage gates, clock trim); C2's sign-off figures are those of its
-record run, which left out the decks.
+record run, which left out the decks. R3 is the release run of release 1.2
+from a clean checkout of the commit that holds C2's record.
