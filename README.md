@@ -25,8 +25,8 @@ stage gates hold the operands of the spatial filter still when no pixel is
 in them, the clock tree stage trims the tree to its slew aim, and each
 changed unit is proved equal to release 1.1 at its outputs. Standard-cell
 power at the slow corner over the sustained frames fell from 24.27 mW on
-R2 to 17.79 mW on R3 (-26.7%). Release 1.2 is the commit whose message
-begins with "Release 1.2". It holds the records of R3, which is
+R2 to 17.79 mW on R3 (-26.7%). Release 1.2 is commit 450b476, whose
+message begins with "Release 1.2". It holds the records of R3, which is
 `make signoff`, `make release`, `make views`, `make views-check` and
 `make handoff` from the clean checkout of 40ff5f9, the commit that records
 the candidate build C2 in `runs/signoff.csv`. Release 1.1 is commit ac27f41
