@@ -181,7 +181,7 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/detail_route/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
-                         flow/extract.tcl flow/eco.tcl FORCE
+                         flow/extract.tcl flow/spef_scale.tcl flow/eco.tcl FORCE
 	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
@@ -196,7 +196,8 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 finish: $(BUILD)/final/$(DESIGN).odb
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(SDC_ALL) flow/corners.tcl \
-                           flow/clock_tree.tcl flow/finish.tcl flow/extract.tcl flow/report.tcl FORCE
+                           flow/clock_tree.tcl flow/finish.tcl flow/extract.tcl flow/spef_scale.tcl \
+                           flow/report.tcl FORCE
 	$(call stamp,$(KIT_SETTINGS) $(CORNER_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

@@ -32,9 +32,14 @@ if {[llength $empty]} {
 }
 
 # The slow and fast corners scale the capacitance and keep the resistance,
-# as the sign-off command's corners do
+# as the sign-off command's corners do. adjust_rc scales the extraction as
+# it was made, not the figures of the last adjust_rc, so each corner gives
+# its own factor. Each file is then read back against the extraction.
 adjust_rc -cc_factor $::env(RC_SLOW) -gndc_factor $::env(RC_SLOW)
 write_spef ${prefix}_slow.spef
-adjust_rc -cc_factor [expr {$::env(RC_FAST) / $::env(RC_SLOW)}] \
-  -gndc_factor [expr {$::env(RC_FAST) / $::env(RC_SLOW)}]
+adjust_rc -cc_factor $::env(RC_FAST) -gndc_factor $::env(RC_FAST)
 write_spef ${prefix}_fast.spef
+
+source flow/spef_scale.tcl
+check_spef_scale ${prefix}_typ.spef ${prefix}_slow.spef $::env(RC_SLOW)
+check_spef_scale ${prefix}_typ.spef ${prefix}_fast.spef $::env(RC_FAST)
