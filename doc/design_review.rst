@@ -327,3 +327,56 @@ release 1.2.
        (doc/verification.rst section 10).
      - the note of the ``rtl`` check in the release run R3: 13 of 19,740
        compare points on random cycles, the 13 of the temporal blend
+
+5. Findings on release 1.2
+==========================
+
+Two findings on release 1.2 (release run R3) are closed in release 1.2.1.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - The flow wrote the fast corner's parasitics with 0.786 of the
+       extracted capacitance, not the 0.88 of the specification (section
+       9). ``adjust_rc`` scales the extraction as it was made, not the
+       figures of the previous ``adjust_rc``, and the stage gave the fast
+       factor relative to the slow one (0.88 / 1.12). The eco stage's hold
+       repair at the fast corner, the final report, the clock slew check
+       at the fast corner and the hand-off fast SPEF and Liberty views read
+       that file since layout P6. On R3 the fast views put the mean
+       ``pix_clk`` arrival at 0.962 ns, against 0.992 ns in the sign-off
+       command, which extracts on its own and was not affected.
+     - medium
+     - ``flow/extract.tcl`` gives each corner its own factor, and
+       ``flow/spef_scale.tcl`` sums the capacitance of every net of each
+       written file against the extraction and stops the stage beyond
+       0.1%.
+     - the scale check on R3's files, which fails the fast one (0.7857)
+       and passes the slow one (1.1200); both extractions of the release
+       run R4 read 1.1200 and 0.8800, and its fast views put the mean
+       ``pix_clk`` arrival at 0.991 ns, against 0.992 ns in the sign-off
+       command
+   * - R28
+     - The integration notes of release 1.2 still gave the pin map, the
+       supply pins, the clock figures, the worst slacks, the black-box
+       results and the scan chains of layout P6 and sign-off run S5.
+       Release 1.2 shrank the die, so every pin had moved (``sen_data``
+       from 824.88 to 819.00 um), the supply lines end at 2,319.48 um, not
+       2,338.20 um, VSS has 20 core straps, not 21, and scan chain 6 holds
+       824 registers, not 825. The notes also named two Liberty revisions
+       as the likely cause of the fast corner's later clock arrival in the
+       sign-off command, where the cause was R27.
+     - medium
+     - The tables are those of the release run R4 and name it; the pin
+       map names ``kuban_isp_pins.txt`` as the file to read. The cause of
+       the fast corner's difference is given as measured.
+     - the pin map, LEF abstract, sign-off report, black-box check logs
+       and scan shift check of R4, from which the tables of
+       doc/integration.rst sections 2, 4, 5, 6, 7 and 11 were copied

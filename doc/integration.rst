@@ -52,9 +52,10 @@ drop by rail, port timing of the views) are given in section 13. They are
 not typed in. ``make views`` writes them, with
 ``flow/views_table.tcl``, into ``kuban_isp_integration.rst`` from the build
 that it runs on, and section 13 holds a copy of that file with the run and
-commit that it came from. Figures elsewhere in this document that name
-layout P6 (flow commit 6a5d419, build r7) or sign-off run S5 are from that
-earlier layout and are marked so.
+commit that it came from. The other figures of this document are those of
+release run R4 and name it. Figures that name layout P6 (flow commit
+6a5d419, build r7) or sign-off run S5 are from that earlier layout and are
+marked so.
 
 Release 1.0 is built by release run R1 on commit 42d609a, from the same
 RTL, floorplan and pins with a netlist whose private names are numbered
@@ -84,7 +85,22 @@ netlist is smaller, so the core and die are smaller at the same starting
 utilization (2,324.64 x 1,568.70 um) and every pin has moved with its edge:
 the top must read the pin map and LEF of release 1.2. The sign-off command
 and every one of the project's own checks passed R3, and its figures are
-given in section 13 and runs/r3_release.rst.
+given in runs/r3_release.rst.
+
+Release 1.2.1 is built by release run R4 on commit ef98bd4, from the RTL,
+floorplan and pins of release 1.2. It corrects the fast corner's
+parasitics. Up to release 1.2 the flow wrote ``kuban_isp_fast.spef`` with
+0.786 of the extracted capacitance instead of 0.88, so the fast views of
+releases 1.0 to 1.2 were timed on those lighter wires: on R3 they put the
+mean ``pix_clk`` arrival at 0.962 ns against the 0.992 ns that the sign-off
+command reads on the same layout. The eco stage's hold repair at the fast
+corner now runs on the corrected wires. Up to detailed routing R4's
+database is R3's, bit for bit; after the eco stage it holds 38,715 cells,
+eight more than R3 (1,065 hold delay cells against 1,058, and 97 antenna
+diodes against 96), with the pins and outline unchanged. The top must
+take the fast SPEF and fast Liberty views of release 1.2.1. The sign-off
+command and every one of the project's own checks passed R4, and its
+figures are given in section 13 and runs/r4_release.rst.
 
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``
@@ -99,44 +115,45 @@ outputs of the project's own checks into ``views/reports/``.
 =======
 
 Every signal pin sits on the die edge. The pin map by bus is given below,
-as ``flow/views_abstract.tcl`` reads it from the database of P6
-(``kuban_isp_pins.txt``). Positions are the pin centres along the edge in
-um, x on the north and south edges and y on the west and east edges.
+as ``flow/views_abstract.tcl`` wrote it from the final database of release
+run R4 into ``kuban_isp_pins.txt``, which is the file to read. Positions
+are the pin centres along the edge in um, x on the north and south edges
+and y on the west and east edges.
 
-.. table:: Pin map, layout P6
+.. table:: Pin map, release run R4
 
    ================== === ===== ========= ==== ========== ========== =====
    port               dir edge  layer     pins from       to         pitch
    ================== === ===== ========= ==== ========== ========== =====
-   ``sen_data``       in  west  Metal3    14   824.88     884.94     4.62
-   ``sen_valid``      in  west  Metal3    1    889.56
-   ``sen_sof``        in  west  Metal3    1    894.18
-   ``sen_eol``        in  west  Metal3    1    898.80
-   ``dma_rd_data``    in  south Metal2    16   1,400.16   1,472.16   4.80
-   ``dma_rd_valid``   in  south Metal2    1    1,476.96
-   ``dma_rd_sof``     in  south Metal2    1    1,481.76
-   ``dma_rd_ready``   out south Metal2    1    1,486.56
-   ``pix_clk``        in  south Metal4    1    1,491.36
-   ``pix_rst_n``      in  south Metal2    1    1,496.16
-   ``dma_wr_ready``   in  south Metal2    1    1,500.96
-   ``dma_wr_valid``   out south Metal2    1    1,505.76
-   ``dma_wr_sof``     out south Metal2    1    1,510.56
-   ``dma_wr_data``    out south Metal2    16   1,515.36   1,587.36   4.80
-   ``out_rgb``        out east  Metal3    24   501.48     607.74     4.62
-   ``out_luma``       out east  Metal3    8    612.36     644.70     4.62
-   ``out_valid``      out east  Metal3    1    649.32
-   ``out_sof``        out east  Metal3    1    653.94
-   ``out_eol``        out east  Metal3    1    658.56
-   ``scan_in``        in  north Metal2    8    1,858.08   1,891.68   4.80
-   ``scan_en``        in  north Metal2    1    1,896.48
-   ``scan_mode``      in  north Metal2    1    1,901.28
-   ``ring_in_data``   in  north Metal2    8    1,906.08   1,939.68   4.80
-   ``ring_in_valid``  in  north Metal2    1    1,944.48
-   ``ring_clk``       in  north Metal2    1    1,949.28
-   ``ring_rst_n``     in  north Metal2    1    1,954.08
-   ``ring_out_valid`` out north Metal2    1    1,958.88
-   ``ring_out_data``  out north Metal2    8    1,963.68   1,997.28   4.80
-   ``scan_out``       out north Metal2    8    2,002.08   2,035.68   4.80
+   ``sen_data``       in  west  Metal3    14   819.00     879.06     4.62
+   ``sen_valid``      in  west  Metal3    1    883.68
+   ``sen_sof``        in  west  Metal3    1    888.30
+   ``sen_eol``        in  west  Metal3    1    892.92
+   ``dma_rd_data``    in  south Metal2    16   1,391.04   1,463.04   4.80
+   ``dma_rd_valid``   in  south Metal2    1    1,467.84
+   ``dma_rd_sof``     in  south Metal2    1    1,472.64
+   ``dma_rd_ready``   out south Metal2    1    1,477.44
+   ``pix_clk``        in  south Metal4    1    1,482.24
+   ``pix_rst_n``      in  south Metal2    1    1,487.04
+   ``dma_wr_ready``   in  south Metal2    1    1,491.84
+   ``dma_wr_valid``   out south Metal2    1    1,496.64
+   ``dma_wr_sof``     out south Metal2    1    1,501.44
+   ``dma_wr_data``    out south Metal2    16   1,506.24   1,578.24   4.80
+   ``out_rgb``        out east  Metal3    24   497.70     603.96     4.62
+   ``out_luma``       out east  Metal3    8    608.58     640.92     4.62
+   ``out_valid``      out east  Metal3    1    645.54
+   ``out_sof``        out east  Metal3    1    650.16
+   ``out_eol``        out east  Metal3    1    654.78
+   ``scan_in``        in  north Metal2    8    1,848.48   1,882.08   4.80
+   ``scan_en``        in  north Metal2    1    1,886.88
+   ``scan_mode``      in  north Metal2    1    1,891.68
+   ``ring_in_data``   in  north Metal2    8    1,896.48   1,930.08   4.80
+   ``ring_in_valid``  in  north Metal2    1    1,934.88
+   ``ring_clk``       in  north Metal2    1    1,939.68
+   ``ring_rst_n``     in  north Metal2    1    1,944.48
+   ``ring_out_valid`` out north Metal2    1    1,949.28
+   ``ring_out_data``  out north Metal2    8    1,954.08   1,987.68   4.80
+   ``scan_out``       out north Metal2    8    1,992.48   2,026.08   4.80
    ================== === ===== ========= ==== ========== ========== =====
 
 Bit 0 of each bus is at the lower coordinate. Every signal pin is a
@@ -165,16 +182,17 @@ from a top line over 5 um wide.
 
 The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
 pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
-2,338.20 um (the VSS ring lines from 12.36 um to 2,331.00 um), which the
-top connects to from its own TopMetal2. The lines are listed below.
+2,319.48 um (the VSS ring lines from 12.36 um to 2,312.28 um), which the
+top connects to from its own TopMetal2. The lines of release run R4, read
+from its LEF abstract, are listed below.
 
-.. table:: Supply pins, layout P6
+.. table:: Supply pins, release run R4
 
    ====== ============ ========== ======================== ============
    net    core straps  ring lines strap width and pitch    ring width
    ====== ============ ========== ======================== ============
    VDD    20           2          2.2 um at 75.6 um        4.8 um
-   VSS    21           2          2.2 um at 75.6 um        4.8 um
+   VSS    20           2          2.2 um at 75.6 um        4.8 um
    ====== ============ ========== ======================== ============
 
 The block's own static drop, fed at these pins, and the power that gives
@@ -199,41 +217,55 @@ arrival at the registers, from which the port budgets count. Each corner is
 timed in an OpenROAD session of its own, with the hand-off constraints of
 the mode, the derates in force and the clock pins driven by
 ``sg13g2_buf_4``. The sign-off command's own mean arrival is given beside
-it. At the slow corner the SRAM clock pins arrive 0.637 to 0.828 ns ahead
-of the registers of their unit (``flow/report.tcl`` on P6), inside the
-specification's 0.5 to 1.0 ns.
+it. At the slow corner the SRAM clock pins arrive 0.658 to 0.935 ns ahead
+of the registers of their unit (``flow/report.tcl`` on the extracted wires
+of R4), inside the specification's 0.5 to 1.0 ns.
 
 The Liberty views were written with the clock pins switching at the
-transition that an ``sg13g2_buf_4`` gives them (0.06 ns at ``pix_clk`` and
-0.18 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
-lengthens the insertion delay. ``ring_clk`` enters with 0.106 pF of wire to
-its root buffer, against 0.021 pF at ``pix_clk``.
+transition that an ``sg13g2_buf_4`` gives them (0.060 ns at ``pix_clk`` and
+0.176 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
+lengthens the insertion delay. The slow view gives ``ring_clk`` a pin
+capacitance of 0.101 pF, most of it the wire to its root buffer, against
+0.023 pF at ``pix_clk``.
 
-Sign-off run S5 reads the clock figures below on the same database (ns,
-function and shift mode alike). The port registers are those on the paths
-to and from the ports, whose spread from the mean the command holds to
-0.5 ns for ``pix_clk`` in function mode and to 1.5 ns otherwise.
+The sign-off command reads the clock figures below on the final database of
+R4 (ns, function and shift mode alike). The port registers are those on the
+paths to and from the ports, whose spread from the mean the command holds
+to 0.5 ns for ``pix_clk`` in function mode and to 1.5 ns otherwise.
 
-.. table:: Clock figures of sign-off run S5, layout P6 (ns)
+.. table:: Clock figures of the sign-off command, release run R4 (ns)
 
    ================================== ======= ======= =======
    figure                             slow    typical fast
    ================================== ======= ======= =======
-   ``pix_clk`` mean arrival           2.281   1.411   0.946
-   ``ring_clk`` mean arrival          0.961   0.587   0.388
-   ``pix_clk`` port registers, skew   0.264   0.135   0.095
-   ``ring_clk`` port registers, skew  0.094   0.047   0.024
+   ``pix_clk`` mean arrival           2.417   1.492   0.992
+   ``ring_clk`` mean arrival          0.947   0.580   0.384
+   ``pix_clk`` port registers, skew   0.351   0.181   0.129
+   ``ring_clk`` port registers, skew  0.105   0.057   0.032
    ================================== ======= ======= =======
 
-The latest port register of ``pix_clk`` is ``u_sensor_if.cap_valid``. S5
-also reports a clock skew (``clock_skew_ns``) of 0.492 ns and a worst clock
-pin slew of 122.6 ps at the typical corner, against its limit of 150 ps. At
-the fast corner S5 reads the mean arrivals 27 ps (``pix_clk``) and 14 ps
-(``ring_clk``) later than ``make views-check`` does. The views and the
-flow read the kit's Liberty in ``$PDK_ROOT`` (revision 0.1.4), whose pin
-capacitance ranges make early arrivals earlier, while S5 reads the flow
-platform's copy (revision 0.1.3). That is the likely cause, but it was not
-confirmed pin by pin.
+The latest port register of ``pix_clk`` is ``u_sensor_if.cap_sof`` at the
+slow and typical corners and ``u_temporal.fetch_data[7]`` at the fast
+corner. The command also reports a clock skew (``clock_skew_ns``) of
+0.882 ns and a worst clock pin slew of 120.2 ps at the typical corner,
+against its limit of 150 ps. The views' own mean arrivals, each corner
+timed alone, are 2.417 and 0.991 ns for ``pix_clk`` and 0.947 and 0.383 ns
+for ``ring_clk`` at the slow and fast corners, within 1 ps of the
+command's. On R3 the views read 0.962 and 0.370 ns at the fast corner, 30
+and 14 ps early. The cause was the fast SPEF of the flow (design review
+R27), not the two Liberty revisions: on R3's layout, with the flow
+platform's Liberty that the command reads, the flow's fast SPEF gave
+0.963 ns and the command's own 0.992 ns, and the kit's Liberty with a
+corrected fast SPEF gave 0.991 ns.
+
+``flow/views_sdc.tcl`` loads both corners in one session to choose the
+register from which the hand-off constraints count the port budgets, the
+one nearest the mean at both corners. In that session the fast corner's
+mean reads 1.009 ns for ``pix_clk`` and 0.390 ns for ``ring_clk``, 18 and
+7 ps above the same figures timed alone, so the choice rests on fast
+arrivals up to 18 ps off. Whether another register would have been chosen
+with each corner timed alone was not measured. Each view and each figure of
+section 13 is then timed with one corner loaded.
 
 6. Timing views and constraints
 ===============================
@@ -274,7 +306,7 @@ reference register (section 6.2). The reset pins show their release
 
 ``dma_wr_ready`` loads the store output register directly, which gives it
 the largest setup of the ``pix_clk`` inputs. A hold delay cell
-(``sg13g2_dlygate4sd3_1``) sits behind ``ring_in_data[7]``, which gives
+(``sg13g2_dlygate4sd3_1``) sits behind ``ring_in_valid``, which gives
 the ring inputs their setup, small against the 20 ns budget of the ring
 ports. ``scan_en`` and ``scan_mode`` have no arcs
 because each mode holds them constant.
@@ -290,23 +322,27 @@ reference pin. They hold the grade settings: 5% OCV, the 4% aging derate at
 the slow corner, 0.3 ns setup and 0.05 ns hold uncertainty, 1.0 ns data and
 0.5 ns clock transition. The slow corner is timed unless ``SIGNOFF_ROLE``
 is set to ``fast``. Read with the final netlist and the SPEF of the same
-corner, they reproduce the block's flat timing (function mode, slow corner:
-worst setup slack +1.230 ns and hold slack +0.298 ns with either the
-constraints or the hand-off file).
+corner, they reproduce the block's flat timing: on R4, function mode, slow
+corner, with the kit's Liberty and one corner loaded, worst setup slack
++0.831 ns and hold slack +0.205 ns with either the constraints or the
+hand-off file.
 
-Sign-off run S5 reads the worst slacks below on the same database. On the
-same worst setup path (``u_spatial.product_mid[99]``) it reads 0.226 ns
-more than the hand-off files give, so those files are the more cautious.
-The difference is in the data path (arrival 10.217 against 9.989 ns) and
-comes from the two Liberty revisions described in section 5.
+The sign-off command reads the worst slacks below on the same database. On
+the same worst setup path (from ``dma_wr_ready`` to
+``u_temporal.dma_wr_data[1]``) it reads 0.162 ns more than the hand-off
+files give, so those files are the more cautious. Of the difference,
+0.101 ns is in the data path (2.885 against 2.986 ns from the port), which
+comes from the two Liberty revisions described in the README, 0.033 ns in
+the arrival of the reference register, which the command chooses for each
+corner alone, and 0.028 ns in the capture clock.
 
-.. table:: Worst slack by mode and corner, sign-off run S5 (ns)
+.. table:: Worst slack by mode and corner, sign-off command, release run R4 (ns)
 
    ====== ========== ========== ========== ========== ========== ==========
    mode   setup slow setup typ  setup fast hold slow  hold typ   hold fast
    ====== ========== ========== ========== ========== ========== ==========
-   func   +1.456     +2.932     +3.585     +0.345     +0.224     +0.129
-   shift  +5.341     +7.238     +8.251     +0.346     +0.223     +0.129
+   func   +0.993     +2.568     +3.347     +0.257     +0.184     +0.095
+   shift  +5.278     +7.248     +8.286     +0.257     +0.184     +0.095
    ====== ========== ========== ========== ========== ========== ==========
 
 The port budgets that the top must meet outside the block are given below.
@@ -334,18 +370,17 @@ the kit's views into a top of its own, applies the hand-off constraints
 with a zero delay at every port, and compares each port figure of section
 6.1, by edge, with the flat block timed on the same parasitics. Each mode
 is checked at each corner. A difference over 2% fails unless its cause is
-listed below. The results on layout P6 (build r7) are given in the table
-below.
+listed below. The results of release run R4 are given in the table below.
 
-.. table:: Black-box against flat timing, layout P6
+.. table:: Black-box against flat timing, release run R4
 
    ====== ====== ======= ===================== ========= ======
    mode   corner figures largest unexplained   explained fails
    ====== ====== ======= ===================== ========= ======
-   func   slow   500     1.70%                 30        0
-   func   fast   500     1.99%                 51        0
-   shift  slow   498     1.70%                 29        0
-   shift  fast   498     1.99%                 50        0
+   func   slow   500     1.99%                 33        0
+   func   fast   500     1.98%                 60        0
+   shift  slow   498     1.99%                 32        0
+   shift  fast   498     1.99%                 58        0
    ====== ====== ======= ===================== ========= ======
 
 The explained differences have three causes.
@@ -361,15 +396,16 @@ The explained differences have three causes.
   moves by the data pin's lag less the clock pin's lag, a hold figure by
   the reverse, and a clock-to-output figure by the clock pin's lag. A
   difference is explained when it matches this sum to 2% or 5 ps. The
-  long pin wires of ``ring_clk`` (0.106 pF) and of ``ring_in_data[2]``,
-  ``[4]`` and ``[6]`` (0.18 to 0.19 pF) give the largest, +32.9 ps on the
-  falling setup of ``ring_in_data[4]`` at the slow corner, from a data lag
-  of 55.5 ps less a ``ring_clk`` lag of 22.6 ps. The measured sums match
-  the differences to 1.1 ps. The views are therefore pessimistic in setup
-  and optimistic in hold at these pins by up to 33 ps, which is negligible
+  long pin wires of ``ring_clk`` (0.101 pF in the slow view) and of
+  ``ring_in_data[6]`` and ``[1]`` (0.161 and 0.152 pF) give the largest
+  differences. The largest, +24.8 ps on the rising hold of ``scan_in[7]``
+  at the slow corner, is almost all the lag of the ``ring_clk`` pin, since
+  ``scan_in[7]`` itself has 0.009 pF. The measured sums match the
+  differences to 1.2 ps. The views are therefore pessimistic in setup and
+  optimistic in hold at these pins by up to 25 ps, which is negligible
   against the 20 ns budgets of the ring ports.
 - Reset assertion. ``pix_rst_n`` and ``ring_rst_n`` reach their
-  synchronisers' asynchronous clears within 0.184 ns and 0.144 ns (slow
+  synchronisers' asynchronous clears within 0.232 ns and 0.144 ns (slow
   corner), under their own bound of one ``pix_clk`` period. A timing model
   has no arc for this, so the view leaves it out.
 - Resets in shift mode. There the reset pins act directly on every
@@ -378,7 +414,7 @@ The explained differences have three causes.
 
 Differences under 5 ps also pass. A slow-corner check given the fast views
 (``VIEW_LIB``) fails on 498 of 500 figures in function mode and on 496 of
-498 in shift mode (P6, build r7).
+498 in shift mode (R4; the same on R3 and on P6).
 
 8. Resets
 =========
@@ -453,18 +489,19 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for layout P6. ``scan_mode`` and ``scan_en``
+``scan_out[i]``, listed below for release run R4 as its scan shift check
+traced them. ``scan_mode`` and ``scan_en``
 are held at 1 in shift mode and at 0 in function mode. In scan mode the
 reset synchronisers are bypassed and the reset pins act directly. Both
 clocks shift at 20 MHz (50 ns). The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, layout P6
+.. table:: Scan chains, release run R4
 
    ========= ============ ========== ================
    chain     shift clock  registers  shift at 20 MHz
    ========= ============ ========== ================
    0 to 5    pix_clk      829 each   41.45 us
-   6         pix_clk      825        41.25 us
+   6         pix_clk      824        41.20 us
    7         ring_clk     151        7.55 us
    ========= ============ ========== ================
 
@@ -498,12 +535,12 @@ The tables below are the content of ``kuban_isp_integration.rst`` as
 ``make views`` wrote it, copied in unchanged. A release replaces them with
 the file of its own release run and names that run and its commit here.
 
-The figures below are those of release run R3 (release 1.2, built from
-commit 40ff5f9), written by its own ``make views`` with the power and
+The figures below are those of release run R4 (release 1.2.1, built from
+commit ef98bd4), written by its own ``make views`` with the power and
 static drop of its own sign-off report.
 
 .. Generated by flow/views_table.tcl (make views), do not edit. Final database
-.. kuban_isp.odb sha256 dae65164bf5003d1, checkout 40ff5f9,
+.. kuban_isp.odb sha256 62be3e6b259bc5c6, checkout ef98bd4,
 .. sign-off verdict PASS.
 
 .. table:: Clock insertion delay (ns)
@@ -511,18 +548,18 @@ static drop of its own sign-off report.
    ============ ===== ====== ============= =========== ============= =========== ===== =============
    clock        mode  corner rise earliest rise latest fall earliest fall latest mean  sign-off mean
    ============ ===== ====== ============= =========== ============= =========== ===== =============
-   ``pix_clk``  func  slow   1.327         3.163       1.203         2.940       2.417 2.418
-   ``pix_clk``  func  typ    0.845         1.909       0.778         1.764       1.491 1.492
-   ``pix_clk``  func  fast   0.558         1.197       0.512         1.122       0.962 0.992
-   ``pix_clk``  shift slow   1.327         3.163       1.203         2.940       2.417 2.418
-   ``pix_clk``  shift typ    0.845         1.909       0.778         1.764       1.491 1.492
-   ``pix_clk``  shift fast   0.558         1.197       0.512         1.122       0.962 0.992
-   ``ring_clk`` func  slow   0.846         1.383       0.835         1.318       0.947 0.947
-   ``ring_clk`` func  typ    0.525         0.836       0.525         0.803       0.580 0.580
-   ``ring_clk`` func  fast   0.334         0.529       0.336         0.514       0.370 0.384
-   ``ring_clk`` shift slow   0.846         1.383       0.835         1.318       0.947 0.947
-   ``ring_clk`` shift typ    0.525         0.836       0.525         0.803       0.580 0.580
-   ``ring_clk`` shift fast   0.334         0.529       0.336         0.514       0.370 0.384
+   ``pix_clk``  func  slow   1.327         3.162       1.203         2.936       2.417 2.417
+   ``pix_clk``  func  typ    0.845         1.907       0.778         1.764       1.491 1.492
+   ``pix_clk``  func  fast   0.574         1.240       0.528         1.165       0.991 0.992
+   ``pix_clk``  shift slow   1.327         3.162       1.203         2.936       2.417 2.417
+   ``pix_clk``  shift typ    0.845         1.907       0.778         1.764       1.491 1.492
+   ``pix_clk``  shift fast   0.574         1.240       0.528         1.165       0.991 0.992
+   ``ring_clk`` func  slow   0.846         1.383       0.835         1.319       0.947 0.947
+   ``ring_clk`` func  typ    0.525         0.836       0.525         0.804       0.580 0.580
+   ``ring_clk`` func  fast   0.346         0.554       0.347         0.536       0.384 0.384
+   ``ring_clk`` shift slow   0.846         1.383       0.835         1.319       0.947 0.947
+   ``ring_clk`` shift typ    0.525         0.836       0.525         0.804       0.580 0.580
+   ``ring_clk`` shift fast   0.346         0.554       0.347         0.536       0.384 0.384
    ============ ===== ====== ============= =========== ============= =========== ===== =============
 
 .. table:: Power and static drop by rail, corner slow_1p08V_125C
@@ -530,7 +567,7 @@ static drop of its own sign-off report.
    ==== ====== ======== ======== =========== ======= ===== =============================================
    rail supply power    current  static drop drop %  limit worst point
    ==== ====== ======== ======== =========== ======= ===== =============================================
-   VDD  1.08 V 23.51 mW 21.77 mA 0.796 mV    0.0737% 2%    ``u_spatial_g_outer_rows_u_lb4_a_clk_buffer``
+   VDD  1.08 V 23.51 mW 21.77 mA 0.795 mV    0.0736% 2%    ``u_spatial_g_outer_rows_u_lb4_a_clk_buffer``
    VSS  0 V    23.51 mW 21.77 mA 0.608 mV    0.0563% 2%    ``clock_delay_23_buffer``
    ==== ====== ======== ======== =========== ======= ===== =============================================
 
@@ -539,7 +576,7 @@ static drop of its own sign-off report.
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        17.79
+   standard cells        17.80
    of them clock network 4.17
    of them registers     10.32
    of them combinational 3.31
@@ -555,14 +592,14 @@ static drop of its own sign-off report.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  4.0         4.0          -0.626     1.460     -0.272     0.533
-   ``dma_rd_*``     pix_clk  5.0         5.0          -0.687     1.671     -0.299     0.646
-   ``dma_wr_ready`` pix_clk  5.0         5.0          1.264      1.623     0.376      0.657
-   ``ring_in_*``    ring_clk 20.0        20.0         0.823      0.431     0.280      0.174
-   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.579     1.838     -0.274     0.727
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.070      0.269     -0.000     0.116
-   ``pix_rst_n``    pix_clk  -           -            -2.026     -         -0.845     -
-   ``ring_rst_n``   ring_clk -           -            -0.719     -         -0.298     -
+   ``sen_*``        pix_clk  4.0         4.0          -0.670     1.940     -0.309     0.759
+   ``dma_rd_*``     pix_clk  5.0         5.0          -0.687     1.671     -0.314     0.661
+   ``dma_wr_ready`` pix_clk  5.0         5.0          1.265      1.623     0.387      0.675
+   ``ring_in_*``    ring_clk 20.0        20.0         0.824      0.431     0.287      0.179
+   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.680     1.861     -0.311     0.756
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.071      0.267     0.002      0.117
+   ``pix_rst_n``    pix_clk  -           -            -2.026     -         -0.859     -
+   ``ring_rst_n``   ring_clk -           -            -0.719     -         -0.317     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, function mode (ns)
@@ -570,10 +607,10 @@ static drop of its own sign-off report.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  5.0         5.0          3.582       2.862         1.372       1.143
-   ``dma_rd_ready``  pix_clk  5.0         5.0          3.774       3.133         1.442       1.236
-   ``out_*``         pix_clk  4.5         4.5          3.865       2.720         1.548       1.125
-   ``ring_out_*``    ring_clk 20.0        20.0         2.459       1.682         0.909       0.673
-   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.123       3.014         1.586       1.184
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.049       1.710         0.783       0.677
+   ``dma_wr_*``      pix_clk  5.0         5.0          3.582       2.862         1.413       1.174
+   ``dma_rd_ready``  pix_clk  5.0         5.0          3.774       3.133         1.484       1.271
+   ``out_*``         pix_clk  4.5         4.5          3.865       2.720         1.569       1.142
+   ``ring_out_*``    ring_clk 20.0        20.0         2.454       1.682         0.942       0.694
+   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.123       3.015         1.634       1.224
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.049       1.710         0.808       0.699
    ================= ======== =========== ============ =========== ============= =========== =============

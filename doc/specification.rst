@@ -768,7 +768,9 @@ The limits are 1.0 ns of transition on data nets and 0.5 ns on clock nets
 in both modes at every corner, and hold with the 0.05 ns uncertainty. The
 last repairs are made on the routed wires, extracted as sign-off extracts
 them (capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
-one). They keep the margins in the following table, so that a net rerouted
+one, each from the extraction itself; the stage reads every written file
+back and stops when its capacitance is more than 0.1% off its factor,
+design review R27). They keep the margins in the following table, so that a net rerouted
 after the repair, or a repair buffer whose wire was only estimated, still
 meets the limit.
 

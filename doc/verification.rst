@@ -325,7 +325,9 @@ sign-off run S4 on release 1.1, which caught 28 of 30 mutants and 18 of 20
 in control logic. The draw of the release run R3 on release 1.2 caught 28
 of 30 and 18 of 20, and its survivors are 0 (now at
 ``rtl/spatial.sv:187``), 5, 90 (now at ``rtl/defect.sv:422``) and 101,
-numbered as in that draw. Mutant 97 was not drawn there.
+numbered as in that draw. Mutant 97 was not drawn there. The release run
+R4 of release 1.2.1, with the same RTL, caught 28 of 30 and 18 of 20 as
+well.
 
 .. table:: Known survivors
 
@@ -481,7 +483,10 @@ one FIFO entry gate of ``temporal`` open, and
 settings gate of ``spatial`` open, each to a copy of the work tree, and
 passes only if both proofs fail. In the release run R3 the first failed at
 step 14 on ``evt_fetch_sof_missing`` after 32 s and the second at step 2 on
-``shift_setting`` after 95 s.
+``shift_setting`` after 95 s. In the release run R4 of release 1.2.1 the
+four proofs passed in 18, 5, 2 and 167 s, and the trials failed at step 18
+on ``dma_wr_sof`` after 28 s and at step 2 on ``shift_setting`` after
+88 s.
 
 A wrong stage enable of ``spatial`` (the product pair gate opened one stage
 late) was tried by hand and not found. Its effect reaches an output only
@@ -524,8 +529,8 @@ netlist.
 The fourteenth point, ``u_spatial.product_pair[22]``, was a register that
 synthesis left with its D input tied low and no reset, which the check
 cannot decide. Bit 22 of the first product sum row is 0 for every window,
-and release 1.2 no longer registers it. In the release run R3 the note of
-the ``rtl`` check reads::
+and release 1.2 no longer registers it. In the release runs R3 and R4 the
+note of the ``rtl`` check reads::
 
    not a full proof: 13 of 19740 compare points rest on 20000 random cycles
    (u_temporal.out_data[10], u_temporal.out_data[11], u_temporal.out_data[12]

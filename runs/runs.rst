@@ -35,12 +35,14 @@ column give the cause and fix of each run that decided something.
    C1    fec58e1+     sign-off       +0.973    0        +0.087    0          0      38,741        717,666      c1_candidate
    C2    8fbf378      record         +0.994    0        +0.096    0          n/a    38,707        717,044      c1_candidate
    R3    40ff5f9      release        +0.994    0        +0.096    0          0      38,707        717,044      r3_release
+   R4    ef98bd4      release        +0.993    0        +0.095    0          0      38,715        717,163      r4_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
 extracted figures at the fast corner, and those of the S runs are the
-sign-off command's. From P6 on, the flow extracts each corner as sign-off
-does and repairs on those wires in its eco stage. Two routed runs between P2 and P3 tried the trunk
+sign-off command's. From P6 on, the flow extracts each corner and repairs
+on those wires in its eco stage; up to R3 it wrote the fast corner at 0.786
+of the extracted capacitance instead of sign-off's 0.88, which R4 corrects. Two routed runs between P2 and P3 tried the trunk
 fixes and are summarised in p3_route. The
 cell counts and areas exclude fill cells and include tie cells. The DRC
 column counts the router's markers for a flow run and the kit deck's for a
@@ -50,4 +52,6 @@ R2 is the release run after the trunk diodes and the slew aim repair; its
 own checks all pass. C1 and C2 are the candidate builds of release 1.2
 (bank and stage gates, clock trim); C2's sign-off figures are those of its
 record run, which left out the decks. R3 is the release run of release 1.2
-from a clean checkout of the commit that holds C2's record.
+from a clean checkout of the commit that holds C2's record. R4 is the
+release run of release 1.2.1, the same design with the fast corner's
+parasitics corrected.
