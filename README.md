@@ -41,8 +41,8 @@ verdicts, which rest on the command's own extraction, were not affected.
 file back. Release 1.2.1 is built by R4 from commit ef98bd4, with the RTL,
 floorplan, pins and record of release 1.2; its layout differs from R3's in
 the eco stage's repairs (38,715 cells against 38,707), and the top must
-take its fast views. Release 1.2.1 is the commit whose message begins
-with "Release 1.2.1"; it holds the records of R4.
+take its fast views. Release 1.2.1 is commit 198028f, whose message
+begins with "Release 1.2.1"; it holds the records of R4.
 
 Release 1.2 stays buildable from 40ff5f9. Release 1.1 is commit ac27f41
 (run R2 on 2e76f46) and stays buildable from its commit, and release 1.0 is
