@@ -192,9 +192,11 @@ output setup. This is listed as open in the README.
   (6,072 of 6,085 registers' next states proved; ``u_temporal.out_data[1]``
   to ``[13]``), for the reason given in doc/verification.rst section 10.
 - The density rules of the DRC deck were not run.
-- The strict antenna probe was not run on R4. Its figures are those of C2
-  (two gates at 205.6 and 205.4, none over 220); R4's database is R3's up
-  to detailed routing and differs from it in the eco stage's repairs.
+- The strict antenna probe (``signoff help closing``, section ihp-sg13g2)
+  was run outside the flow on R4's GDS in 11 minutes. It gives the same
+  findings as on C2, polygon for polygon: two gates at 205.6 and 205.4
+  (cumulative Metal1 to Metal3), none over 220. The sign-off command's
+  antenna check and the kit's deck pass.
 - The flow's port reference register (section 4) is not corrected in this
   release.
 - The equivalence proof ties ``scan_en`` to 0 and cuts the SRAMs; shift

@@ -81,7 +81,7 @@ it. Slack is with 5% OCV, the 4% aging derate at the slow corner
 | die outline | at most 3,703,000 um2 | 3,646,663 um2 (2,324.64 x 1,568.70 um) | the same | sign-off goal | met |
 | SRAMs | ten | ten | ten | sign-off | met |
 | DRC, LVS | clean, no waiver | pass, pass (density rules not run) | pass, pass | sign-off | met |
-| antennas | none | none by the sign-off command; the stricter deck of section "What is open", run on C2, finds two gates at 205.6 and 205.4, none over 220 | the same | sign-off | met |
+| antennas | none | none by the sign-off command; the stricter deck of section "What is open", run on R4's GDS, finds two gates at 205.6 and 205.4, none over 220 (as on C2) | the same | sign-off | met |
 | netlist against synthesis | proved | `equiv` passes | pass | sign-off | met |
 | netlist against RTL | proved | `rtl` passes, but 13 of its 19,740 compare points (`u_temporal.out_data[1..13]`) rest on 20,000 random cycles, not on a proof (section "What is open") | the same 13 | sign-off | met, not fully proved |
 | each changed unit against release 1.1 | proved at its outputs | temporal, defect, histogram and spatial proved (18, 5, 2 and 167 s) | proved (29, 8, 4 and 214 s) | equiv_release | met |
@@ -148,7 +148,7 @@ R4. These weaknesses and checks not run remain:
   section 9).
 - A stricter copy of the kit's antenna deck, which credits a diode only
   where it joins the gate's net on the layer being judged, was run outside
-  the flow. On R2's GDS it found six gates over the cumulative ratio of 200, two of them over 220 at the tonemap SRAM's address inputs, whose nets ran 162 to 190 um on Metal2 from the pin edge. The SRAM input buffers that the flow now places after detailed routing cure that. On the GDS of candidate C2, whose layout R3 repeats, two gates remain at 205.6 and 205.4, inside the tonemap SRAM and LB1 near their pin edges, and none is over 220 (runs/r3_release.rst section 5). The sign-off command's antenna check and the
+  the flow. On R2's GDS it found six gates over the cumulative ratio of 200, two of them over 220 at the tonemap SRAM's address inputs, whose nets ran 162 to 190 um on Metal2 from the pin edge. The SRAM input buffers that the flow now places after detailed routing cure that. On the GDS of candidate C2, whose layout R3 repeats, two gates remain at 205.6 and 205.4, inside the tonemap SRAM and LB1 near their pin edges, and none is over 220 (runs/r3_release.rst section 5); the probe on R4's GDS gives the same findings, figure for figure (runs/r4_release.rst section 5). The sign-off command's antenna check and the
   kit's deck pass.
 - The SRAM clock pin of LB3 reads 0.238 ns at the slow corner against the
   0.20 ns sink aim (R2: LB4 at 0.233 ns). The trim leaves the SRAM branch
@@ -177,8 +177,6 @@ R4. These weaknesses and checks not run remain:
   (doc/integration.rst section 5). Whether the choice would differ was not
   measured; every view and integration figure is timed with one corner
   loaded.
-- The strict antenna probe was last run on the GDS of C2, whose database R4
-  repeats up to detailed routing; R4's eco repairs were not probed.
 - Mutant survivors, among them the new survivor in the enable of the
   DL_COUNT bank gate, and the reasons no legal input shows them are listed
   in doc/verification.rst section 8.
