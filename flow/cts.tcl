@@ -374,6 +374,37 @@ foreach entry $sram_clocks {
   lappend sram_branches [list $macro $pin $gate $name]
 }
 
+# A branch buffer at the gate left LB3's clock pin at 0.238 ns at the slow
+# corner in release run R4, at the end of 1,089 um of wire, against the
+# 0.20 ns sink aim. A branch longer than SRAM_CLOCK_REACH gets a second
+# buffer halfway along, first along the gate's row and then up the pin's
+# column, which keeps it in the band between the macro rows.
+set reach [expr {round($::env(SRAM_CLOCK_REACH) * $dbu)}]
+set relay_count 0
+foreach entry $sram_branches {
+  lassign $entry macro pin gate name
+  set iterm [[$block findInst $macro] findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  set run_x  [expr {$pin_x - $gate_x}]
+  set run_y  [expr {$pin_y - $gate_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  if {$length <= $reach} {
+    continue
+  }
+  set half [expr {$length / 2}]
+  if {$half <= abs($run_x)} {
+    set relay_x [expr {$gate_x + ($run_x < 0 ? -$half : $half)}]
+    set relay_y $gate_y
+  } else {
+    set relay_x $pin_x
+    set relay_y [expr {$gate_y + ($run_y < 0 ? -1 : 1) * ($half - abs($run_x))}]
+  }
+  buffer_ahead [list $iterm] $::env(SRAM_CLOCK_BUFFER) ${name}_relay [list $relay_x $relay_y]
+  incr relay_count
+}
+puts "cts: $relay_count SRAM clock relay buffers"
+
 # ---------------------------------------------------------------------------
 # Latencies
 # ---------------------------------------------------------------------------
@@ -673,10 +704,11 @@ source flow/clock_trim.tcl
 # ---------------------------------------------------------------------------
 
 # Port budgets count from the mean register arrival, so the SDC is read
-# again now that clocks are propagated.
+# again now that clocks are propagated, after the wires, because the
+# register nearest the mean differs on unannotated timing.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 
 set file [open $build/cts/report.txt w]
 report_timing_figures $file "tree"

@@ -5,8 +5,6 @@
 source flow/corners.tcl
 
 read_db $build/detail_route/$top.odb
-set ::clock_tree_built 1
-read_constraints
 routing_model
 
 set start [clock seconds]
@@ -27,6 +25,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $build/eco/routed_slow.spef
 read_spef -corner fast $build/eco/routed_fast.spef
+set ::clock_tree_built 1
+read_constraints
 
 proc report_electrical {file label} {
   report_figure $file "$label slew violations" [sta::max_slew_violation_count]

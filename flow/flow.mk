@@ -107,6 +107,7 @@ TRUNK_BUFFER         =  sg13g2_buf_8
 TRUNK_PADDING        =  2
 STRAP_CLEARANCE      =  8.0
 SRAM_CLOCK_BUFFER    =  sg13g2_buf_8
+SRAM_CLOCK_REACH     =  600
 DELAY_BUFFER         =  sg13g2_buf_4
 CTS_BUFFERS          =  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_CLUSTER_SIZE     =  8

@@ -5,8 +5,6 @@
 source flow/corners.tcl
 
 read_db $build/cts/$top.odb
-set ::clock_tree_built 1
-read_constraints
 routing_model
 
 set start [clock seconds]
@@ -28,7 +26,11 @@ foreach line [split $messages \n] {
 }
 report_figure $file overflow $overflow
 
+# The constraints follow the wires, so that the port budgets count from
+# the register that sign-off picks as nearest the mean arrival.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
 report_timing_figures $file "global route"
 
 # ---------------------------------------------------------------------------

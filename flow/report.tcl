@@ -6,10 +6,10 @@ source flow/corners.tcl
 source flow/clock_tree.tcl
 
 read_db $build/final/$top.odb
-set ::clock_tree_built 1
-read_constraints
 read_spef -corner slow $build/final/${top}_slow.spef
 read_spef -corner fast $build/final/${top}_fast.spef
+set ::clock_tree_built 1
+read_constraints
 
 set file [open $build/final/report.txt w]
 report_timing_figures $file "extracted func"
@@ -17,10 +17,24 @@ report_figure $file "slew violations" [sta::max_slew_violation_count]
 report_figure $file "capacitance violations" [sta::max_capacitance_violation_count]
 report_size $file
 
+# Reference registers of the port budgets, as the constraints chose them
+# after the extracted wires were read
+puts $file ""
+puts $file [format "%-9s %-56s %-6s %10s %10s" clock "reference register" corner arrival_ns mean_ns]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  set pin $::clock_arrival::chosen($key)
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {corner time} [dict get $rising $clock] {
+    puts $file [format "%-9s %-56s %-6s %10.4f %10.4f" $clock $label $corner [sta::time_sta_ui $time] \
+      [mean_clock_arrival $clock $corner]]
+  }
+}
+
 # SRAM clock advance on the extracted tree at the slow corner, against
 # the mean of every register below the macro's gate, bank registers too
 puts $file ""
-puts $file [format "%-44s %10s %10s %10s" "SRAM clock" arrival_ns flops_ns advance_ns]
+puts $file [format "%-44s %10s %10s %10s %10s" "SRAM clock" arrival_ns flops_ns advance_ns slew_ns]
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
@@ -36,9 +50,15 @@ foreach gate [lsort $gates] {
   }
   set flops [mean_arrival [tree_sinks $net]]
   foreach pin $macros {
-    puts $file [format "%-44s %10.3f %10.3f %10.3f" $pin [arrival $pin] $flops [expr {$flops - [arrival $pin]}]]
+    set slew [get_property [sta::find_pin $pin] slew_max]
+    puts $file [format "%-44s %10.3f %10.3f %10.3f %10.3f" $pin [arrival $pin] $flops \
+      [expr {$flops - [arrival $pin]}] $slew]
+    if {![info exists sram_worst] || $slew > [lindex $sram_worst 1]} {
+      set sram_worst [list $pin $slew]
+    }
   }
 }
+puts $file [format "worst SRAM clock pin %s at %.3f ns, sink aim %.3f ns" {*}$sram_worst $::env(SINK_SLEW_MAX)]
 
 # Bank registers against the other registers of their unit
 puts $file ""

@@ -47,11 +47,21 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_%.spef
 # Constraints by mode
 # ---------------------------------------------------------------------------
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(SDC_ALL) $(FINAL)/$(DESIGN).odb \
-                          $(FINAL)/$(DESIGN)_slow.spef $(FINAL)/$(DESIGN)_fast.spef \
-                          flow/views_sdc.tcl $(VIEW_PROBE)
+# The port budgets' reference register of each mode is chosen at every
+# corner in a session of its own.
+define view_reference
+$(VIEWS_LOG)/reference_$(1)_$(2).txt: constraints/$(1).sdc $(SDC_ALL) $(FINAL)/$(DESIGN).odb \
+                                    $(FINAL)/$(DESIGN)_$(2).spef flow/views_sdc.tcl $(VIEW_PROBE)
+	@mkdir -p $$(@D)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_REFERENCE=$$@ \
+	  $$(OPENROAD) -log $(VIEWS_LOG)/reference_$(1)_$(2).log flow/views_sdc.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(TABLE_CORNERS),$(eval $(call view_reference,$(mode),$(corner)))))
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(SDC_ALL) flow/views_sdc.tcl $(VIEW_PROBE) \
+                          $(foreach corner,$(TABLE_CORNERS),$(VIEWS_LOG)/reference_%_$(corner).txt)
 	@mkdir -p $(@D) $(VIEWS_LOG)
-	VIEW_MODE=$* $(OPENROAD) -log $(VIEWS_LOG)/sdc_$*.log flow/views_sdc.tcl
+	VIEW_MODE=$* VIEW_LOG=$(VIEWS_LOG) $(OPENROAD) -log $(VIEWS_LOG)/sdc_$*.log flow/views_sdc.tcl
 
 # ---------------------------------------------------------------------------
 # Abstract, supply netlist and pin map

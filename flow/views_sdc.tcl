@@ -8,39 +8,63 @@ set mode $::env(VIEW_MODE)
 set source_sdc constraints/$mode.sdc
 
 # ---------------------------------------------------------------------------
-# Both corners with their own parasitics
+# Reference register of one corner
 # ---------------------------------------------------------------------------
 
-define_corners slow fast
-read_liberty -corner slow $::env(SLOW_LIB)
-read_liberty -corner fast $::env(FAST_LIB)
-foreach macro $macros {
-  read_liberty -corner slow $::env(SRAM_DIR)/lib/${macro}_$::env(SRAM_CORNER).lib
-  read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_$::env(SRAM_FAST_CORNER).lib
-}
-read_db $build/final/$top.odb
-read_spef -corner slow $build/final/${top}_slow.spef
-read_spef -corner fast $build/final/${top}_fast.spef
+# Each corner is loaded in a session of its own, as sign-off times it. With
+# both corners in one session the mean pix_clk arrival at the fast corner
+# read 1.009 ns on release run R4's layout against 0.991 ns alone.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  set ::SIGNOFF_ROLE $corner
 
-set ::clock_tree_built 1
-read_sdc $source_sdc
-
-# ---------------------------------------------------------------------------
-# Reference pins of the port budgets
-# ---------------------------------------------------------------------------
-
-# The same helper that the constraints call, after the tree, picks the
-# register nearest the mean arrival at both corners.
-set references {}
-foreach clock {pix_clk ring_clk} {
-  set words [at_mean_arrival $clock]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} {
-    error "views_sdc: at_mean_arrival gave no reference pin for $clock"
+  set stdcell_libs [dict create slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::env(FAST_LIB)]
+  set sram_corners [dict create slow $::env(SRAM_CORNER) typ $::env(SRAM_TYP_CORNER) fast $::env(SRAM_FAST_CORNER)]
+  read_liberty [dict get $stdcell_libs $corner]
+  foreach macro $macros {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_[dict get $sram_corners $corner].lib
   }
-  dict set references $clock [get_full_name [lindex $words [expr {$at + 1}]]]
-  foreach corner {slow fast} {
-    puts [format "%-9s mean arrival %-5s %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+  read_db $build/final/$top.odb
+  read_spef $build/final/${top}_$corner.spef
+
+  set ::clock_tree_built 1
+  read_sdc $source_sdc
+
+  set file [open $::env(VIEW_REFERENCE) w]
+  foreach clock {pix_clk ring_clk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "views_sdc: at_mean_arrival gave no reference pin for $clock"
+    }
+    set pin [lindex $words [expr {$at + 1}]]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set arrival [sta::time_sta_ui [lindex [dict get $rising $clock] 1]]
+    set mean [mean_clock_arrival $clock]
+    puts $file [list $clock [get_full_name $pin] [format %.4f $arrival] [format %.4f $mean]]
+    puts [format "%-9s %-5s reference %s at %.4f ns, mean %.4f ns" $clock $corner [get_full_name $pin] $arrival $mean]
+  }
+  close $file
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Reference registers of every corner
+# ---------------------------------------------------------------------------
+
+set references {}
+foreach corner {slow typ fast} {
+  set path $::env(VIEW_LOG)/reference_${mode}_$corner.txt
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line clock pin arrival mean
+    dict set references $clock $corner $pin
+  }
+  close $file
+  foreach clock {pix_clk ring_clk} {
+    if {![dict exists $references $clock $corner]} {
+      error "views_sdc: $path names no reference register for $clock"
+    }
   }
 }
 
@@ -63,8 +87,12 @@ proc flatten {path references} {
       continue
     }
     if {[regexp {^set (\w+) +\[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
-      lappend lines "# $clock: the register nearest the mean arrival at both corners"
-      lappend lines "set $variable {-clock $clock -reference_pin [list [dict get $references $clock]]}"
+      lappend lines "# $clock: the register nearest the mean arrival, chosen at each corner alone"
+      lappend lines "set $variable \[dict get {"
+      dict for {corner pin} [dict get $references $clock] {
+        lappend lines [format "  %-4s %s" $corner [list [list -clock $clock -reference_pin $pin]]]
+      }
+      lappend lines "} \$corner_role\]"
       continue
     }
     if {[regexp {^\s*(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
@@ -87,9 +115,9 @@ puts $file ""
 puts $file "# Written by flow/views_sdc.tcl from $source_sdc and the files that it"
 puts $file "# sources, with their comments. The port budgets count from the clock"
 puts $file "# arrival at a register of this layout, the one that the sign-off helper"
-puts $file "# picks as nearest the mean, so the file needs no helper. The slow corner"
-puts $file "# with its aging derate is timed unless SIGNOFF_ROLE (Tcl global or"
-puts $file "# environment) is set to fast."
+puts $file "# picks as nearest the mean with each corner alone, so the file needs no"
+puts $file "# helper. The slow corner with its aging derate is timed unless"
+puts $file "# SIGNOFF_ROLE (Tcl global or environment) is set to typ or fast."
 puts $file ""
 puts $file "set ::clock_tree_built 1"
 puts $file ""

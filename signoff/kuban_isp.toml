@@ -73,18 +73,19 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 # Ports beyond the limits
 # ---------------------------------------------------------------------------
 
-# scan ports, 40% of the chain clock period outside the block
+# scan ports, 40% of their chain clock's period in each mode (4 ns on
+# pix_clk and 20 ns on ring_clk in function mode, 20 ns in shift mode)
 [[timing.port]]
-name      = "scan_in*"
-input_ns  = [0.0, 4.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
+name       = "scan_in*"
+input_pct  = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
 
 [[timing.port]]
-name      = "scan_out*"
-output_ns = [0.0, 4.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
+name       = "scan_out*"
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
 
 # functional ports keep their budgets in shift mode
 [[timing.port]]
