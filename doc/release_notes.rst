@@ -1,0 +1,228 @@
+.. ---------------------------------------------------------------------------
+.. release_notes.rst    KUBAN-ISP releases and their builds
+.. ---------------------------------------------------------------------------
+
+=========================
+KUBAN-ISP release notes
+=========================
+
+1. Releases
+===========
+
+A release of ``kuban_isp`` is a commit whose message begins with "Release"
+and the release number. Its release run builds a fresh clone of an earlier
+commit into an empty build folder with ``make signoff``, runs the release
+bars with ``make release`` and writes and checks the hand-off views. The
+release commit adds the records of that run to the commit that was built:
+the run record, the row of the run table, the layout and congestion
+pictures, the README and the documents. The releases are listed in the
+table below, newest first.
+
+.. table:: Releases
+
+   ======= ============== =========== ========== =========================
+   release release commit release run run commit record
+   ======= ============== =========== ========== =========================
+   1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
+   1.2     450b476        R3          40ff5f9    ``runs/r3_release.rst``
+   1.1     ac27f41        R2          2e76f46    ``runs/r2_release.rst``
+   1.0     9f3b828        R1          42d609a    ``runs/r1_release.rst``
+   ======= ============== =========== ========== =========================
+
+The main figures of the release runs are compared below. Each figure is the
+sign-off command's at the slow corner (1.08 V, 125 C, 5% OCV, 4% aging
+derate) unless the row names the fast corner or one of the project's own
+checks. Power is read over the sustained frames of the workload run.
+
+.. table:: Release runs compared
+
+   ========================================= ========= ========= ========= ==========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1)
+   ========================================= ========= ========= ========= ==========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns
+   cells as placed                           40,287    40,253    38,707    38,715
+   sign-off command                          PASS      PASS      PASS      PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10
+   ========================================= ========= ========= ========= ==========
+
+2. Release 1.2.1
+================
+
+Release 1.2.1 corrects the fast corner's parasitics. The flow had written
+the fast SPEF at 0.786 of the extracted capacitance instead of the 0.88
+that the specification states and the sign-off command uses (design review
+R27). The eco stage's fast-corner hold repair, the final report, the clock
+slew check at the fast corner and the fast hand-off views of releases 1.0
+to 1.2 were therefore timed on lighter wires. The sign-off verdicts rest on
+the command's own extraction and were not affected. From commit ef98bd4 on,
+``flow/extract.tcl`` gives each corner its own factor, and
+``flow/spef_scale.tcl`` reads each written file back and stops the stage
+when its capacitance is more than 0.1% off its factor.
+
+R4 is built from commit ef98bd4 with the RTL, constraints, floorplan, pins
+and sign-off configuration of release 1.2, the record of candidate C2 in
+``runs/signoff.csv`` included. Up to detailed routing its database is R3's,
+bit for bit. From the eco stage on, the fast corner is timed on the
+corrected wires, which moves the figures below.
+
+.. table:: Figures moved by the fast-corner parasitics, R3 and R4
+
+   ============================================== ============ ============
+   figure                                         R3           R4
+   ============================================== ============ ============
+   fast SPEF, capacitance against the extraction  0.7857       0.8800
+   eco stage: hold buffers inserted               7            4
+   hold delay cells in the final netlist          1,058        1,065
+   antenna diodes in the final netlist            96           97
+   cells as placed                                38,707       38,715
+   views: mean ``pix_clk`` arrival, fast          0.962 ns     0.991 ns
+   sign-off: mean ``pix_clk`` arrival, fast       0.992 ns     0.992 ns
+   ============================================== ============ ============
+
+The pins and outline are those of release 1.2, but the top must take the
+fast SPEF and fast Liberty views of release 1.2.1. The power split is
+unchanged. On R4 ``idle_power`` reads 17.92 mW of standard cells sustained
+(R3: 17.92 mW), of which 10.26 mW are registers, 3.43 mW combinational and
+4.23 mW the clock network.
+
+The release commit 198028f holds the records of R4 and closes design
+review findings R27 and R28 (doc/design_review.rst section 5). The strict
+antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
+
+3. Release 1.2
+==============
+
+Release 1.2 lowers the sustained power without changing the function. The
+RTL frozen at commit fd1a5af was opened for this change alone, with the
+power records PW1 (``runs/pw1_measure.rst``) and R3 as the reason of each
+RTL commit. The release contains these changes:
+
+- bank clock gates in place of the feedback multiplexers of rarely loaded
+  registers (the temporal FIFO entries, settings and debt, the defect list
+  state and the histogram plateau)
+- stage clock gates that hold the operands of the spatial filter still when
+  no pixel is in them
+- a clock tree stage that tells bank gates from unit gates, so that only
+  unit gates sit on the trunk, keeps every tree buffer's fanout within 8,
+  and trims the tree to its slew aim (dummy loads removed, the last two
+  buffer levels sized down)
+- a buffer at the pin edge of every SRAM input whose routed Metal2 piece is
+  over 80 um, placed after detailed routing
+- an equivalence proof of each changed unit (temporal, defect, histogram and
+  spatial) against release 1.1 at its outputs (``make equiv-release``)
+
+The candidate builds C1 and C2 (``runs/c1_candidate.rst``) preceded the
+release run. C2's sign-off figures were recorded in ``runs/signoff.csv``,
+and the power goals of at most 19.4 mW in standard cells and 25.1 mW in all
+were bound with that record. R3 is built from commit 40ff5f9, which holds
+the record. Standard-cell power at the slow corner over the sustained
+frames fell from 24.27 mW on R2 to 17.79 mW on R3 (-26.7%).
+
+The split of the sustained power by group, measured by
+``scripts/power_split.tcl`` on R2 (record PW1) and on R3 with each run's own
+workload activity, is given below. The standard-cell total of this script
+and of ``idle_power`` reads slightly above the sign-off command's figure
+(R2: 24.45 against 24.27 mW).
+
+.. table:: Power by group, slow corner, sustained frames (mW)
+
+   ================ ======= ======= =======
+   group            R2      R3      change
+   ================ ======= ======= =======
+   clock network    7.87    4.23    -3.64
+   registers        13.15   10.26   -2.89
+   combinational    3.43    3.42    -0.01
+   standard cells   24.45   17.92   -6.53
+   SRAMs            5.71    5.71    0.00
+   ================ ======= ======= =======
+
+The clock trim saved about 3.3 mW, and the bank and stage gates about
+2.9 mW of register power and 0.3 mW of their units' trees.
+``runs/r3_release.rst`` gives the split by unit and the expected and
+measured saving of each change.
+
+The gates remove more multiplexers than they add cells, so the size
+estimate was corrected to about 38,700 cells as placed with a 2% band
+(specification section 10.4). The smaller netlist gives a smaller core at
+the same starting utilization of 45%, so the outline shrank by 18.72 um
+east-west and 11.34 um north-south, from 2,343.36 x 1,580.04 um to
+2,324.64 x 1,568.70 um. Every pin moved with its edge, and the top must
+read the pin map and LEF of release 1.2 (doc/integration.rst section 1).
+
+Two weaknesses of release 1.1 became smaller. On R2 the ``rtl`` check of
+the sign-off command left 14 compare points on random cycles. The
+fourteenth, ``u_spatial.product_pair[22]``, was a constant register left by
+synthesis and is gone, because release 1.2 no longer registers that bit
+(doc/verification.rst section 10). On R2's GDS the stricter copy of the
+kit's antenna deck found six gates over the cumulative ratio of 200, two of
+them over 220 at the tonemap SRAM's address inputs, whose nets ran 162 to
+190 um on Metal2 from the pin edge. The SRAM input buffers cure that. On
+the GDS of C2, which R3 repeats, two gates remain at 205.6 and 205.4 and
+none is over 220 (``runs/r3_release.rst`` section 5).
+
+The mutant draw of R3 left a new survivor in the enable of the DL_COUNT
+bank gate (doc/verification.rst section 8). The review findings of the
+power change and of release 1.1 are given in doc/design_review.rst
+sections 3 and 4.
+
+4. Release 1.1
+==============
+
+Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
+gives every load pin of a trunk net its own antenna diode in the clock tree
+stage, abutting the side of its cell nearest the pin, so the antenna repair
+at global route puts no diode on a trunk net. Commit 2e76f46 has the eco
+stage repair data nets to the 0.8 ns slew aim of the specification and the
+final report count the pins over it.
+
+R2 is built from commit 2e76f46. The sign-off command, its release bars and
+every one of the project's own checks passed. The release commit ac27f41
+removes ``signoff/pending``, whose only row no longer failed, and of the
+files that the flow reads it changes only one comment line in
+``flow/cts.tcl``.
+
+5. Release 1.0
+==============
+
+Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
+repeatable and sizes up the buffers that the slew repair leaves. The
+sign-off command passed the block whole and its release bars passed, but
+one of the project's own checks failed. The clock trunk west of the pin
+reached five antenna diodes on Metal2 and Metal3, so ``check_trunk``
+failed and ``make signoff`` exited with an error. The release commit
+9f3b828 adds the item to ``signoff/pending``. Two earlier clean builds were
+stopped (``runs/r1_release.rst`` section 4).
+
+The planning estimate of about 32,000 cells had already been corrected to
+about 40,200 cells as placed (specification section 10.3, commit
+df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
+
+6. Building a release
+=====================
+
+Each release was built by its release run from the run commit of section 1.
+The release commits change no RTL, constraint, flow script or sign-off
+configuration against their run commits, except as the table below notes.
+
+.. table:: Release commit against run commit
+
+   ======= ========== ============== ===============================================
+   release run commit release commit files of the build that differ
+   ======= ========== ============== ===============================================
+   1.2.1   ef98bd4    198028f        none
+   1.2     40ff5f9    450b476        none
+   1.1     2e76f46    ac27f41        one comment line in ``flow/cts.tcl``,
+                                     ``signoff/pending`` removed
+   1.0     42d609a    9f3b828        ``signoff/pending`` added
+   ======= ========== ============== ===============================================
+
+Release 1.2.1 is built from ef98bd4. Release 1.2 stays buildable from
+40ff5f9, and release 1.1 from its release commit ac27f41.
