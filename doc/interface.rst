@@ -79,7 +79,8 @@ as 0 and ignore writes.
    0x0008        PLATEAU      RW     0xFFFFF      19:0 plateau of the clip
    0x0009        STATUS       R/W1C  0            sticky events, table below
    0x000A        DL_COUNT     R      0            10:0 corrected, 21:11 uncorrectable,
-                                                  31:22 order errors, of the last frame
+                                                  31:22 order errors, of the last list read
+                                                  to its end
    0x1000-0x13FF DL           RW\*   undefined    defect list entries
    0x2000-0x20FF PAL          RW\*   undefined    palette entries, 23:0
    ============= ============ ====== ============ =============================================
@@ -88,6 +89,32 @@ FRAME holds the width W in bits 10:0 and the height H in bits 25:16, and
 resets to 1024 x 768 (0x03000400). A write with W odd, below 16 or above
 1,024, or with H below 8 or above 768, is refused. A DL_SIZE write above
 1,024 is refused.
+
+DL_COUNT is loaded only when a defect list has been read to its end, which
+happens after the last centre pixel of its frame, once every entry below
+DL_SIZE has been checked. An empty list (DL_SIZE 0) ends there too and loads
+zeros. A list that is cut short, by RUN falling or by the next frame start,
+is never loaded. DL_COUNT can be read at any time and returns the values
+below, never the counts of a list in progress. Only ``pix_rst_n`` clears it.
+
+.. table:: DL_COUNT value
+
+   ============================================ ======================================
+   read                                         DL_COUNT returns
+   ============================================ ======================================
+   after a pix reset, before any list has ended 0
+   while a list runs (mid-frame)                the counts of the last list that
+                                                ended, normally the previous frame's
+   after the list of a frame has ended          the counts of that frame
+   while RUN is 0, also after RUN fell in the   the counts of the last list that
+   middle of a list                             ended before RUN fell
+   after RUN rises again                        unchanged until the next list ends
+   after a frame that started before the        the counts of the last list that
+   previous list ended                          ended, as the cut list is not loaded
+   ============================================ ======================================
+
+STATUS bits 10 to 12 are set as each entry is checked, so they can be set
+while DL_COUNT still holds the counts of an earlier list.
 
 Registers marked \* can be written, and DL and PAL read, only while RUN is
 0. An access to them while RUN is 1 is refused. A write to ID or DL_COUNT
@@ -178,5 +205,9 @@ or an order that two events can take, and gives the outcome.
    shadow copy                          frame later
    STATUS clear and event in one cycle  bit stays set
    two ring packets in the node         the second is discarded
-   RUN falls during a frame             every unit stops at once and its frame is lost
+   RUN falls during a frame             every unit stops at once and its frame is lost.
+                                        DL_COUNT keeps the counts of the last list that
+                                        ended
+   DL_COUNT read in the cycle in which  the read returns the earlier counts, and the new
+   a list ends                          counts are read from the next cycle
    ==================================== ====================================================

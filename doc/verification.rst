@@ -142,7 +142,8 @@ the cases that it reads and the review findings that it covers.
                        every pixel checked
    ``ecc``             single errors in all 32 bit positions, double errors, order      ecc              R5
                        errors, runs of 3 and 4 defects, a row end followed by a row
-                       start and a corner cluster, DL_COUNT per frame
+                       start and a corner cluster, DL_COUNT per frame and in mid-list
+                       (section 8), then RUN cleared in mid-list of a new enable
    ``ring``            register map, reset values, field masks, refused and             none             none
                        unmapped accesses, DL and PAL read back with both DL_RAW
                        settings, refusal while RUN is 1, STATUS write-1-to-clear
@@ -309,25 +310,28 @@ with Verilator 5.046, as the simulator reports them when the run ends.
    ``size``           1 ms       0.217 s
    ================== ========== ==========
 
-The twelve runs take about 2.5 s together. The sign-off command also runs
-all twelve on the synthesised netlist and on the final netlist of the
-layout, each from four start states of the registers, and all 24 passed in
-sign-off run S4 (layout P5).
+The ``ecc`` run has since gained the DL_COUNT reads of section 8. In the
+bench check of a sign-off run on the work tree (``--only
+design,bench,mutants``) it simulated 583 us in 0.354 s, and the other eleven
+runs kept their simulated times. The twelve runs take about 2.5 s together.
+The sign-off command also runs all twelve on the synthesised netlist and on
+the final netlist of the layout, each from four start states of the
+registers, and all 24 passed in sign-off run S4 (layout P5). The netlist
+runs have not been repeated with the new ``ecc`` run.
 
 8. Known survivors
 ==================
 
 The mutants below survive every run and are left as they are, because no
-input within the specification makes them change a port, or because the
-change lies in a gate enable that the equivalence proof of section 9
-covers. Mutants 0 to 97 are numbered, with their lines, as in the draw of
-sign-off run S4 on release 1.1, which caught 28 of 30 mutants and 18 of 20
-in control logic. The draw of the release run R3 on release 1.2 caught 28
-of 30 and 18 of 20, and its survivors are 0 (now at
-``rtl/spatial.sv:187``), 5, 90 (now at ``rtl/defect.sv:422``) and 101,
-numbered as in that draw. Mutant 97 was not drawn there. The release run
-R4 of release 1.2.1, with the same RTL, caught 28 of 30 and 18 of 20 as
-well.
+access within the interface document makes them change a port. Mutants 0 to
+97 are numbered, with their lines, as in the draw of sign-off run S4 on
+release 1.1, which caught 28 of 30 mutants and 18 of 20 in control logic.
+The draw of the release run R3 on release 1.2 caught 28 of 30 and 18 of 20,
+and its survivors are 0 (now at ``rtl/spatial.sv:187``), 5, 90 (now at
+``rtl/defect.sv:422``) and 101, numbered as in that draw. Mutant 97 was not
+drawn there. The release run R4 of release 1.2.1, with the same RTL, caught
+28 of 30 and 18 of 20 as well. Mutant 101 is now caught by the ``ecc`` run,
+as described at the end of this section.
 
 .. table:: Known survivors
 
@@ -339,7 +343,6 @@ well.
                                      ``event_pending``
    90     ``rtl/defect.sv:421``      ``valid_1`` stuck at 0 in ``pipe_busy``
    97     ``rtl/temporal.sv:223``    latch condition of ``alpha`` inverted
-   101    ``rtl/defect_list.sv:204`` ``list_end`` inverted in ``counts_load``
    ====== ========================== ============================================
 
 **Mutant 0.** ``even_delay`` only selects, for the column entering the spatial
@@ -348,7 +351,9 @@ cleared when RUN falls, so stale bits can outlast only a pix reset. They are
 shifted out by the edge at which RUN rises and the first two edges of the
 first pixel, all in row 0 of the first frame. That row is never emitted, and
 ``out_data`` of the unit loads only for emitted rows, long after the window
-has moved past those columns. No output changes, valid or not.
+has moved past those columns. No output changes, valid or not. The only
+access that leaves stale bits is a pix reset in mid-traffic, which the reset
+runs already apply, and no register reads ``even_delay``.
 
 **Mutant 5.** ``evt_sof_early`` is set only at the edge at which SOF_EARLY
 moves ``sensor_if`` from RECEIVE to GENERATE. While it is 1 the state term
@@ -358,7 +363,8 @@ extra edges fall where the gate would be closed, in IDLE or while RUN is 0.
 There they change only ``idle_count``, which IDLE does not read and the start
 pixel clears, and ``out_data`` while RUN is 0. That value reaches only
 ``down_1`` and ``down_2`` of the defect unit, which the first two pixels of
-the next frame overwrite before the window reads them.
+the next frame overwrite before the window reads them. Neither register can
+be read over the ring, so no access shows the extra edges.
 
 **Mutant 90.** ``pipe_busy`` is read only together with ``input_done``, to
 close ``frame_active`` after the last flush row. ``input_done`` is set at the
@@ -366,7 +372,9 @@ edge of the last pixel of that row and cleared by the next start pixel, and
 no pixel arrives in between. In the one cycle in which ``valid_1`` and
 ``input_done`` are both 1, ``valid_2`` is 1 as well, because every row
 arrives as at least 16 consecutive pixels. The OR therefore never depends on
-``valid_1``.
+``valid_1``. A sensor cannot place a pixel in that cycle either, because a
+``sen_sof`` during the flush is ignored and the next frame must keep the
+minimum vertical blanking.
 
 **Mutant 97.** With the condition inverted, the temporal unit loads the
 shadow TF_ALPHA at every edge except that of the first pixel, so a pixel
@@ -378,20 +386,60 @@ frame has read its weight, as measured with the frames of the shadow test. Below
 of width the 2,240-cycle term of the blanking leaves more room. With the
 blanking of frame 1 set 48 cycles below the minimum, the shadow test fails
 on this mutant in the last pixels of frame 1 and passes on the design, so the
-test will catch it if the pipeline ever grows by that much.
+test will catch it if the pipeline ever grows by that much. The blanking
+after a frame error counts from the end of the completion, and a frame cut
+by RUN falling sends no further pixel or store word, so no access within
+the interface document brings a shadow copy closer.
 
-**Mutant 101.** ``counts_load`` is the enable of ``u_counts_gate``, which
-clocks ``dl_counts`` (DL_COUNT). With ``list_end`` inverted the gate is
-open in every cycle of a list except the one in which it ends. ``dl_counts``
-then follows the live counts while a list runs, keeps them when RUN falls
-in the middle of a list, and at the end of a list holds the counts of the
-cycle before ``list_end``. Those differ from the final counts only where
-the last entry's count event is taken in that cycle. The testbench reads
-DL_COUNT only after a list has run to its end, and none of its lists ends
-that way, so only a read in the middle of a list or after a stop would see
-the mutant. The bank has no load multiplexer, so this enable is
-functional, and the equivalence proof of section 9 compares ``dl_counts``
-with release 1.1 at every step.
+**Mutant 101, caught.** ``counts_load`` is the enable of ``u_counts_gate``,
+which clocks ``dl_counts`` (DL_COUNT). With ``list_end`` inverted the gate
+is open in every cycle of a list except the one in which it ends, so
+DL_COUNT follows the live counts while a list runs and keeps the partial
+counts when RUN falls in the middle of a list. The interface document
+specifies that DL_COUNT returns the counts of the last list read to its end
+at any time. The ``ecc`` run therefore reads DL_COUNT when the sensor
+reaches the middle row of each frame, and expects 0 in frame 0 (the run
+starts from a reset) and line
+k - 1 of ``expect_regs`` in frame k, as well as line k after each frame. It
+then clears RUN, reads DL_COUNT, sets RUN again and, in the middle row of
+the first frame, reads DL_COUNT, clears RUN and reads DL_COUNT twice more
+(at once and 200 cycles later). Each of these reads expects the last line
+of ``expect_regs``. Because a list cannot end before the last centre pixel
+of its frame, the run checks that every access in mid-list is answered
+before the sensor reaches the frame's last row. The list of case ``ecc``
+holds counted entries after its last entry in the frame, so its live
+counts in mid-frame always differ from its final counts.
+
+The mutation (``run & active & !list_end``) was applied by hand to a copy of
+the RTL outside the repository, behind a plusarg, so that one build serves
+the design and the mutant. The testbench was built against it with Verilator
+5.046, the kit's SRAM models and a behavioural model of the clock gate cell.
+The testbench of release 1.2.1 was built the same way against a copy that
+holds the mutation alone. The results are listed below.
+
+.. table:: Mutant 101 by hand
+
+   ========= ================ ============================================================
+   RTL       runs             result
+   ========= ================ ============================================================
+   design    all twelve       pass
+   mutant    testbench of     all twelve pass
+             release 1.2.1
+   mutant    ``ecc``          fail, 6 mismatches: DL_COUNT reads 0x00C0300E in mid-list
+                              of frames 0, 1 and 2 and of the new enable's first frame,
+                              where 0, 0x01404820, 0x01404820 and 0x01404820 are
+                              expected, and 0x00C03010 twice after RUN fell, where
+                              0x01404820 is expected
+   ========= ================ ============================================================
+
+The same copy with each of mutants 0, 5, 90 and 97 applied by hand passes the
+``ecc`` run, as expected from the reasons above.
+
+The sign-off command's own draw shows the same. A sign-off run on the work
+tree with ``--only design,bench,mutants`` drew the mutants of release run
+R4, caught 28 of 30 and 19 of 20 in control logic, and reports mutant 101
+as caught by ``test=ecc``. Its survivors are 0, 5 and 90, and mutant 97 was
+not drawn.
 
 Mutant 103 (``rtl/regs.sv:344``, shadow copy condition of TF_ALPHA inverted)
 was a survivor too. The shadow test of section 6 fails on it from pixel

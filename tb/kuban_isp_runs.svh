@@ -465,9 +465,96 @@
     run_case("frame_err");
   endtask
 
+  // Waits for the middle row of a frame at the sensor, when its list is half read
+  task automatic wait_mid_list(input int frame, output bit found);
+    int middle;
+    int waited;
+    middle = case_height / 2;
+    waited = 0;
+    while (!(u_sensor.frame_now == frame && u_sensor.row_now >= middle) && u_sensor.frame_now <= frame &&
+           waited < 4 * frame_budget(frame)) begin
+      @(negedge pix_clk);
+      waited++;
+    end
+    found = u_sensor.frame_now == frame && u_sensor.row_now == middle;
+    check(found, $sformatf("%s frame %0d: middle row missed, sensor at frame %0d row %0d", case_name, frame,
+                           u_sensor.frame_now, u_sensor.row_now));
+  endtask
+
+  // The frame's last centre pixel ends the list, so an access answered before
+  // the sensor's last row was carried out while the list ran
+  function automatic void check_in_list(int frame, string what);
+    check(u_sensor.frame_now == frame && u_sensor.row_now >= 0 && u_sensor.row_now < case_height - 1,
+          $sformatf("%s frame %0d: %s answered after the list, sensor at frame %0d row %0d", case_name, frame,
+                    what, u_sensor.frame_now, u_sensor.row_now));
+  endfunction
+
+  // DL_COUNT in mid-list holds the counts of the last list that ran to its end
+  task automatic read_counts_mid_list(input logic [31:0] start_counts);
+    logic [31:0] held;
+    bit          done;
+    held = start_counts;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      wait_mid_list(frame, done);
+      if (!done) begin
+        return;
+      end
+      u_ring.expect_read(REG_DL_COUNT, held);
+      check_in_list(frame, "DL_COUNT read");
+      wait_frame_out(frame, done);
+      if (!done) begin
+        return;
+      end
+      pix_cycles(64);
+      u_ring.expect_read(REG_DL_COUNT, expect_regs[frame]);
+      held = expect_regs[frame];
+    end
+  endtask
+
   task automatic run_ecc();
+    logic [31:0] counts;
+    bit          found;
     boot();
-    run_case("ecc");
+    if (!load_case("ecc")) begin
+      return;
+    end
+    program_case(1'b1);
+    start_run(1'b0);
+    fork
+      u_sensor.send_case(0, case_frames - 1);
+      read_counts_mid_list(32'h0);
+    join
+    wait_stores(case_frames - 1);
+    check_complete(0, case_frames - 1);
+    check_status(32'h0);
+
+    // RUN falls in the middle of the first list after a new enable
+    counts = expect_regs[case_frames - 1];
+    stop_run();
+    u_ring.expect_read(REG_DL_COUNT, counts);
+    start_run(1'b0);
+    fork
+      u_sensor.send_case(0, 0);
+      begin
+        wait_mid_list(0, found);
+        if (found) begin
+          u_ring.expect_read(REG_DL_COUNT, counts);
+          check_in_list(0, "DL_COUNT read");
+          u_monitor.release_output();
+          u_ring.write(REG_CTRL, 32'h0);
+          check_in_list(0, "RUN clear");
+          pix_cycles(2);
+          u_monitor.hush();
+          store_quiet = 1'b1;
+          u_dma.stop();
+          u_ring.expect_read(REG_DL_COUNT, counts);
+        end
+      end
+    join
+    pix_cycles(200);
+    store_quiet = 1'b0;
+    u_monitor.release_output();
+    u_ring.expect_read(REG_DL_COUNT, counts);
   endtask
 
   task automatic run_size();
