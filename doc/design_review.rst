@@ -380,3 +380,79 @@ Two findings on release 1.2 (release run R3) are closed in release 1.2.1.
      - the pin map, LEF abstract, sign-off report, black-box check logs
        and scan shift check of R4, from which the tables of
        doc/integration.rst sections 2, 4, 5, 6, 7 and 11 were copied
+
+6. Findings on release 1.2.1
+============================
+
+Five findings on release 1.2.1 (release run R4) are closed in release
+1.2.2.
+
+.. list-table:: Findings on release 1.2.1
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - Every flow stage read the constraints before the wires, so the
+       sign-off helper chose the port reference register on unannotated
+       timing. On R4 it chose ``u_temporal.u_fetch_fifo.entry[295]``,
+       0.126 ns later at the slow corner than the register chosen with the
+       extracted wires. The flow timed input setup pessimistically and
+       input hold and output setup optimistically by that much, and the
+       eco stage repaired against those figures (final report +0.705 ns of
+       setup slack, hand-off files +0.831 ns).
+     - medium
+     - The cts, global_route, eco and report stages read the constraints
+       after the estimated or extracted wires. The final report lists the
+       reference register of each clock with its arrival and the mean at
+       each corner.
+     - R4's final database read both ways (+0.705 and +0.831 ns), and the
+       reference register table of the final report of release run R5
+   * - R30
+     - ``flow/views_sdc.tcl`` chose the hand-off reference register with
+       both corners loaded in one session, where the fast mean
+       ``pix_clk`` arrival read 1.009 ns against 0.991 ns alone.
+     - low
+     - Each corner's register is chosen in a session of its own, and the
+       hand-off SDC holds one register for each corner, selected by
+       ``SIGNOFF_ROLE``. On R4's layout the slow choice stays
+       (``u_spatial.g_hold[1].hold[9]``) and the typical and fast choices
+       change, for ``ring_clk`` to the registers that the sign-off command
+       chooses (``u_ring_node.pkt_body[20]`` and ``u_ring_node.rx_pass``).
+     - the reference files and the black-box check of release run R5 at
+       every mode and corner
+   * - R31
+     - Mutant 101 (``list_end`` inverted in ``counts_load``, the enable of
+       the DL_COUNT bank gate) survived, because no run read DL_COUNT while
+       a list ran or after RUN fell in the middle of one, although both
+       reads are legal.
+     - medium
+     - doc/interface.rst specifies DL_COUNT in both cases (the counts of the
+       last list that ran to its end), and the ``ecc`` run reads it at the
+       middle row of every frame and around a stop in mid-list.
+     - the ``ecc`` run on a hand-mutated copy of the RTL (six mismatches)
+       and the mutant draw of the sign-off command, which marks 101 caught
+   * - R32
+     - LB3's SRAM clock pin read 0.238 ns at the slow corner, against the
+       0.20 ns sink aim, at the end of 1,089 um of wire from a branch
+       buffer beside its unit's gate. Six of the eleven SRAM branches run
+       over 600 um.
+     - low
+     - A branch longer than 600 um gets a second ``sg13g2_buf_8`` halfway
+       along (doc/floorplan.rst section 8), and the final report names the
+       worst SRAM clock pin against the aim.
+     - the SRAM clock table of the final report of release run R5
+   * - R33
+     - The sign-off configuration gave ``scan_in*`` and ``scan_out*`` 4.0 ns
+       in every mode, while the constraints give 40% of each chain clock's
+       period: 20 ns in shift mode, and 20 ns for chain 7 on ``ring_clk``
+       in function mode. The command's budget check was kinder than the
+       constraints.
+     - low
+     - The configuration gives the scan ports ``input_pct`` and
+       ``output_pct`` of 40% of their clock's period in every mode.
+     - the ``sdc`` check of release run R5 in both modes

@@ -374,6 +374,15 @@ size that keeps every clock pin under 0.15 ns at placement, which leaves
 room for the 0.20 ns sink aim after routing. The stage stops if an SRAM
 clock advance then lies outside 0.55 to 0.95 ns.
 
+An SRAM branch longer than 600 um gets a second buffer (sg13g2_buf_8)
+halfway along, counted first along the gate's row and then up the macro
+pin's column, so that it stands in the band between the macro rows. With
+one buffer at the gate, LB3's clock pin read 0.238 ns at the slow corner in
+release run R4, at the end of 1,089 um of wire, against the 0.20 ns sink
+aim. Six branches are that long (DL, LB0 and LB2 to LB5). The final report
+lists the slew of every SRAM clock pin at the slow corner and names the
+worst one against the aim.
+
 9. Floorplan check
 ==================
 
