@@ -53,7 +53,7 @@ not typed in. ``make views`` writes them, with
 ``flow/views_table.tcl``, into ``kuban_isp_integration.rst`` from the build
 that it runs on, and section 13 holds a copy of that file with the run and
 commit that it came from. The other figures of this document are those of
-release run R4 and name it. Figures that name layout P6 (flow commit
+release run R5 and name it. Figures that name layout P6 (flow commit
 6a5d419, build r7) or sign-off run S5 are from that earlier layout and are
 marked so.
 
@@ -100,7 +100,20 @@ eight more than R3 (1,065 hold delay cells against 1,058, and 97 antenna
 diodes against 96), with the pins and outline unchanged. The top must
 take the fast SPEF and fast Liberty views of release 1.2.1. The sign-off
 command and every one of the project's own checks passed R4, and its
-figures are given in section 13 and runs/r4_release.rst.
+figures are given in runs/r4_release.rst.
+
+Release 1.2.2 is built by release run R5 on commit f95c110, from the RTL,
+floorplan and pins of release 1.2.1. The flow's stages read the
+constraints after the wires, so the port budgets of the flow count from the
+register that sign-off and the hand-off files use, where release 1.2.1
+counted them from one 0.126 ns late at the slow corner. The eco stage's
+repairs changed with it. Six SRAM clock branches over 600 um long carry a
+relay buffer halfway along, which brings every SRAM clock pin within the
+0.20 ns sink aim. The hand-off SDC holds one reference register for each
+corner (section 6.2). R5 holds 38,768 cells with the pins and outline of
+release 1.2.1. The top must take every timing view of release 1.2.2. The
+sign-off command and every one of the project's own checks passed R5, and
+its figures are given in section 13 and runs/r5_release.rst.
 
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``
@@ -116,11 +129,11 @@ outputs of the project's own checks into ``views/reports/``.
 
 Every signal pin sits on the die edge. The pin map by bus is given below,
 as ``flow/views_abstract.tcl`` wrote it from the final database of release
-run R4 into ``kuban_isp_pins.txt``, which is the file to read. Positions
+run R5 into ``kuban_isp_pins.txt``, which is the file to read. Positions
 are the pin centres along the edge in um, x on the north and south edges
 and y on the west and east edges.
 
-.. table:: Pin map, release run R4
+.. table:: Pin map, release run R5
 
    ================== === ===== ========= ==== ========== ========== =====
    port               dir edge  layer     pins from       to         pitch
@@ -183,10 +196,10 @@ from a top line over 5 um wide.
 The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
 pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
 2,319.48 um (the VSS ring lines from 12.36 um to 2,312.28 um), which the
-top connects to from its own TopMetal2. The lines of release run R4, read
+top connects to from its own TopMetal2. The lines of release run R5, read
 from its LEF abstract, are listed below.
 
-.. table:: Supply pins, release run R4
+.. table:: Supply pins, release run R5
 
    ====== ============ ========== ======================== ============
    net    core straps  ring lines strap width and pitch    ring width
@@ -217,39 +230,40 @@ arrival at the registers, from which the port budgets count. Each corner is
 timed in an OpenROAD session of its own, with the hand-off constraints of
 the mode, the derates in force and the clock pins driven by
 ``sg13g2_buf_4``. The sign-off command's own mean arrival is given beside
-it. At the slow corner the SRAM clock pins arrive 0.658 to 0.935 ns ahead
+it. At the slow corner the SRAM clock pins arrive 0.654 to 0.955 ns ahead
 of the registers of their unit (``flow/report.tcl`` on the extracted wires
-of R4), inside the specification's 0.5 to 1.0 ns.
+of R5), inside the specification's 0.5 to 1.0 ns, with a slew of 0.104 ns
+at most.
 
 The Liberty views were written with the clock pins switching at the
 transition that an ``sg13g2_buf_4`` gives them (0.060 ns at ``pix_clk`` and
-0.176 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
+0.175 ns at ``ring_clk``, slow corner). A slower clock edge at the pins
 lengthens the insertion delay. The slow view gives ``ring_clk`` a pin
 capacitance of 0.101 pF, most of it the wire to its root buffer, against
 0.023 pF at ``pix_clk``.
 
 The sign-off command reads the clock figures below on the final database of
-R4 (ns, function and shift mode alike). The port registers are those on the
+R5 (ns, function and shift mode alike). The port registers are those on the
 paths to and from the ports, whose spread from the mean the command holds
 to 0.5 ns for ``pix_clk`` in function mode and to 1.5 ns otherwise.
 
-.. table:: Clock figures of the sign-off command, release run R4 (ns)
+.. table:: Clock figures of the sign-off command, release run R5 (ns)
 
    ================================== ======= ======= =======
    figure                             slow    typical fast
    ================================== ======= ======= =======
-   ``pix_clk`` mean arrival           2.417   1.492   0.992
-   ``ring_clk`` mean arrival          0.947   0.580   0.384
-   ``pix_clk`` port registers, skew   0.351   0.181   0.129
-   ``ring_clk`` port registers, skew  0.105   0.057   0.032
+   ``pix_clk`` mean arrival           2.418   1.492   0.992
+   ``ring_clk`` mean arrival          0.961   0.588   0.389
+   ``pix_clk`` port registers, skew   0.337   0.173   0.127
+   ``ring_clk`` port registers, skew  0.102   0.054   0.029
    ================================== ======= ======= =======
 
 The latest port register of ``pix_clk`` is ``u_sensor_if.cap_sof`` at the
 slow and typical corners and ``u_temporal.fetch_data[7]`` at the fast
 corner. The command also reports a clock skew (``clock_skew_ns``) of
-0.882 ns and a worst clock pin slew of 120.2 ps at the typical corner,
+0.913 ns and a worst clock pin slew of 120.0 ps at the typical corner,
 against its limit of 150 ps. The views' own mean arrivals, each corner
-timed alone, are 2.417 and 0.991 ns for ``pix_clk`` and 0.947 and 0.383 ns
+timed alone, are 2.418 and 0.991 ns for ``pix_clk`` and 0.961 and 0.388 ns
 for ``ring_clk`` at the slow and fast corners, within 1 ps of the
 command's. On R3 the views read 0.962 and 0.370 ns at the fast corner, 30
 and 14 ps early. The cause was the fast SPEF of the flow (design review
@@ -258,14 +272,28 @@ platform's Liberty that the command reads, the flow's fast SPEF gave
 0.963 ns and the command's own 0.992 ns, and the kit's Liberty with a
 corrected fast SPEF gave 0.991 ns.
 
-``flow/views_sdc.tcl`` loads both corners in one session to choose the
-register from which the hand-off constraints count the port budgets, the
-one nearest the mean at both corners. In that session the fast corner's
-mean reads 1.009 ns for ``pix_clk`` and 0.390 ns for ``ring_clk``, 18 and
-7 ps above the same figures timed alone, so the choice rests on fast
-arrivals up to 18 ps off. Whether another register would have been chosen
-with each corner timed alone was not measured. Each view and each figure of
-section 13 is then timed with one corner loaded.
+``flow/views_sdc.tcl`` chooses the register from which the hand-off
+constraints count the port budgets at each corner in a session of its own,
+with that corner's Liberty and SPEF alone, as the sign-off command does,
+and the hand-off SDC holds the three registers. On R5 they are the ones
+below, in both modes.
+
+.. table:: Reference registers of the hand-off SDC, release run R5 (ns)
+
+   ====== ================================================ ======== ============================ ========
+   corner ``pix_clk`` register                             arrival  ``ring_clk`` register        arrival
+   ====== ================================================ ======== ============================ ========
+   slow   ``u_spatial.g_unit[9].u_weight.neighbour[12]``   2.418    ``u_ring_node.rx_pass``      0.961
+   typ    ``u_spatial.window[542]``                        1.491    ``u_ring_node.rx_index[0]``  0.588
+   fast   ``u_defect.u_list.g_slot[0].value[5]``           0.991    ``u_ring_node.pkt_body[36]`` 0.388
+   ====== ================================================ ======== ============================ ========
+
+Each lies within 1 ps of its clock's mean. The sign-off command chooses the
+same ``ring_clk`` registers at the slow and typical corners. Its
+``pix_clk`` registers differ, because it reads the flow platform's
+Liberty, and its means are 2.418, 1.492 and 0.992 ns. Release 1.2.1 chose
+one register with both corners loaded, where the fast mean read 1.009 ns
+(design review R30).
 
 6. Timing views and constraints
 ===============================
@@ -321,28 +349,29 @@ the register from which the port budgets count is written in as a
 reference pin. They hold the grade settings: 5% OCV, the 4% aging derate at
 the slow corner, 0.3 ns setup and 0.05 ns hold uncertainty, 1.0 ns data and
 0.5 ns clock transition. The slow corner is timed unless ``SIGNOFF_ROLE``
-is set to ``fast``. Read with the final netlist and the SPEF of the same
-corner, they reproduce the block's flat timing: on R4, function mode, slow
-corner, with the kit's Liberty and one corner loaded, worst setup slack
-+0.831 ns and hold slack +0.205 ns with either the constraints or the
-hand-off file.
+is set to ``typ`` or ``fast``, which also selects that corner's reference
+register. Read with the final netlist and the SPEF of the same corner, they
+reproduce the block's flat timing: on R5, function mode, slow corner, with
+the kit's Liberty and one corner loaded, worst setup slack +0.766 ns and
+hold slack +0.234 ns with either the constraints or the hand-off file. The
+flow's final report reads +0.765 and +0.234 ns.
 
 The sign-off command reads the worst slacks below on the same database. On
 the same worst setup path (from ``dma_wr_ready`` to
-``u_temporal.dma_wr_data[1]``) it reads 0.162 ns more than the hand-off
+``u_temporal.dma_wr_data[1]``) it reads 0.164 ns more than the hand-off
 files give, so those files are the more cautious. Of the difference,
-0.101 ns is in the data path (2.885 against 2.986 ns from the port), which
-comes from the two Liberty revisions described in the README, 0.033 ns in
-the arrival of the reference register, which the command chooses for each
-corner alone, and 0.028 ns in the capture clock.
+0.103 ns is in the data path (2.938 against 3.040 ns from the port), which
+comes from the two Liberty revisions described in the README, 0.032 ns in
+the late arrival of the reference register, 0.027 ns in the capture clock
+and 0.003 ns in the setup time.
 
-.. table:: Worst slack by mode and corner, sign-off command, release run R4 (ns)
+.. table:: Worst slack by mode and corner, sign-off command, release run R5 (ns)
 
    ====== ========== ========== ========== ========== ========== ==========
    mode   setup slow setup typ  setup fast hold slow  hold typ   hold fast
    ====== ========== ========== ========== ========== ========== ==========
-   func   +0.993     +2.568     +3.347     +0.257     +0.184     +0.095
-   shift  +5.278     +7.248     +8.286     +0.257     +0.184     +0.095
+   func   +0.930     +2.532     +3.326     +0.283     +0.198     +0.103
+   shift  +5.273     +7.243     +8.282     +0.283     +0.198     +0.103
    ====== ========== ========== ========== ========== ========== ==========
 
 The port budgets that the top must meet outside the block are given below.
@@ -370,17 +399,17 @@ the kit's views into a top of its own, applies the hand-off constraints
 with a zero delay at every port, and compares each port figure of section
 6.1, by edge, with the flat block timed on the same parasitics. Each mode
 is checked at each corner. A difference over 2% fails unless its cause is
-listed below. The results of release run R4 are given in the table below.
+listed below. The results of release run R5 are given in the table below.
 
-.. table:: Black-box against flat timing, release run R4
+.. table:: Black-box against flat timing, release run R5
 
    ====== ====== ======= ===================== ========= ======
    mode   corner figures largest unexplained   explained fails
    ====== ====== ======= ===================== ========= ======
-   func   slow   500     1.99%                 33        0
-   func   fast   500     1.98%                 60        0
-   shift  slow   498     1.99%                 32        0
-   shift  fast   498     1.99%                 58        0
+   func   slow   500     1.98%                 32        0
+   func   fast   500     1.99%                 58        0
+   shift  slow   498     1.98%                 31        0
+   shift  fast   498     1.99%                 56        0
    ====== ====== ======= ===================== ========= ======
 
 The explained differences have three causes.
@@ -398,10 +427,10 @@ The explained differences have three causes.
   difference is explained when it matches this sum to 2% or 5 ps. The
   long pin wires of ``ring_clk`` (0.101 pF in the slow view) and of
   ``ring_in_data[6]`` and ``[1]`` (0.161 and 0.152 pF) give the largest
-  differences. The largest, +24.8 ps on the rising hold of ``scan_in[7]``
+  differences. The largest, +24.5 ps on the rising hold of ``scan_in[7]``
   at the slow corner, is almost all the lag of the ``ring_clk`` pin, since
   ``scan_in[7]`` itself has 0.009 pF. The measured sums match the
-  differences to 1.2 ps. The views are therefore pessimistic in setup and
+  differences to 1.1 ps. The views are therefore pessimistic in setup and
   optimistic in hold at these pins by up to 25 ps, which is negligible
   against the 20 ns budgets of the ring ports.
 - Reset assertion. ``pix_rst_n`` and ``ring_rst_n`` reach their
@@ -413,8 +442,8 @@ The explained differences have three causes.
   resets are static during a shift.
 
 Differences under 5 ps also pass. A slow-corner check given the fast views
-(``VIEW_LIB``) fails on 498 of 500 figures in function mode and on 496 of
-498 in shift mode (R4; the same on R3 and on P6).
+(``VIEW_LIB``) failed on 498 of 500 figures in function mode and on 496 of
+498 in shift mode on R4, R3 and P6. It was not repeated on R5.
 
 8. Resets
 =========
@@ -489,13 +518,13 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for release run R4 as its scan shift check
+``scan_out[i]``, listed below for release run R5 as its scan shift check
 traced them. ``scan_mode`` and ``scan_en``
 are held at 1 in shift mode and at 0 in function mode. In scan mode the
 reset synchronisers are bypassed and the reset pins act directly. Both
 clocks shift at 20 MHz (50 ns). The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, release run R4
+.. table:: Scan chains, release run R5
 
    ========= ============ ========== ================
    chain     shift clock  registers  shift at 20 MHz
@@ -535,12 +564,12 @@ The tables below are the content of ``kuban_isp_integration.rst`` as
 ``make views`` wrote it, copied in unchanged. A release replaces them with
 the file of its own release run and names that run and its commit here.
 
-The figures below are those of release run R4 (release 1.2.1, built from
-commit ef98bd4), written by its own ``make views`` with the power and
+The figures below are those of release run R5 (release 1.2.2, built from
+commit f95c110), written by its own ``make views`` with the power and
 static drop of its own sign-off report.
 
 .. Generated by flow/views_table.tcl (make views), do not edit. Final database
-.. kuban_isp.odb sha256 62be3e6b259bc5c6, checkout ef98bd4,
+.. kuban_isp.odb sha256 c1844fd89a3c49ba, checkout f95c110,
 .. sign-off verdict PASS.
 
 .. table:: Clock insertion delay (ns)
@@ -548,18 +577,18 @@ static drop of its own sign-off report.
    ============ ===== ====== ============= =========== ============= =========== ===== =============
    clock        mode  corner rise earliest rise latest fall earliest fall latest mean  sign-off mean
    ============ ===== ====== ============= =========== ============= =========== ===== =============
-   ``pix_clk``  func  slow   1.327         3.162       1.203         2.936       2.417 2.417
-   ``pix_clk``  func  typ    0.845         1.907       0.778         1.764       1.491 1.492
-   ``pix_clk``  func  fast   0.574         1.240       0.528         1.165       0.991 0.992
-   ``pix_clk``  shift slow   1.327         3.162       1.203         2.936       2.417 2.417
-   ``pix_clk``  shift typ    0.845         1.907       0.778         1.764       1.491 1.492
-   ``pix_clk``  shift fast   0.574         1.240       0.528         1.165       0.991 0.992
-   ``ring_clk`` func  slow   0.846         1.383       0.835         1.319       0.947 0.947
-   ``ring_clk`` func  typ    0.525         0.836       0.525         0.804       0.580 0.580
-   ``ring_clk`` func  fast   0.346         0.554       0.347         0.536       0.384 0.384
-   ``ring_clk`` shift slow   0.846         1.383       0.835         1.319       0.947 0.947
-   ``ring_clk`` shift typ    0.525         0.836       0.525         0.804       0.580 0.580
-   ``ring_clk`` shift fast   0.346         0.554       0.347         0.536       0.384 0.384
+   ``pix_clk``  func  slow   1.323         3.196       1.200         2.954       2.418 2.418
+   ``pix_clk``  func  typ    0.843         1.930       0.777         1.774       1.491 1.492
+   ``pix_clk``  func  fast   0.573         1.256       0.527         1.171       0.991 0.992
+   ``pix_clk``  shift slow   1.323         3.196       1.200         2.954       2.418 2.418
+   ``pix_clk``  shift typ    0.843         1.930       0.777         1.774       1.491 1.492
+   ``pix_clk``  shift fast   0.573         1.256       0.527         1.171       0.991 0.992
+   ``ring_clk`` func  slow   0.862         1.396       0.850         1.327       0.961 0.961
+   ``ring_clk`` func  typ    0.535         0.842       0.535         0.808       0.588 0.588
+   ``ring_clk`` func  fast   0.353         0.555       0.353         0.537       0.388 0.389
+   ``ring_clk`` shift slow   0.862         1.396       0.850         1.327       0.961 0.961
+   ``ring_clk`` shift typ    0.535         0.842       0.535         0.808       0.588 0.588
+   ``ring_clk`` shift fast   0.353         0.555       0.353         0.537       0.388 0.389
    ============ ===== ====== ============= =========== ============= =========== ===== =============
 
 .. table:: Power and static drop by rail, corner slow_1p08V_125C
@@ -567,8 +596,8 @@ static drop of its own sign-off report.
    ==== ====== ======== ======== =========== ======= ===== =============================================
    rail supply power    current  static drop drop %  limit worst point
    ==== ====== ======== ======== =========== ======= ===== =============================================
-   VDD  1.08 V 23.51 mW 21.77 mA 0.795 mV    0.0736% 2%    ``u_spatial_g_outer_rows_u_lb4_a_clk_buffer``
-   VSS  0 V    23.51 mW 21.77 mA 0.608 mV    0.0563% 2%    ``clock_delay_23_buffer``
+   VDD  1.08 V 23.55 mW 21.80 mA 0.622 mV    0.0576% 2%    ``u_spatial_g_outer_rows_u_lb4_a_clk_buffer``
+   VSS  0 V    23.55 mW 21.80 mA 0.531 mV    0.0492% 2%    ``trunk_diode_3``
    ==== ====== ======== ======== =========== ======= ===== =============================================
 
 .. table:: Power by group, workload run from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
@@ -576,15 +605,15 @@ static drop of its own sign-off report.
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        17.80
-   of them clock network 4.17
-   of them registers     10.32
-   of them combinational 3.31
+   standard cells        17.84
+   of them clock network 4.18
+   of them registers     10.31
+   of them combinational 3.34
    SRAMs                 5.71
-   internal              18.18
+   internal              18.22
    switching             5.27
    leakage               0.06
-   total                 23.51
+   total                 23.55
    ===================== =====
 
 .. table:: Input timing of the views, function mode (ns)
@@ -592,14 +621,14 @@ static drop of its own sign-off report.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  4.0         4.0          -0.670     1.940     -0.309     0.759
-   ``dma_rd_*``     pix_clk  5.0         5.0          -0.687     1.671     -0.314     0.661
-   ``dma_wr_ready`` pix_clk  5.0         5.0          1.265      1.623     0.387      0.675
-   ``ring_in_*``    ring_clk 20.0        20.0         0.824      0.431     0.287      0.179
-   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.680     1.861     -0.311     0.756
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.071      0.267     0.002      0.117
-   ``pix_rst_n``    pix_clk  -           -            -2.026     -         -0.859     -
-   ``ring_rst_n``   ring_clk -           -            -0.719     -         -0.317     -
+   ``sen_*``        pix_clk  4.0         4.0          -0.594     1.439     -0.273     0.545
+   ``dma_rd_*``     pix_clk  5.0         5.0          -0.680     1.667     -0.311     0.660
+   ``dma_wr_ready`` pix_clk  5.0         5.0          1.329      1.613     0.407      0.672
+   ``ring_in_*``    ring_clk 20.0        20.0         0.807      0.450     0.282      0.185
+   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.568     1.751     -0.271     0.724
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.060      0.277     -0.004     0.123
+   ``pix_rst_n``    pix_clk  -           -            -2.021     -         -0.857     -
+   ``ring_rst_n``   ring_clk -           -            -0.732     -         -0.319     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, function mode (ns)
@@ -607,10 +636,10 @@ static drop of its own sign-off report.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  5.0         5.0          3.582       2.862         1.413       1.174
-   ``dma_rd_ready``  pix_clk  5.0         5.0          3.774       3.133         1.484       1.271
-   ``out_*``         pix_clk  4.5         4.5          3.865       2.720         1.569       1.142
-   ``ring_out_*``    ring_clk 20.0        20.0         2.454       1.682         0.942       0.694
-   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.123       3.015         1.634       1.224
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.049       1.710         0.808       0.699
+   ``dma_wr_*``      pix_clk  5.0         5.0          3.619       2.862         1.422       1.173
+   ``dma_rd_ready``  pix_clk  5.0         5.0          3.776       3.134         1.483       1.270
+   ``out_*``         pix_clk  4.5         4.5          3.863       2.719         1.569       1.141
+   ``ring_out_*``    ring_clk 20.0        20.0         2.522       1.695         0.961       0.698
+   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.121       3.007         1.633       1.223
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.056       1.718         0.811       0.702
    ================= ======== =========== ============ =========== ============= =========== =============

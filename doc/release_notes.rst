@@ -23,6 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
+   1.2.2   this commit    R5          f95c110    ``runs/r5_release.rst``
    1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
    1.2     450b476        R3          40ff5f9    ``runs/r3_release.rst``
    1.1     ac27f41        R2          2e76f46    ``runs/r2_release.rst``
@@ -36,24 +37,71 @@ checks. Power is read over the sustained frames of the workload run.
 
 .. table:: Release runs compared
 
-   ========================================= ========= ========= ========= ==========
-   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1)
-   ========================================= ========= ========= ========= ==========
-   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns
-   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns
-   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns
-   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW
-   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW
-   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%
-   static drop, VDD                          0.071%    0.071%    0.074%    0.074%
-   static drop, VSS                          0.072%    0.072%    0.056%    0.056%
-   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns
-   cells as placed                           40,287    40,253    38,707    38,715
-   sign-off command                          PASS      PASS      PASS      PASS
-   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10
-   ========================================= ========= ========= ========= ==========
+   ========================================= ========= ========= ========= ========== ==========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2)
+   ========================================= ========= ========= ========= ========== ==========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns
+   cells as placed                           40,287    40,253    38,707    38,715     38,768
+   sign-off command                          PASS      PASS      PASS      PASS       PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10
+   ========================================= ========= ========= ========= ========== ==========
 
-2. Release 1.2.1
+2. Release 1.2.2
+================
+
+Release 1.2.2 keeps the RTL of release 1.2.1 and corrects how the flow
+and the hand-off files time the ports, the clock of the long SRAM branches,
+the scan port budgets of the sign-off configuration and the test of the
+DL_COUNT bank gate (design review R29 to R33).
+
+- The cts, global_route, eco and report stages read the constraints after
+  the estimated or extracted wires, so the sign-off helper chooses the port
+  reference register on annotated timing. On R4 the flow counted the port
+  budgets from a register 0.126 ns late at the slow corner. The final report
+  lists the register of each clock.
+- ``flow/views_sdc.tcl`` chooses the hand-off reference register of each
+  corner with that corner alone loaded, and the hand-off SDC holds all
+  three, selected by ``SIGNOFF_ROLE``.
+- An SRAM clock branch longer than 600 um gets a relay buffer halfway
+  along. LB3's clock pin goes from 0.238 to 0.104 ns at the slow corner,
+  and every SRAM clock pin lies within the 0.20 ns sink aim.
+- The sign-off configuration gives ``scan_in*`` and ``scan_out*`` 40% of
+  their clock's period in each mode, as the constraints do, in place of
+  4.0 ns in every mode.
+- doc/interface.rst specifies DL_COUNT while a list runs and after RUN
+  falls in the middle of one, and the ``ecc`` run reads it there. Mutant
+  101 is caught.
+
+Candidate C3 recorded the figures in ``runs/signoff.csv`` (commit f95c110),
+and R5 is built from that commit. The pins, outline, floorplan and power
+grid are those of release 1.2.1. The clock tree holds the six relay
+buffers, and the eco stage's repairs changed with the port budgets, so the
+top must take the views of release 1.2.2.
+
+.. table:: Figures moved by release 1.2.2, R4 and R5
+
+   ============================================== ============ ============
+   figure                                         R4           R5
+   ============================================== ============ ============
+   flow final report, setup slack                 +0.705 ns    +0.765 ns
+   hand-off SDC, setup slack                      +0.831 ns    +0.766 ns
+   sign-off, setup slack                          +0.993 ns    +0.930 ns
+   sign-off, hold slack at the fast corner        +0.095 ns    +0.103 ns
+   worst SRAM clock pin, slow corner              0.238 ns     0.104 ns
+   standard-cell power                            17.80 mW     17.84 mW
+   cells as placed                                38,715       38,768
+   mutants caught, control logic                  18 of 20     19 of 20
+   ============================================== ============ ============
+
+3. Release 1.2.1
 ================
 
 Release 1.2.1 corrects the fast corner's parasitics. The flow had written
@@ -97,7 +145,7 @@ The release commit 198028f holds the records of R4 and closes design
 review findings R27 and R28 (doc/design_review.rst section 5). The strict
 antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 lowers the sustained power without changing the function. The
@@ -173,7 +221,7 @@ bank gate (doc/verification.rst section 8). The review findings of the
 power change and of release 1.1 are given in doc/design_review.rst
 sections 3 and 4.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
@@ -189,7 +237,7 @@ removes ``signoff/pending``, whose only row no longer failed, and of the
 files that the flow reads it changes only one comment line in
 ``flow/cts.tcl``.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
@@ -205,7 +253,7 @@ The planning estimate of about 32,000 cells had already been corrected to
 about 40,200 cells as placed (specification section 10.3, commit
 df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
 
-6. Building a release
+7. Building a release
 =====================
 
 Each release was built by its release run from the run commit of section 1.
@@ -217,6 +265,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
+   1.2.2   f95c110    this commit    none
    1.2.1   ef98bd4    198028f        none
    1.2     40ff5f9    450b476        none
    1.1     2e76f46    ac27f41        one comment line in ``flow/cts.tcl``,
@@ -224,5 +273,6 @@ configuration against their run commits, except as the table below notes.
    1.0     42d609a    9f3b828        ``signoff/pending`` added
    ======= ========== ============== ===============================================
 
-Release 1.2.1 is built from ef98bd4. Release 1.2 stays buildable from
+Release 1.2.2 is built from f95c110, and release 1.2.1 stays buildable
+from ef98bd4. Release 1.2 stays buildable from
 40ff5f9, and release 1.1 from its release commit ac27f41.

@@ -316,8 +316,8 @@ design,bench,mutants``) it simulated 583 us in 0.354 s, and the other eleven
 runs kept their simulated times. The twelve runs take about 2.5 s together.
 The sign-off command also runs all twelve on the synthesised netlist and on
 the final netlist of the layout, each from four start states of the
-registers, and all 24 passed in sign-off run S4 (layout P5). The netlist
-runs have not been repeated with the new ``ecc`` run.
+registers, and all 24 passed in the release run R5 of release 1.2.2, the
+new ``ecc`` run included.
 
 8. Known survivors
 ==================
@@ -331,7 +331,8 @@ and its survivors are 0 (now at ``rtl/spatial.sv:187``), 5, 90 (now at
 ``rtl/defect.sv:422``) and 101, numbered as in that draw. Mutant 97 was not
 drawn there. The release run R4 of release 1.2.1, with the same RTL, caught
 28 of 30 and 18 of 20 as well. Mutant 101 is now caught by the ``ecc`` run,
-as described at the end of this section.
+as described at the end of this section, and the release run R5 of release
+1.2.2 caught 28 of 30 and 19 of 20, with survivors 0, 5 and 90.
 
 .. table:: Known survivors
 

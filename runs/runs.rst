@@ -37,6 +37,7 @@ column give the cause and fix of each run that decided something.
    R3    40ff5f9      release        +0.994    0        +0.096    0          0      38,707        717,044      r3_release
    R4    ef98bd4      release        +0.993    0        +0.095    0          0      38,715        717,163      r4_release
    C3    a54d91c      record         +0.930    0        +0.103    0          0      38,768        718,208      r5_release
+   R5    f95c110      release        +0.930    0        +0.103    0          0      38,768        718,208      r5_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -58,4 +59,5 @@ release run of release 1.2.1, the same design with the fast corner's
 parasitics corrected. C3 is the candidate build of release 1.2.2 (port
 reference register chosen on the wires in the flow, SRAM clock relay
 buffers), whose whole sign-off run with ``--record`` wrote the committed
-record.
+record. R5 is the release run of release 1.2.2, whose final database equals
+C3's.

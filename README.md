@@ -11,64 +11,66 @@ is implemented on IHP SG13G2 at 100 MHz for AEC-Q100 Grade 1, with ten kit
 SRAMs, full scan, one clock gate per unit and bank and stage clock gates
 below them.
 
-![Layout of kuban_isp, release run R4](runs/layout.png)
+![Layout of kuban_isp, release run R5](runs/layout.png)
 
-Release 1.2.1 is commit 198028f, whose message begins with "Release 1.2.1".
-It is signed off on its release run R4, a clean checkout of commit ef98bd4
+Release 1.2.2 is the commit whose message begins with "Release 1.2.2".
+It is signed off on its release run R5, a clean checkout of commit f95c110
 built into an empty folder. The sign-off command passes the block whole
 (**SIGNOFF PASS**, 30 checks, DRC and LVS included), its release bars pass
 (`make release`), and every one of the project's own checks passes, so
-`make signoff` ends without an error. The earlier releases are 1.2 (commit
-450b476, run R3 on 40ff5f9), 1.1 (ac27f41, R2 on 2e76f46) and 1.0 (9f3b828,
-R1 on 42d609a). doc/release_notes.rst gives what each release changed and
-the commit from which each is built.
+`make signoff` ends without an error. The earlier releases are 1.2.1
+(commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1
+(ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
+doc/release_notes.rst gives what each release changed and the commit from
+which each is built.
 
 ## Targets and measured results
 
-Each figure is from the release run R4 on commit ef98bd4 (records in
-`runs/r4_release.rst`), read by the sign-off command unless the table names
+Each figure is from the release run R5 on commit f95c110 (records in
+`runs/r5_release.rst`), read by the sign-off command unless the table names
 one of the project's own checks. Slack is with 5% OCV, the 4% aging derate
 at the slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold
-uncertainty. No target changed from release 1.2 to release 1.2.1, so no
-earlier figure is given beside R4's.
+uncertainty. No target changed from release 1.2.1 to release 1.2.2, so no
+earlier figure is given beside R5's.
 
-| target | specification | measured in R4 | source | state |
+| target | specification | measured in R5 | source | state |
 |---|---|---|---|---|
-| pix_clk, function mode | 10 ns at the slow corner | setup slack +0.993 ns, TNS 0 | sign-off | met |
-| scan shift mode | 50 ns | setup slack +5.278 ns | sign-off | met |
-| hold, every mode and corner | 0.05 ns uncertainty | +0.095 ns (fast corner) | sign-off | met |
+| pix_clk, function mode | 10 ns at the slow corner | setup slack +0.930 ns, TNS 0 | sign-off | met |
+| scan shift mode | 50 ns | setup slack +5.273 ns | sign-off | met |
+| hold, every mode and corner | 0.05 ns uncertainty | +0.103 ns (fast corner) | sign-off | met |
 | throughput | one output pixel per cycle in each row | 100% | sign-off bench | met |
-| standard-cell power, sustained frames | at most 19.4 mW at the slow corner (20% below R2's 24.27 mW) | 17.80 mW | sign-off goal | met |
-| power, sustained frames | at most 25.1 mW at the slow corner (R2: 29.98 mW) | 23.51 mW, 5.71 mW of it in the SRAMs | sign-off goal | met |
-| idle power, standard cells | at most 15% of the sustained workload | 4.3% (0.768 of 17.92 mW) | idle_power | met |
-| static IR drop | at most 2% per rail | VDD 0.074%, VSS 0.056%, fed at the TopMetal2 pins | sign-off | met |
+| standard-cell power, sustained frames | at most 19.4 mW at the slow corner (20% below R2's 24.27 mW) | 17.84 mW | sign-off goal | met |
+| power, sustained frames | at most 25.1 mW at the slow corner (R2: 29.98 mW) | 23.55 mW, 5.71 mW of it in the SRAMs | sign-off goal | met |
+| idle power, standard cells | at most 15% of the sustained workload | 4.3% (0.769 of 17.96 mW) | idle_power | met |
+| static IR drop | at most 2% per rail | VDD 0.058%, VSS 0.049%, fed at the TopMetal2 pins | sign-off | met |
 | data transition | at most 1.0 ns | no pin over at any corner | sign-off | met |
 | data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over 0.8 ns or its own limit at the slow corner | flow report | met |
-| clock transition | at most 0.5 ns at every clock pin | 0.258 ns (slow), 9,459 pins in each mode and corner | check_clock_slew | met |
-| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 120.2 ps | sign-off | met |
+| clock transition | at most 0.5 ns at every clock pin | 0.282 ns (slow), 9,463 pins in each mode and corner | check_clock_slew | met |
+| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 120.0 ps | sign-off | met |
+| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.104 ns worst (LB3) | flow report | met |
 | clock trunks | Metal4 and Metal5, double width; unit gates only | 8 unit gates on 4 trunk nets, 0.40 um on Metal4 and Metal5; 106 bank and stage gates, none on a trunk net | check_trunk | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um | check_tm2_spacing | met |
 | starting utilization | 45% | 44.99% | check_size | met |
-| SRAM clock advance (R12) | 0.5 to 1.0 ns ahead of the unit's flops | 0.658 to 0.935 ns on the extracted tree | flow report | met |
-| cells as placed | about 38,700 (specification section 10.4, which replaces the planning estimate of about 32,000) | 38,715, band 37,926 to 39,474 | check_size | met |
+| SRAM clock advance (R12) | 0.5 to 1.0 ns ahead of the unit's flops | 0.654 to 0.955 ns on the extracted tree | flow report | met |
+| cells as placed | about 38,700 (specification section 10.4, which replaces the planning estimate of about 32,000) | 38,768, band 37,926 to 39,474 | check_size | met |
 | die outline | at most 3,703,000 um2 | 3,646,663 um2 (2,324.64 x 1,568.70 um) | sign-off goal | met |
 | SRAMs | ten | ten | sign-off | met |
 | DRC, LVS | clean, no waiver | pass, pass (density rules not run) | sign-off | met |
-| antennas | none | none by the sign-off command; the stricter deck of section "What is open", run on R4's GDS, finds two gates at 205.6 and 205.4, none over 220 | sign-off | met |
+| antennas | none | none by the sign-off command; the stricter deck of section "What is open", run on R5's GDS, finds one gate at 208.6, none over 220 | sign-off | met |
 | netlist against synthesis | proved | `equiv` passes | sign-off | met |
 | netlist against RTL | proved | `rtl` passes, but 13 of its 19,740 compare points (`u_temporal.out_data[1..13]`) rest on 20,000 random cycles, not on a proof (section "What is open") | sign-off | met, not fully proved |
-| each changed unit against release 1.1 | proved at its outputs | temporal, defect, histogram and spatial proved (18, 5, 2 and 167 s) | equiv_release | met |
+| each changed unit against release 1.1 | proved at its outputs | temporal, defect, histogram and spatial proved (50, 9, 4 and 283 s) | equiv_release | met |
 | clock-domain crossings | listed schemes | pass | sign-off | met |
 | gate-level runs on each netlist | pass | 24 of 24 | sign-off | met |
 | scan shift through every chain | every chain shifts | 8 chains, 5,949 registers | scan_shift | met |
 | four-state reset | no control output unknown after reset | pass | reset_x | met |
 | RTL coverage | 90% of lines and branches | 99.3%, 98.7% | sign-off | met |
-| mutants | 26 of 30, 14 of 20 | 93%, 90% | sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 93%, 95% | sign-off | met |
 
 ## What is open
 
 Nothing that the specification or the sign-off command asks for is open on
-R4. These weaknesses and checks not run remain:
+R5. These weaknesses and checks not run remain:
 
 - The sign-off command's `rtl` check leaves 13 of its 19,740 compare points
   (`u_temporal.out_data[1]` to `[13]`, the temporal blend's shift-add, which
@@ -84,37 +86,24 @@ R4. These weaknesses and checks not run remain:
   gives no counterexample (doc/verification.rst section 9).
 - A stricter copy of the kit's antenna deck, which credits a diode only
   where it joins the gate's net on the layer being judged, was run outside
-  the flow on R4's GDS. Two gates exceed the cumulative ratio of 200 (205.6
-  and 205.4, inside the tonemap SRAM and LB1 near their pin edges) and none
-  exceeds 220 (runs/r4_release.rst section 5). The sign-off command's
-  antenna check and the kit's deck pass.
-- The SRAM clock pin of LB3 reads 0.238 ns at the slow corner against the
-  0.20 ns sink aim (R2: LB4 at 0.233 ns), because the clock trim leaves the
-  SRAM branch buffers as they are. The typical-corner clock pin figure of
-  the sign-off command stays under its 150 ps limit.
+  the flow on R5's GDS. One gate exceeds the cumulative ratio of 200
+  (208.6, inside LB3 near its pin edge, two gate polygons) and none exceeds
+  220 (runs/r5_release.rst section 6). The sign-off command's antenna check
+  and the kit's deck pass.
 - The DRC density rules were not run at the block. Fill and density are
   left to the top (doc/integration.rst).
-- On R4's worst setup path the flow reads +0.705 ns, the hand-off
-  constraints +0.831 ns and sign-off +0.993 ns (runs/r4_release.rst
-  section 4). The data path differs by 0.101 ns, because the flow reads the
+- On R5's worst setup path the flow reads +0.765 ns, the hand-off
+  constraints +0.766 ns and sign-off +0.930 ns (runs/r5_release.rst
+  section 1). The data path differs by 0.103 ns, because the flow reads the
   kit's Liberty (revision 0.1.4, with pin capacitance ranges) and sign-off
-  the flow platform's copy (revision 0.1.3), the capture clock by 0.028 ns,
-  and the register from which the port budgets count by 0.159 ns. Of that,
-  0.126 ns arises because the flow's stages read the constraints before the
-  extracted or estimated wires, so the sign-off helper in the constraints
-  chooses the register on unannotated timing. The flow times input setup
-  pessimistically and input hold and output setup optimistically by that
-  much. Sign-off and the hand-off files choose with the wires, and sign-off
-  passes with +0.257 ns of hold at the slow corner on a port path
-  (`sen_sof`). This is not corrected in release 1.2.1.
-- `flow/views_sdc.tcl` loads both corners in one session to choose the
-  hand-off constraints' reference register, where the fast mean `pix_clk`
-  arrival reads 1.009 ns against 0.991 ns alone (doc/integration.rst
-  section 5). Whether the choice would differ was not measured. Every view
-  and integration figure is timed with one corner loaded.
-- Mutant survivors, among them the survivor in the enable of the DL_COUNT
-  bank gate, and the reasons no legal input shows them are listed in
-  doc/verification.rst section 8.
+  the flow platform's copy (revision 0.1.3), the reference register by
+  0.032 ns and the capture clock by 0.027 ns. The flow's stages time both
+  corners in one session, where the fast corner's mean `pix_clk` arrival
+  reads 1.009 ns against 0.991 ns alone, and the eco stage repairs fast
+  hold in that session. Sign-off and the hand-off files time each corner
+  alone.
+- Mutant survivors 0, 5 and 90, and the reasons no legal input shows them,
+  are listed in doc/verification.rst section 8.
 
 ## Building and testing
 
