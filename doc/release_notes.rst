@@ -23,7 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
-   1.2.2   this commit    R5          f95c110    ``runs/r5_release.rst``
+   1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
    1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
    1.2     450b476        R3          40ff5f9    ``runs/r3_release.rst``
    1.1     ac27f41        R2          2e76f46    ``runs/r2_release.rst``
@@ -265,7 +265,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
-   1.2.2   f95c110    this commit    none
+   1.2.2   f95c110    cff71d2        none
    1.2.1   ef98bd4    198028f        none
    1.2     40ff5f9    450b476        none
    1.1     2e76f46    ac27f41        one comment line in ``flow/cts.tcl``,

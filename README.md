@@ -13,7 +13,7 @@ below them.
 
 ![Layout of kuban_isp, release run R5](runs/layout.png)
 
-Release 1.2.2 is the commit whose message begins with "Release 1.2.2".
+Release 1.2.2 is commit cff71d2, whose message begins with "Release 1.2.2".
 It is signed off on its release run R5, a clean checkout of commit f95c110
 built into an empty folder. The sign-off command passes the block whole
 (**SIGNOFF PASS**, 30 checks, DRC and LVS included), its release bars pass
