@@ -220,6 +220,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py flow/p
 # ---------------------------------------------------------------------------
 
 include flow/views.mk
+include eco/polarity.mk
 
 # ---------------------------------------------------------------------------
 # CI

@@ -456,3 +456,76 @@ Five findings on release 1.2.1 (release run R4) are closed in release
      - The configuration gives the scan ports ``input_pct`` and
        ``output_pct`` of 40% of their clock's period in every mode.
      - the ``sdc`` check of release run R5 in both modes
+
+7. Findings on the display polarity ECO
+=======================================
+
+The plan for release 1.3, CTRL.POLARITY added as an engineering change on
+the routed database of release 1.2.2, was reviewed before the change was
+made. The function held in every case worked through. Five faults were
+found in the implementation plan, and each is fixed in the ECO stage or
+its sign-off configuration. The trial T1 (``runs/t1_polarity_trial.rst``)
+gives the runs made so far. Release 1.3 is not yet signed off.
+
+.. list-table:: Findings on the display polarity ECO
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The router of an ECO rewrites nets it was not asked to route. On
+       the stand-in trial on release 1.2.1's database, the detailed route
+       of the antenna round put 200 to 310 um of three trunk nets below
+       Metal4 and dropped the ``pix_clk`` segment from its pin, and the
+       trunk and clock slew checks failed.
+     - high
+     - The route, postroute and antenna steps take the wires off the four
+       trunk nets and route them again with their rule before each
+       detailed route, as the frozen eco stage does. The report step
+       compares each net's connections in the extracted SPEF with its
+       pins.
+     - check_trunk and check_clock_slew on the ECO database (passed on the
+       stand-in trial after the fix; not yet run on T1)
+   * - E2
+     - A new flop on its unit gate's own net is clocked about 0.7 ns before
+       the ``out_luma`` registers that it feeds through one gate, so hold
+       misses on all eight bits and on its scan link in shift mode.
+     - high
+     - New flops hang on new leaf buffers beside them, on a leaf net of
+       their unit's register tree, within the 0.12 ns balance step of the
+       unit's mean. Hold is repaired in function and shift mode.
+     - T1: the three new flops at -0.057, -0.056 and -0.053 ns from their
+       unit's mean; the sign-off command's hold slack +0.103 ns in both
+       modes
+   * - E3
+     - The polarity register's Q, its feedback multiplexer and a scan link
+       can exceed the fanout limit of 8, and reset and scan-enable nets
+       that gain pins can too. Slew repair alone leaves such nets.
+     - medium
+     - Slew, capacitance and fanout are repaired on every new net and
+       every net that gains a pin, on estimated wires and again on the
+       extracted wires after routing.
+     - T1: the sign-off command's electrical check, 19 of 19 items
+   * - E4
+     - The plan froze release 1.2.2 before it existed, while the [frozen]
+       start and the equivalence at POLARITY 0 need a commit to build and
+       read.
+     - medium
+     - Release 1.2.2 was cut first (commit cff71d2). ``make
+       polarity-frozen`` stops when the frozen files differ from it, and
+       the equivalence reads the frozen RTL from that commit.
+     - ``make polarity-frozen`` (and its failing trial against release
+       1.2.1) and ``make equiv-polarity`` naming cff71d2
+   * - E5
+     - Goals taken from the patch's synthesis alone are missed, because the
+       frozen check counts every net whose shapes differ as rerouted and
+       counts repair and hold buffers as added cells.
+     - medium
+     - Each goal is the synthesis count plus stated allowances, measured
+       on the trial T1, and is bound only after it. The configuration
+       computes and records the three figures without a bound until then.
+     - the goals of the release run of release 1.3 (not yet run)

@@ -69,7 +69,7 @@ as 0 and ignore writes.
    address       name         access reset        fields
    ============= ============ ====== ============ =============================================
    0x0000        ID           R      0x4B495350   block identifier
-   0x0001        CTRL         RW     0            0 RUN, 1 DL_RAW
+   0x0001        CTRL         RW     0            0 RUN, 1 DL_RAW, 2 POLARITY
    0x0002        FRAME        RW\*   0x03000400   10:0 width W, 25:16 height H
    0x0003        DL_SIZE      RW\*   0            10:0 COUNT (0 to 1,024)
    0x0004        SP_WEIGHT    RW     0            eight 4-bit range weights, field i in 4i+3:4i
@@ -84,6 +84,18 @@ as 0 and ignore writes.
    0x1000-0x13FF DL           RW\*   undefined    defect list entries
    0x2000-0x20FF PAL          RW\*   undefined    palette entries, 23:0
    ============= ============ ====== ============ =============================================
+
+CTRL is written whole, RUN, DL_RAW and POLARITY together, at any time.
+POLARITY selects the display polarity: 0 is white-hot and 1 black-hot, in
+which every luma v of a frame is sent as 255 - v on ``out_luma`` and as the
+PAL address, so ``out_rgb`` is PAL[255 - v]. It is a shadowed setting
+(section 4.4 of the specification) and acts from the first frame that
+starts after the write, for the whole of that frame. POLARITY belongs to
+release 1.3, which is made as an engineering change on release 1.2.2
+(``eco/polarity_rtl.patch``). Release 1.2.2 ignores bit 2 of a CTRL write
+and reads it as 0. A host that writes CTRL with every bit set, or with bit
+2 set by accident, gets black-hot frames from release 1.3 and reads bit 2
+back as 1.
 
 FRAME holds the width W in bits 10:0 and the height H in bits 25:16, and
 resets to 1024 x 768 (0x03000400). A write with W odd, below 16 or above
@@ -202,7 +214,11 @@ or an order that two events can take, and gives the outcome.
    ``sen_sof`` during completion or     ignored with its frame
    flush
    register write in the cycle of the   the shadow takes the old value, the write acts one
-   shadow copy                          frame later
+   shadow copy                          frame later. For CTRL, RUN takes its new value at
+                                        once and POLARITY one frame later
+   POLARITY written during a frame      the frame keeps its polarity to its last pixel, the
+                                        new value acts from the next frame start
+   ring access to PAL while black-hot   not inverted: the entry at the address given
    STATUS clear and event in one cycle  bit stays set
    two ring packets in the node         the second is discarded
    RUN falls during a frame             every unit stops at once and its frame is lost.
@@ -210,4 +226,11 @@ or an order that two events can take, and gives the outcome.
                                         ended
    DL_COUNT read in the cycle in which  the read returns the earlier counts, and the new
    a list ends                          counts are read from the next cycle
+   RUN falls during a black-hot frame   as above. POLARITY keeps the value written with RUN
+                                        0, and the first frame after RUN rises takes the
+                                        value that CTRL holds at its frame start
+   ``pix_rst_n`` while black-hot        POLARITY returns to 0 with the rest of CTRL, the
+                                        frame in flight is lost, and the next frame after
+                                        RUN rises is white-hot unless POLARITY is written
+   ``ring_rst_n`` while black-hot       POLARITY and the frame in flight are unchanged
    ==================================== ====================================================

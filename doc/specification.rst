@@ -365,12 +365,23 @@ with e from TT, or from the linear table of section 3.5 where no complete
 table is held. The table is linear from RUN rising until the first build
 completes.
 
+A frame whose copy of CTRL.POLARITY is 1 is shown black-hot: the unit sends
+255 - v in place of every luma v of that frame. The unit latches the shadow
+copy of POLARITY (section 4.4) at its own first pixel of the frame, beside
+``table_valid``, so that every pixel of a frame has one polarity wherever
+the shadow copy falls. The inversion is taken ahead of the unit's output
+register, so no gate is added between that register and the address pins
+of PAL.
+
 3.7 Palette
 -----------
 
 PAL holds 256 entries of 24 bits. The output ``out_rgb`` is PAL[luma], with
 red in bits 23:16, green in 15:8 and blue in 7:0, and ``out_luma`` is the
-luma. Every ``out_*`` port is driven from a register.
+luma, both as the tone unit sends it. A black-hot frame therefore shows
+PAL[255 - v] with luma 255 - v, from the palette as loaded. Table access
+over the ring reads and writes PAL at the address given, never inverted.
+Every ``out_*`` port is driven from a register.
 
 4. Register ring
 ================
@@ -446,10 +457,12 @@ crossing and back, and the seven bytes out, about 20 ``ring_clk`` cycles.
 4.4 Shadow registers
 --------------------
 
-SP_WEIGHT, SP_SHIFT, TF_ALPHA, TF_SHIFT and PLATEAU are copied into shadow
-registers when ``sensor_if`` starts a frame, and each unit latches the
-shadow values at the first pixel of each frame that it receives. A write
-that lands in the cycle of the copy takes effect one frame later. FRAME,
+SP_WEIGHT, SP_SHIFT, TF_ALPHA, TF_SHIFT, PLATEAU and CTRL.POLARITY are
+copied into shadow registers when ``sensor_if`` starts a frame, and each
+unit latches the shadow values at the first pixel of each frame that it
+receives. The copy is taken at the second ``pix_clk`` edge after the edge
+that samples ``sen_sof``. A write takes effect at one ``pix_clk`` edge, and
+a write whose edge is the copy edge takes effect one frame later. FRAME,
 DL_SIZE, DL and PAL can be written only while RUN is 0, and are used as
 they stand.
 
@@ -485,8 +498,10 @@ domain clears that domain only.
 
 The length lets the other domain's two-stage synchroniser see the reset
 with one cycle to spare at its slower clock. After a pix reset RUN is 0, so
-the pipeline stays stopped until the ring sets it. After a ring reset the
-pixel pipeline runs on with its registers as they were.
+the pipeline stays stopped until the ring sets it, and POLARITY is 0 in
+CTRL, in its shadow and in the tone unit, so the block restarts white-hot.
+After a ring reset the pixel pipeline runs on with its registers as they
+were, POLARITY included.
 
 5.3 Run and stop
 ----------------
@@ -495,7 +510,11 @@ CTRL.RUN starts and stops the pipeline. A rising RUN clears HIST, makes the
 tone table linear and marks the next frame unfiltered. A falling RUN stops
 every unit at once: pixels in flight and FIFO words are dropped, the output
 and store streams stop, and the units return to their reset state except
-for the tables in DL, PAL and TT.
+for the tables in DL, PAL and TT. ``out_valid`` is low from the first edge
+after the one at which the write takes effect. The tone unit's copy of
+POLARITY is cleared with its pipeline, while CTRL.POLARITY keeps the value
+written with RUN 0, so the first frame after RUN rises again takes the
+polarity that CTRL holds at its frame start.
 
 5.4 Modes
 ---------
@@ -704,8 +723,9 @@ and ``eof`` still marks row H - 1.
                  ``in_data[13:0]``; out: ``tt_write``, ``tt_addr[9:0]``,
                  ``tt_wdata[15:0]``, ``table_valid``, ``evt_hist_late``
    tonemap       in: ``in_valid``, ``in_sof``, ``in_eol``, ``in_data[13:0]``,
-                 ``tt_write``, ``tt_addr``, ``tt_wdata``, ``table_valid``; out:
-                 ``out_valid``, ``out_sof``, ``out_eol``, ``out_luma[7:0]``
+                 ``tt_write``, ``tt_addr``, ``tt_wdata``, ``table_valid``,
+                 ``cfg_polarity``; out: ``out_valid``, ``out_sof``, ``out_eol``,
+                 ``out_luma[7:0]``
    palette       in: ``in_valid``, ``in_sof``, ``in_eol``, ``in_luma[7:0]``,
                  ``tbl_req``, ``tbl_write``, ``tbl_addr[7:0]``, ``tbl_wdata[23:0]``;
                  out: ``out_valid``, ``out_sof``, ``out_eol``, ``out_luma[7:0]``,

@@ -18,21 +18,23 @@ DPI, writes no file and overrides no parameter.
 
 .. table:: Testbench files
 
-   ============================ ===================================================
-   file                         contents
-   ============================ ===================================================
-   ``tb/kuban_isp_tb.sv``       clocks, resets, the design, port checks, common
-                                steps and run selection; it includes the others
-   ``tb/kuban_isp_runs.svh``    the twelve runs
-   ``tb/kuban_tb_pkg.sv``       case loading, records, checks, the SEC-DED
-                                encoder, the spatial filter, the temporal blend,
-                                the table build and the tone map
-   ``tb/ring_master.sv``        register ring master and packet receiver
-   ``tb/sensor_driver.sv``      sensor stream with the faults of the case files
-   ``tb/dma_model.sv``          fetch and store streams with pauses and ready
-                                patterns
-   ``tb/output_monitor.sv``     output framing, row throughput, pixel records
-   ============================ ===================================================
+   =============================== ===================================================
+   file                            contents
+   =============================== ===================================================
+   ``tb/kuban_isp_tb.sv``          clocks, resets, the design, port checks, common
+                                   steps and run selection; it includes the others
+   ``tb/kuban_isp_runs.svh``       the twelve runs
+   ``tb/kuban_isp_polarity.svh``   the display polarity parts of the ``ring`` run
+                                   (section 11)
+   ``tb/kuban_tb_pkg.sv``          case loading, records, checks, the SEC-DED
+                                   encoder, the spatial filter, the temporal blend,
+                                   the table build and the tone map
+   ``tb/ring_master.sv``           register ring master and packet receiver
+   ``tb/sensor_driver.sv``         sensor stream with the faults of the case files
+   ``tb/dma_model.sv``             fetch and store streams with pauses and ready
+                                   patterns
+   ``tb/output_monitor.sv``        output framing, row throughput, pixel records
+   =============================== ===================================================
 
 ``pix_clk`` runs at ``+period_ns`` (10 ns by default) and ``ring_clk`` at
 50 ns with a phase offset of 13 ns, which the crossing run moves in steps of
@@ -149,8 +151,8 @@ the cases that it reads and the review findings that it covers.
                        settings, refusal while RUN is 1, STATUS write-1-to-clear
                        (also against an event in every cycle), passed and taken
                        packets, a packet sent while one is held, partial packets,
-                       and the shadow registers written while frames run
-                       (section 6)
+                       the shadow registers written while frames run
+                       (section 6), and the display polarity (section 11)
    ``size``            the narrowest and the widest frame, all units active             size_min,        R1, R5,
                                                                                         size_max         R21
    =================== ================================================================ ================ ==========
@@ -584,3 +586,144 @@ note of the ``rtl`` check reads::
    not a full proof: 13 of 19740 compare points rest on 20000 random cycles
    (u_temporal.out_data[10], u_temporal.out_data[11], u_temporal.out_data[12]
    and 10 more)
+
+11. Display polarity
+====================
+
+Release 1.3 adds CTRL.POLARITY as an engineering change on release 1.2.2.
+Its RTL and test changes are kept as ``eco/polarity_rtl.patch`` and
+``eco/polarity_test.patch``, which make applies to a copy of the frozen
+files in the build folder. The tests below run on that copy, and the
+frozen bench of release 1.2.2 does not hold them.
+
+11.1 Testbench
+--------------
+
+CTRL.POLARITY is tested at the end of the ``ring`` run, so that the bench
+keeps its twelve runs. ``ring_registers`` writes CTRL with every bit set and
+now expects DL_RAW and POLARITY back (0x00000006). The four parts below
+follow the shadow registers of section 6, in this order. Every output pixel
+of a checked frame is compared, ``out_luma`` and ``out_rgb`` together.
+
+.. table:: Polarity parts of the ring run
+
+   ================ ======================================================== ==================
+   part             stimulus                                                 checks
+   ================ ======================================================== ==================
+   full width       three frames of 1,024 x 8 at the minimum blanking,       frames 0 and 1
+                    black-hot, white-hot, black-hot, each value written in   per pixel, frame 2
+                    row 4 of the frame before. ``ring_rst_n`` at minimum     stops in mid-row,
+                    length in row 4 of frame 0, then a read of CTRL in the   CTRL reads 0x5
+                    first ring cycle after. RUN cleared with POLARITY 1 in   after the ring
+                    the third output row of frame 2                          reset and 0x4 after
+                                                                             the stop
+   copy sweep       nine frames of 64 x 8 from a new RUN, frame 0 black-     every frame per
+                    hot. Trial k = 1 to 8 writes the opposite of the last    pixel with the
+                    value and drives ``sen_sof`` at falling edge L - 8 + k   polarity of the
+                    after the write starts, where L is measured in the       rule, CTRL read
+                    full-width part                                          back each time
+   pix reset        RUN and POLARITY 1, ``pix_rst_n`` at minimum length in   CTRL reads 0 in
+                    row 4 of a frame                                         the first ring
+                                                                             cycle after
+   case polarity    five frames of 32 x 16 from the model, white-hot, black- every pixel
+                    hot, black-hot, white-hot, black-hot. The values of      against
+                    frames 1 and 3 are written in row 1 of the frame         ``expect_out``,
+                    before, ahead of its first pixel in the tone unit, and   DL_COUNT, STATUS,
+                    those of frames 2 and 4 in row 14 of the frame before,   CTRL read back
+                    while the tone unit sends it. The blanking after frame
+                    2 is 220 cycles, so frame 3 is late
+   ================ ======================================================== ==================
+
+The sweep rests on two timings of the specification: ``out_valid`` is low
+from the first edge after the one at which a CTRL write that clears RUN
+takes effect, and the shadow copy is taken at the second edge after the one
+that samples ``sen_sof``. With L the falling ``pix_clk`` edge, counted from
+the start of the write at a falling ``ring_clk`` edge, at which
+``out_valid`` is first seen low, the write takes effect at the rising edge
+two before it, and a ``sen_sof`` driven at falling edge L - 4 is copied at
+that same edge. Trial 4 is therefore the write in the cycle of the copy,
+and must leave frame 4 with the old value. Trials 1 to 4 must act one frame
+late and trials 5 to 8 at once. The ring clock keeps one phase to
+``pix_clk`` in this run, so every write takes the same number of cycles. On
+the patched RTL L is 48.
+
+The full-width frames bring each shadow copy as close to the tail of the
+previous frame as the minimum blanking allows, and there the copy still
+falls after the last pixel of that frame has left the tone unit. Only a
+blanking below the minimum brings it inside the frame. The 220-cycle
+blanking of case ``polarity`` does that, and the tone unit's own copy must
+then keep the last pixels of frame 2 black-hot.
+
+Case ``polarity`` comes from ``model/gen_cases.py``. Its ``polarity.hex``
+gives CTRL.POLARITY for each frame, and the model sends 255 - v in place of
+each luma v of a frame whose value is 1, at the palette address and on
+``out_luma``.
+
+11.2 Mutants and hand trials
+----------------------------
+
+``make polarity-function`` runs the sign-off command's design, bench,
+coverage and mutant checks with the patched copy as the project root
+(``signoff/kuban_isp_polarity.toml``). It was run once, on the patches
+applied to the bench of release 1.2.1, before the ``ecc`` run read DL_COUNT
+in mid-list, and has not yet been repeated on release 1.2.2. All twelve
+runs passed, coverage passed, and the draw caught 28 of 30 mutants and 18
+of 20 in control logic. The survivors were 0, 5, 90 and 101 of section 8. One mutant of the draw lies
+in the new logic, mutant 13 at ``rtl/tonemap.sv:134``, the load condition of
+``frame_polarity`` inverted, which the ``reset_ring`` run caught. The
+``ring`` run takes 2.4 ms of simulated time.
+
+The changes below were made by hand in a copy of the patched RTL, and the
+``ring`` run was built and run on each. These trials are not part of the
+project's checks.
+
+.. table:: Hand trials of the polarity logic
+
+   ======================================================== ===================================
+   change                                                   ``ring`` run
+   ======================================================== ===================================
+   release RTL, without POLARITY                            fails: CTRL read-back
+   a CTRL write in the copy cycle goes into the shadow      fails: sweep frame 4, pixel (0, 0)
+   tone unit applies the shadow directly, without its copy  fails: case frame 2, last 11 pixels
+   shadow copied in every cycle, not at the frame start     fails: sweep frame 1
+   tone unit's copy loaded at every edge while RUN is 1     fails: case frame 2, last 10 pixels
+   ======================================================== ===================================
+
+11.3 Equivalence with POLARITY at 0
+-----------------------------------
+
+With POLARITY held at 0 the patched units are proved equal at their outputs
+to those of the frozen release by the run of section 9. ``make
+equiv-polarity`` reads the frozen RTL from git at ``FROZEN_COMMIT`` and the
+patched RTL from the patched copy, and runs ``eco/equiv_polarity.sh`` with
+``formal/equiv_prep.tcl`` and ``formal/equiv.sby`` unchanged (``abc scorr``
+then PDR, counterexamples on z3). Each unit stands under a wrapper of the
+same name and ports on both sides (``eco/equiv/frozen`` and
+``eco/equiv/patched``).
+
+.. table:: Units and conditions
+
+   ==================== ====================================================================
+   unit                 condition
+   ==================== ====================================================================
+   ``polarity_regs``    the frozen side has a ``cfg_polarity`` output tied to 0, so the
+                        patched shadow copy is compared with 0 at every step. The miter
+                        assumes that bit 2 of the write data is 0 while the address, as it
+                        stands or as the last ``pix_clk`` edge took it, is CTRL
+                        (``eco/equiv/polarity_regs.assume``). Every other write and every
+                        read is free
+   ``polarity_tonemap`` ``cfg_polarity`` of the patched unit tied to 0
+   ``kuban_isp``        not proved. Its file may differ from the frozen one only in the
+                        lines that name ``cfg_polarity``, apart from spacing
+                        (``eco/equiv/wiring.txt``), so the net joins the two proved units
+                        and nothing else
+   ==================== ====================================================================
+
+The other conditions are those of section 9. Both proofs passed, in 2 s and
+1 s. ``make equiv-polarity-fail`` applies ``eco/polarity_wrong.patch``,
+which inverts the luma and the shadow copy at POLARITY 0, to a copy of the
+patched RTL, and passes only if both proofs fail. ``polarity_tonemap``
+failed at step 2 on ``out_luma`` and ``polarity_regs`` at step 2 on
+``cfg_polarity``, each within 3 s. A copy whose top inverted the luma at the
+palette input, tried by hand, failed the wiring rule.
+

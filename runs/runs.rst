@@ -38,6 +38,7 @@ column give the cause and fix of each run that decided something.
    R4    ef98bd4      release        +0.993    0        +0.095    0          0      38,715        717,163      r4_release
    C3    a54d91c      record         +0.930    0        +0.103    0          0      38,768        718,208      r5_release
    R5    f95c110      release        +0.930    0        +0.103    0          0      38,768        718,208      r5_release
+   T1    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,813        718,925      t1_polarity_trial
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -60,4 +61,7 @@ parasitics corrected. C3 is the candidate build of release 1.2.2 (port
 reference register chosen on the wires in the flow, SRAM clock relay
 buffers), whose whole sign-off run with ``--record`` wrote the committed
 record. R5 is the release run of release 1.2.2, whose final database equals
-C3's.
+C3's. T1 is the first trial of the display polarity ECO (release 1.3) on a
+copy of R5's database, judged by the sign-off command without the decks
+and the function checks; it failed the frozen check on two moved start
+cells.

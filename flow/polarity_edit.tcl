@@ -1,0 +1,271 @@
+# ---------------------------------------------------------------------------
+# polarity_edit.tcl    Shared procs of the polarity ECO stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Cell kinds
+# ---------------------------------------------------------------------------
+
+proc is_register_master {name} {
+  return [regexp {^sg13g2_(s?df|dl[hl])} $name]
+}
+
+proc is_state_master {master} {
+  return [expr {[$master isBlock] || [is_register_master [$master getName]]
+                || [$master getName] eq $::env(CLOCK_GATE)}]
+}
+
+proc is_fill {inst} {
+  return [[$inst getMaster] isFiller]
+}
+
+# ---------------------------------------------------------------------------
+# Start database
+# ---------------------------------------------------------------------------
+
+# The start database is read into a second database, so that every step
+# compares with it and a failed step restarts from its own input.
+proc start_block {} {
+  if {![info exists ::start_db]} {
+    set ::start_db [odb::dbDatabase_create]
+    odb::read_db $::start_db $::env(POLARITY_START)
+  }
+  return [[$::start_db getChip] getBlock]
+}
+
+# Each net is known by its pins with their cells' masters and places, as in
+# the frozen eco stage, so a net whose pins were added, removed, resized or
+# moved differs from its start.
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets of the block that are new or whose pins differ from the start
+proc changed_nets {} {
+  set before [net_signatures [start_block]]
+  set changed {}
+  dict for {name pins} [net_signatures [ord::get_db_block]] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Instances that the start database does not hold with the same master
+proc added_insts {} {
+  set start [start_block]
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set old [$start findInst [$inst getName]]
+    if {$old eq "NULL" || [[$old getMaster] getName] ne [[$inst getMaster] getName]} {
+      if {![is_fill $inst]} {
+        lappend added $inst
+      }
+    }
+  }
+  return $added
+}
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+# Fill is cleared around each given cell, every other cell is locked, and
+# only the given cells are legalized. Each locked cell gets its own status
+# back, so trunk cells and delay buffers stay FIRM.
+proc legalize {insts} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set row_y [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr {round($::env(POLARITY_FILL_CLEARANCE) * $dbu)}]
+  set movable {}
+  foreach inst $insts {
+    dict set movable $inst 1
+  }
+
+  set windows {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    lappend windows [list [expr {$x - $reach - $width}] [expr {$y - $row_y}] \
+                          [expr {$x + $reach + 2 * $width}] [expr {$y + 2 * $row_y}]]
+  }
+  set cleared 0
+  foreach fill [$block getInsts] {
+    if {![[$fill getMaster] isFiller]} {
+      continue
+    }
+    set box [$fill getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $fill
+        incr cleared
+        break
+      }
+    }
+  }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable $inst] || [$inst getPlacementStatus] in {NONE UNPLACED LOCKED}} {
+      continue
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  global_connect
+  return $cleared
+}
+
+# ---------------------------------------------------------------------------
+# Buffered copies of a net
+# ---------------------------------------------------------------------------
+
+# A net and every net below it through buffers carry one signal. A new load
+# goes on the copy whose driver lies nearest to it and that still has room
+# under the fanout limit.
+proc buffered_copies {net} {
+  set copies [list $net]
+  set front  [list $net]
+  while {[llength $front]} {
+    set front [lassign $front current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend copies [$output getNet]
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc nearest_copy {net iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach copy [buffered_copies $net] {
+    set driver [net_driver $copy]
+    if {$driver eq "NULL" || [load_count $copy] >= $::env(POLARITY_MAX_FANOUT)} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# Unchanged nets keep the start database's extracted parasitics. A copy of
+# each corner's SPEF without the changed and removed nets is read, and the
+# changed nets are then estimated from placement. Names are compared
+# without their escapes, since the SPEF escapes the dots as well.
+proc read_start_parasitics {skip} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    dict set names [string map {\\ {}} [$net getName]] 1
+  }
+  foreach name $skip {
+    dict unset names [string map {\\ {}} $name]
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set source [open $::env(POLARITY_START_SPEF)_$corner.spef]
+    set path   $::env(POLARITY_WORK)/start_$corner.spef
+    set target [open $path w]
+    set keep 1
+    array unset index
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> number name]} {
+        set index(*$number) [string map {\\ {}} $name]
+      } elseif {[regexp {^\*D_NET (\S+)} $line -> reference]} {
+        if {![info exists index($reference)]} {
+          set index($reference) [string map {\\ {}} $reference]
+        }
+        set keep [dict exists $names $index($reference)]
+      }
+      if {$keep} {
+        puts $target $line
+      }
+      if {[string match {\*END*} $line]} {
+        set keep 1
+      }
+    }
+    close $source
+    close $target
+    read_spef -corner $corner $path
+  }
+
+  # read_spef replaces the corner's parasitics whole, the estimate included,
+  # and leaves the changed nets without wires, so each is estimated again on
+  # its own. The full estimate above stays, because it sets the placement
+  # estimate for the nets that the repairs edit.
+  foreach name $skip {
+    if {[$block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+}

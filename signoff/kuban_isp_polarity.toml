@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# kuban_isp_polarity.toml    Display polarity ECO sign-off configuration
+# ---------------------------------------------------------------------------
+
+# Run from the patched copy that make writes (make polarity-src), so that the
+# design files, the testbench and its cases are the patched ones. The ECO's
+# netlist and layout are given with -D synth=... -D final=...
+include = "signoff/kuban_isp.toml"
+name    = "kuban_isp_polarity"
+
+# The routed database of release 1.2.2 in the same build folder
+[vars]
+start = "../../final/kuban_isp.odb"
+
+# ---------------------------------------------------------------------------
+# Frozen design
+# ---------------------------------------------------------------------------
+
+[frozen]
+start  = "$start"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "place6223", "place6280", "place6346", "place6403", "place6456", "place7665", "place8976",
+  "u_regs._1884_", "u_regs._1885_", "u_regs._1886_", "u_regs._1887_", "u_regs._1888_",
+  "u_regs._1889_", "u_regs._1890_", "u_regs._1891_", "u_regs._1892_", "u_regs._1893_",
+  "u_regs._1894_", "u_regs._1895_",
+  "u_tonemap._619_", "u_tonemap._620_", "u_tonemap._621_", "u_tonemap._622_", "u_tonemap._623_",
+  "u_tonemap._800_", "u_tonemap._809_", "u_tonemap._810_", "u_tonemap._812_", "u_tonemap._813_",
+  "u_tonemap._814_", "u_tonemap._816_", "u_tonemap._821_",
+  "u_regs.polarity$_DFFE_PN0P_", "u_regs.cfg_polarity$_DFFE_PN0P_", "u_tonemap.frame_polarity$_DFFE_PN0P_",
+  "clock_polarity_leaf_1_buffer", "clock_polarity_leaf_4_buffer", "clock_polarity_leaf_4_delay11908",
+]
+reason = "the fan-in cones of out_luma, ack_rdata[2] and the POLARITY registers are copied from the patched netlist, and the gates of the old cones, start repair buffers among them, are removed; the three POLARITY registers are new sinks of their units' trees, on two new leaf buffers and a delay buffer that bring them within the balance step of the unit's mean"
+
+# ---------------------------------------------------------------------------
+# ECO goals
+# ---------------------------------------------------------------------------
+
+# Computed and recorded only, until a trial ECO has measured the allowances
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"

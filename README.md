@@ -104,6 +104,15 @@ R5. These weaknesses and checks not run remain:
   alone.
 - Mutant survivors 0, 5 and 90, and the reasons no legal input shows them,
   are listed in doc/verification.rst section 8.
+- Release 1.3, the display polarity (CTRL.POLARITY) made as an engineering
+  change on release 1.2.2, is under way and not signed off. The RTL and
+  test patches (`eco/`), the ECO stage (`flow/polarity_*.tcl`,
+  `eco/polarity.mk`), its sign-off configuration
+  (`signoff/kuban_isp_polarity.toml`, goals not yet bound) and the
+  equivalence at POLARITY 0 against commit cff71d2 are in place. The first
+  trial T1 on R5's database (runs/t1_polarity_trial.rst) failed the frozen
+  check of the sign-off command, because the repair moved two start cells
+  that it had sized up. `make signoff` does not yet build the ECO.
 
 ## Building and testing
 
@@ -135,3 +144,6 @@ runs the release bars, `make views` completes the views in
 `make views-check` times them as a black box against the flat block, and
 `make handoff` puts the sign-off reports and the own checks' logs beside
 them. doc/integration.rst lists the hand-off files for chip integration.
+The ECO of release 1.3 runs from the same build folder: `make
+polarity-function` (function checks on the patched copy), `make
+equiv-polarity` and `make polarity-eco polarity-gds polarity-report`.
