@@ -464,8 +464,9 @@ The plan for release 1.3, CTRL.POLARITY added as an engineering change on
 the routed database of release 1.2.2, was reviewed before the change was
 made. The function held in every case worked through. Five faults were
 found in the implementation plan, and each is fixed in the ECO stage or
-its sign-off configuration. The trial T1 (``runs/t1_polarity_trial.rst``)
-gives the runs made so far. Release 1.3 is not yet signed off.
+its sign-off configuration. The trials T1 and T2
+(``runs/t1_polarity_trial.rst``, ``runs/t2_polarity_trial.rst``) give the
+runs made so far. Release 1.3 is not yet signed off.
 
 .. list-table:: Findings on the display polarity ECO
    :header-rows: 1
@@ -488,8 +489,8 @@ gives the runs made so far. Release 1.3 is not yet signed off.
        detailed route, as the frozen eco stage does. The report step
        compares each net's connections in the extracted SPEF with its
        pins.
-     - check_trunk and check_clock_slew on the ECO database (passed on the
-       stand-in trial after the fix; not yet run on T1)
+     - check_trunk and check_clock_slew on the ECO database: both pass on
+       T2 (worst clock network pin 0.283 ns at the slow corner)
    * - E2
      - A new flop on its unit gate's own net is clocked about 0.7 ns before
        the ``out_luma`` registers that it feeds through one gate, so hold
@@ -498,9 +499,9 @@ gives the runs made so far. Release 1.3 is not yet signed off.
      - New flops hang on new leaf buffers beside them, on a leaf net of
        their unit's register tree, within the 0.12 ns balance step of the
        unit's mean. Hold is repaired in function and shift mode.
-     - T1: the three new flops at -0.057, -0.056 and -0.053 ns from their
+     - T2: the three new flops at -0.056, -0.056 and -0.053 ns from their
        unit's mean; the sign-off command's hold slack +0.103 ns in both
-       modes
+       modes at the fast corner
    * - E3
      - The polarity register's Q, its feedback multiplexer and a scan link
        can exceed the fanout limit of 8, and reset and scan-enable nets
@@ -509,7 +510,7 @@ gives the runs made so far. Release 1.3 is not yet signed off.
      - Slew, capacitance and fanout are repaired on every new net and
        every net that gains a pin, on estimated wires and again on the
        extracted wires after routing.
-     - T1: the sign-off command's electrical check, 19 of 19 items
+     - T2: the sign-off command's electrical check, 19 of 19 items
    * - E4
      - The plan froze release 1.2.2 before it existed, while the [frozen]
        start and the equivalence at POLARITY 0 need a commit to build and
@@ -526,6 +527,7 @@ gives the runs made so far. Release 1.3 is not yet signed off.
        counts repair and hold buffers as added cells.
      - medium
      - Each goal is the synthesis count plus stated allowances, measured
-       on the trial T1, and is bound only after it. The configuration
-       computes and records the three figures without a bound until then.
+       on the trials T1 and T2, and is bound only after them. The
+       configuration computes and records the three figures without a
+       bound until then.
      - the goals of the release run of release 1.3 (not yet run)

@@ -82,6 +82,112 @@ proc added_insts {} {
   return $added
 }
 
+# Resized start cells
+proc resized_start_cells {} {
+  set start [start_block]
+  set resized {}
+  foreach inst [added_insts] {
+    set old [$start findInst [$inst getName]]
+    if {$old ne "NULL"} {
+      lappend resized [list $inst [[$old getMaster] getName]]
+    }
+  }
+  return $resized
+}
+
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A start cell that a repair sized up keeps the larger master only where it
+# fits at its own place once the fill under it is cleared. Any other gets its
+# start master back and a buffer beside it for all its loads, because
+# legalizing it as a new cell would move it off its frozen place.
+proc keep_start_places {} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set resized  [resized_start_cells]
+  set restored 0
+  if {![llength $resized]} {
+    return 0
+  }
+
+  set blocked {}
+  foreach entry $resized {
+    lassign $entry inst master
+    set box [$inst getBBox]
+    set in_row 0
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]} {
+        set in_row 1
+        break
+      }
+    }
+    if {!$in_row} {
+      dict set blocked $inst 1
+    }
+  }
+  set fill_under {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set other_box [$other getBBox]
+    foreach entry $resized {
+      set inst [lindex $entry 0]
+      if {$other eq $inst} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        if {[is_fill $other]} {
+          dict lappend fill_under $inst $other
+        } else {
+          dict set blocked $inst 1
+        }
+      }
+    }
+  }
+
+  foreach entry $resized {
+    lassign $entry inst master
+    set name [$inst getName]
+    if {![dict exists $blocked $inst]} {
+      if {[dict exists $fill_under $inst]} {
+        foreach fill [dict get $fill_under $inst] {
+          odb::dbInst_destroy $fill
+        }
+      }
+      puts "keep_start_places: $name keeps [[$inst getMaster] getName] in place"
+      continue
+    }
+    puts "keep_start_places: $name does not fit as [[$inst getMaster] getName], back to $master and buffered"
+    replace_cell $name $master
+    set output [net_driver_of $inst]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set net   [$output getNet]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr restored
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name polarity_keep_$restored -net_name polarity_keep_net_$restored
+  }
+  return $restored
+}
+
 # ---------------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------------
@@ -94,9 +200,12 @@ proc legalize {insts} {
   set dbu   [$block getDbUnitsPerMicron]
   set row_y [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach [expr {round($::env(POLARITY_FILL_CLEARANCE) * $dbu)}]
+  # Start cells among them are cleared around but stay locked
   set movable {}
   foreach inst $insts {
-    dict set movable $inst 1
+    if {[[start_block] findInst [$inst getName]] eq "NULL"} {
+      dict set movable $inst 1
+    }
   }
 
   set windows {}
@@ -130,7 +239,7 @@ proc legalize {insts} {
     lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
   }
-  foreach inst $insts {
+  foreach inst [dict keys $movable] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
       $inst setPlacementStatus PLACED
     }

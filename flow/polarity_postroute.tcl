@@ -122,6 +122,7 @@ foreach name [lsort [dict keys $margin_nets]] {
       -buffer_name polarity_margin_$margin_buffers -net_name polarity_margin_net_$margin_buffers
   }
 }
+set kept_buffers [keep_start_places]
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -211,6 +212,8 @@ report_figure $file "nets over the aim of [format %.2f $aim] ns" [dict size $mar
 report_figure $file "buffers added for the aim" $margin_buffers
 report_figure $file "buffers sized up for the aim" $upsized
 report_figure $file "cells added by the repair" [expr {[llength [added_insts]] - $cells_before}]
+report_figure $file "start cells resized in place" [llength [resized_start_cells]]
+report_figure $file "start cells restored and buffered" $kept_buffers
 report_figure $file "leaf buffers resized" $resized
 report_figure $file "leaf delay buffers added" $delays
 puts $file ""

@@ -71,11 +71,13 @@ report_figure $file "violators on changed nets before" [scoped_violators $out/vi
 # ---------------------------------------------------------------------------
 
 set cells_before [llength [added_insts]]
+set kept_buffers 0
 if {$step eq "repair"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0.0
   }
+  set kept_buffers [keep_start_places]
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -89,6 +91,8 @@ read_start_parasitics [changed_nets]
 report_timing_figures $file "$step after"
 report_figure $file "violators on changed nets after" [scoped_violators $out/violators_after.txt]
 report_figure $file "cells added by the repair" [expr {[llength [added_insts]] - $cells_before}]
+report_figure $file "start cells resized in place" [llength [resized_start_cells]]
+report_figure $file "start cells restored and buffered" $kept_buffers
 report_size $file
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
 close $file

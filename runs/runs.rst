@@ -39,6 +39,7 @@ column give the cause and fix of each run that decided something.
    C3    a54d91c      record         +0.930    0        +0.103    0          0      38,768        718,208      r5_release
    R5    f95c110      release        +0.930    0        +0.103    0          0      38,768        718,208      r5_release
    T1    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,813        718,925      t1_polarity_trial
+   T2    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,816        718,974      t2_polarity_trial
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -64,4 +65,5 @@ record. R5 is the release run of release 1.2.2, whose final database equals
 C3's. T1 is the first trial of the display polarity ECO (release 1.3) on a
 copy of R5's database, judged by the sign-off command without the decks
 and the function checks; it failed the frozen check on two moved start
-cells.
+cells. T2 keeps start cells in place and passed every check but the record
+(no row of the ECO yet) and the decks, whose DRC had not ended.

@@ -28,9 +28,9 @@ except = [
   "u_tonemap._800_", "u_tonemap._809_", "u_tonemap._810_", "u_tonemap._812_", "u_tonemap._813_",
   "u_tonemap._814_", "u_tonemap._816_", "u_tonemap._821_",
   "u_regs.polarity$_DFFE_PN0P_", "u_regs.cfg_polarity$_DFFE_PN0P_", "u_tonemap.frame_polarity$_DFFE_PN0P_",
-  "clock_polarity_leaf_1_buffer", "clock_polarity_leaf_4_buffer", "clock_polarity_leaf_4_delay11908",
+  "clock_polarity_leaf_1_buffer", "clock_polarity_leaf_4_buffer", "clock_polarity_leaf_4_delay*",
 ]
-reason = "the fan-in cones of out_luma, ack_rdata[2] and the POLARITY registers are copied from the patched netlist, and the gates of the old cones, start repair buffers among them, are removed; the three POLARITY registers are new sinks of their units' trees, on two new leaf buffers and a delay buffer that bring them within the balance step of the unit's mean"
+reason = "the fan-in cones of out_luma, ack_rdata[2] and the POLARITY registers are copied from the patched netlist, and the gates of the old cones, start repair buffers among them, are removed; the three POLARITY registers are new sinks of their units' trees, on two new leaf buffers and a delay buffer that bring them within the balance step of the unit's mean; the delay buffer carries the serial number that insert_buffer appends, so it is named by its stem"
 
 # ---------------------------------------------------------------------------
 # ECO goals

@@ -109,10 +109,12 @@ R5. These weaknesses and checks not run remain:
   test patches (`eco/`), the ECO stage (`flow/polarity_*.tcl`,
   `eco/polarity.mk`), its sign-off configuration
   (`signoff/kuban_isp_polarity.toml`, goals not yet bound) and the
-  equivalence at POLARITY 0 against commit cff71d2 are in place. The first
-  trial T1 on R5's database (runs/t1_polarity_trial.rst) failed the frozen
-  check of the sign-off command, because the repair moved two start cells
-  that it had sized up. `make signoff` does not yet build the ECO.
+  equivalence at POLARITY 0 against commit cff71d2 are in place. The
+  second trial T2 on R5's database (runs/t2_polarity_trial.rst) passed 27
+  checks of the sign-off command, frozen and the function group among
+  them, and LVS. Its DRC did not end in time, its record row is not yet
+  written, and the size check cannot yet name the ECO's cells. `make
+  signoff` does not yet build the ECO.
 
 ## Building and testing
 
@@ -144,6 +146,5 @@ runs the release bars, `make views` completes the views in
 `make views-check` times them as a black box against the flat block, and
 `make handoff` puts the sign-off reports and the own checks' logs beside
 them. doc/integration.rst lists the hand-off files for chip integration.
-The ECO of release 1.3 runs from the same build folder: `make
-polarity-function` (function checks on the patched copy), `make
+The ECO of release 1.3 runs with `make polarity-function`, `make
 equiv-polarity` and `make polarity-eco polarity-gds polarity-report`.
