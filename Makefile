@@ -219,7 +219,18 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py flow/p
 # Hand-off views
 # ---------------------------------------------------------------------------
 
+# Release 1.3 hands off the polarity ECO. Its views and their check are
+# made by flow/views.mk in a make of its own on the ECO's folder, which
+# holds the final files and the sign-off report as the frozen folder does.
+# HANDOFF=frozen makes them from the frozen layout.
+ifeq ($(HANDOFF),frozen)
 include flow/views.mk
+else
+.PHONY: views-files views-check
+views views-files views-check:
+	$(MAKE) --no-print-directory -f eco/polarity_views.mk BUILD=$(abspath $(BUILD))/polarity $@
+endif
+
 include eco/polarity.mk
 
 # ---------------------------------------------------------------------------
@@ -234,9 +245,10 @@ ci-place: $(BUILD)/stitch/$(DESIGN).odb
 	SDC=constraints/shift.sdc STAGE=stitch $(OPENROAD) -log $(BUILD)/ci/shift.log flow/check_place.tcl
 	ODB=$< $(OPENROAD) -log $(BUILD)/ci/floorplan.log scripts/check_floorplan.tcl
 
-# Every landing: the function checks, the placement checks and the early
-# sign-off on the stitched database
-ci: ci-place
+# Every landing: the frozen files of the release that the ECO starts from,
+# the function checks, the placement checks and the early sign-off on the
+# stitched database
+ci: polarity-frozen ci-place
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff/ci-function
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).odb \
@@ -246,35 +258,44 @@ ci: ci-place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run and the project's own checks on the same layout.
-# The slew and idle-power checks read the flow's parasitics, which are
+# The whole sign-off run and the project's own checks on the same layout,
+# for the frozen release and for the polarity ECO on its database. The
+# slew and idle-power checks read the flow's parasitics, which are
 # extracted and scaled to the corners as sign-off does.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_SPEF  := $(BUILD)/final/$(DESIGN)
 
-.PHONY: signoff signoff-run release handoff own-checks check-trunk check-trunk-fail check-slew check-tm2 \
-        check-size idle-power scan-shift reset-x
+.PHONY: signoff signoff-run release release-frozen handoff own-checks check-trunk check-trunk-fail check-slew \
+        check-tm2 check-size idle-power scan-shift reset-x
 signoff:
-	$(MAKE) gds views-files
-	$(MAKE) -k -j 3 -O signoff-run own-checks
+	$(MAKE) gds
+	$(MAKE) -k -j 3 -O signoff-run own-checks polarity-signoff
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)
 
-# The release bars, after make signoff and make views
+# The release bars of both configurations, after make signoff
 release:
+	$(MAKE) -k -j 2 -O release-frozen polarity-release
+
+release-frozen:
 	signoff run signoff/$(DESIGN).toml --release -j 8 --out $(BUILD)/signoff/release
 
-# The sign-off reports and the own checks' outputs beside the views
-HANDOFF_REPORTS := $(BUILD)/views/reports
+# The sign-off reports and the own checks' outputs of both beside the
+# views, which are the ECO's
+HANDOFF_REPORTS := $(POLARITY)/views/reports
 
 handoff:
 	@mkdir -p $(HANDOFF_REPORTS)
-	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/signoff_report.json
-	cp $(BUILD)/signoff/release/report.json $(HANDOFF_REPORTS)/release_report.json
-	cp $(BUILD)/checks/*.log $(BUILD)/final/report.txt $(HANDOFF_REPORTS)/
+	cp $(POLARITY_SIGNOFF)/full/report.json $(HANDOFF_REPORTS)/signoff_report.json
+	cp $(POLARITY_SIGNOFF)/release/report.json $(HANDOFF_REPORTS)/release_report.json
+	cp $(POLARITY_CHECKS)/*.log $(POLARITY)/report/func.txt $(POLARITY)/report/shift.txt $(HANDOFF_REPORTS)/
+	mkdir -p $(HANDOFF_REPORTS)/frozen
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/frozen/signoff_report.json
+	cp $(BUILD)/signoff/release/report.json $(HANDOFF_REPORTS)/frozen/release_report.json
+	cp $(BUILD)/checks/*.log $(BUILD)/final/report.txt $(HANDOFF_REPORTS)/frozen/
 	cd $(HANDOFF_REPORTS) && { echo "# sha256 of the reports beside the views of $(DESIGN), written by make handoff"; \
-	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.sha256
+	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
 	@cat $(HANDOFF_REPORTS)/MANIFEST.sha256
 
 own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x \

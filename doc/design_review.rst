@@ -527,7 +527,8 @@ runs made so far. Release 1.3 is not yet signed off.
        counts repair and hold buffers as added cells.
      - medium
      - Each goal is the synthesis count plus stated allowances, measured
-       on the trials T1 and T2, and is bound only after them. The
-       configuration computes and records the three figures without a
-       bound until then.
-     - the goals of the release run of release 1.3 (not yet run)
+       on the trials T1 and T2, and is bound only after them: at most 75
+       cells added, 32 removed and 227 nets rerouted
+       (``runs/t2_polarity_trial.rst`` section 7).
+     - the goals of the release run of release 1.3 (not yet run); the
+       candidate C4 reads 75, 32 and 224

@@ -18,7 +18,8 @@ SoC top places it as a macro, feeds its supplies at its TopMetal2 pins and
 times it by its Liberty views.
 
 ``make views`` writes the hand-off views from the final database of one
-build into ``build/kuban_isp/views/``, and ``make views-check`` times the
+build, since release 1.3 the polarity ECO's, into
+``build/kuban_isp/polarity/views/``, and ``make views-check`` times the
 LEF and Liberty views as a black box against the flat block (section 7).
 The files are listed in the table below. ``MANIFEST.sha256`` holds the
 checksum of every other file, and its first line says that ``make views``
@@ -114,6 +115,21 @@ corner (section 6.2). R5 holds 38,768 cells with the pins and outline of
 release 1.2.1. The top must take every timing view of release 1.2.2. The
 sign-off command and every one of the project's own checks passed R5, and
 its figures are given in section 13 and runs/r5_release.rst.
+
+Release 1.3 adds CTRL.POLARITY (doc/interface.rst) as an engineering
+change on the database of release 1.2.2, and is built by release run R6, whose commit doc/release_notes.rst
+names. ``make`` rebuilds release 1.2.2's database from its frozen
+files, and the ECO stage changes it in place (doc/verification.rst section
+11). The sign-off command's frozen check holds the pins, the pin order,
+the outline, the clock tree and the place of every start cell, apart from
+32 removed gates and the named exceptions. The pin map, the LEF abstract
+and the supply pins are therefore those of release 1.2.2. The netlists,
+GDS, SPEFs, timing views and constraints are the ECO's, and the top must
+take all of them together. The port timing and the Liberty figures of
+section 13 are the ECO's. Scan chains 2 and 4 hold two and one registers
+more (section 11). The figures of sections 2 to 12 that name R5 are of
+release 1.2.2's layout and hold for the ECO except where a section names
+R6.
 
 The views and reports of a release come from one build. ``make signoff``
 builds the layout, writes the views and runs the sign-off, ``make release``
@@ -518,21 +534,24 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for release run R5 as its scan shift check
-traced them. ``scan_mode`` and ``scan_en``
+``scan_out[i]``, listed below for release run R6 (release 1.3) as its scan
+shift check traced them. The ECO stitched its three new registers into
+chains 2 and 4. ``scan_mode`` and ``scan_en``
 are held at 1 in shift mode and at 0 in function mode. In scan mode the
 reset synchronisers are bypassed and the reset pins act directly. Both
 clocks shift at 20 MHz (50 ns). The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, release run R5
+.. table:: Scan chains, release run R6
 
-   ========= ============ ========== ================
-   chain     shift clock  registers  shift at 20 MHz
-   ========= ============ ========== ================
-   0 to 5    pix_clk      829 each   41.45 us
-   6         pix_clk      824        41.20 us
-   7         ring_clk     151        7.55 us
-   ========= ============ ========== ================
+   ============= ============ ========== ================
+   chain         shift clock  registers  shift at 20 MHz
+   ============= ============ ========== ================
+   0, 1, 3 and 5 pix_clk      829 each   41.45 us
+   2             pix_clk      831        41.55 us
+   4             pix_clk      830        41.50 us
+   6             pix_clk      824        41.20 us
+   7             ring_clk     151        7.55 us
+   ============= ============ ========== ================
 
 12. Density and fill
 ====================

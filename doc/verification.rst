@@ -664,14 +664,14 @@ each luma v of a frame whose value is 1, at the palette address and on
 
 ``make polarity-function`` runs the sign-off command's design, bench,
 coverage and mutant checks with the patched copy as the project root
-(``signoff/kuban_isp_polarity.toml``). It was run once, on the patches
-applied to the bench of release 1.2.1, before the ``ecc`` run read DL_COUNT
-in mid-list, and has not yet been repeated on release 1.2.2. All twelve
-runs passed, coverage passed, and the draw caught 28 of 30 mutants and 18
-of 20 in control logic. The survivors were 0, 5, 90 and 101 of section 8. One mutant of the draw lies
-in the new logic, mutant 13 at ``rtl/tonemap.sv:134``, the load condition of
+(``signoff/kuban_isp_polarity.toml``). On the patches applied to release
+1.2.2 all twelve runs passed, coverage passed, and the draw caught 28 of 30
+mutants and 19 of 20 in control logic. The survivors are 0, 5 and 90 of
+section 8, as on release 1.2.2 itself. One mutant of the draw lies in the
+new logic, mutant 13 at ``rtl/tonemap.sv:134``, the load condition of
 ``frame_polarity`` inverted, which the ``reset_ring`` run caught. The
-``ring`` run takes 2.4 ms of simulated time.
+``ring`` run takes 2.4 ms of simulated time. The whole sign-off run of the
+ECO repeats these checks and adds the gate-level runs on the ECO's netlist.
 
 The changes below were made by hand in a copy of the patched RTL, and the
 ``ring`` run was built and run on each. These trials are not part of the
@@ -727,3 +727,67 @@ failed at step 2 on ``out_luma`` and ``polarity_regs`` at step 2 on
 ``cfg_polarity``, each within 3 s. A copy whose top inverted the luma at the
 palette input, tried by hand, failed the wiring rule.
 
+
+11.4 Checks of the ECO's layout
+-------------------------------
+
+``make signoff`` builds the frozen release, runs the ECO stage on its
+final database and runs the sign-off command and the project's own checks
+on both. The own checks of the ECO (``make polarity-own-checks``) are
+listed below. Each reads the ECO's files with the frozen script, apart
+from the size check.
+
+.. table:: Own checks of the ECO
+
+   ============================ ==================================================================
+   target                       what it reads and holds
+   ============================ ==================================================================
+   ``polarity-check-trunk``     the ECO's database, ``scripts/check_trunk.tcl``
+   ``polarity-check-slew``      the ECO's database and SPEFs, ``scripts/check_clock_slew.tcl``
+   ``polarity-check-tm2``       the ECO's GDS, ``scripts/check_tm2_spacing.py``
+   ``polarity-check-size``      the ECO's and the start database, ``scripts/check_size_polarity.tcl``
+   ``polarity-idle-power``      the ECO's netlist and slow SPEF, the patched bench's runs
+   ``polarity-scan-shift``      the ECO's netlist, every chain with its new length
+   ``polarity-reset-x``         the patched synthesis
+   ``equiv-polarity``           section 11.3, and its failing trial ``equiv-polarity-fail``
+   ``polarity-frozen-fail``     the frozen-file check against release 1.2.1, which must fail
+   ============================ ==================================================================
+
+The frozen size check sorts placed cells by their names in the synthesized
+netlist, and the ECO's cells carry the names of two syntheses and of the
+ECO stage, so it cannot judge the ECO. ``scripts/check_size_polarity.tcl``
+holds the ECO's placed count and its starting utilization to the same
+figures (38,700 cells within 2%, 45% within half a point, from the start's
+floorplan record and an unchanged core). Every cell that the ECO adds to
+the start must be a register of the patched netlist, a copied gate of a
+unit of that netlist, a clock leaf buffer or delay, a keep or margin
+buffer, a repair or hold buffer or an antenna diode. ``make
+polarity-check-size-fail`` adds one inverter of no such kind to a copy of
+the ECO's database, and passes only if the check fails on that copy and
+names the cell.
+
+11.5 Goals of the ECO
+---------------------
+
+The sign-off configuration of the ECO bounds three figures of its frozen
+check. Each bound is the count that the patch's synthesis gives plus the
+allowances that trial T2 measured (``runs/t2_polarity_trial.rst``), as
+given in the table below. The command leaves antenna diodes out of the
+added cells and counts each removed net as rerouted. The four trunk nets
+are allowed for, because the ECO routes them afresh and their shapes may
+change, and each stitched flop brings two chain links.
+
+.. table:: Derivation of the ECO's goals
+
+   ================== ================================================================= =====
+   goal               derivation                                                        bound
+   ================== ================================================================= =====
+   ``cells_added``    56 copied cells (53 gates and 3 registers), 3 clock leaf cells,   75
+                      16 repair buffers (8 in the function repair with the 2 keep
+                      buffers, 8 after extraction)
+   ``cells_removed``  25 gates of the old cones and 7 start buffers inside them         32
+   ``nets_rerouted``  53 new and 32 removed cone nets, 70 start nets whose pins         227
+                      changed, 16 repair nets, 3 leaf nets, 4 trunk nets, 6 chain
+                      links (2 for each new register), 43 neighbours (the larger of
+                      T1's 43 and T2's 41)
+   ================== ================================================================= =====

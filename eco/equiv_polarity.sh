@@ -21,6 +21,8 @@ fail() {
   exit 1
 }
 
+source formal/equiv_solve.sh || fail "no formal/equiv_solve.sh"
+
 # ---------------------------------------------------------------------------
 # Frozen and patched sources
 # ---------------------------------------------------------------------------
@@ -73,8 +75,9 @@ fi
 
 # The frozen side gets its wrapper from eco/equiv/frozen, the patched side
 # from eco/equiv/patched. A unit with eco/equiv/UNIT.assume has those lines
-# added to its miter. sby exit codes: 0 pass, 2 fail, 4 unknown, 8 timeout,
-# 16 error.
+# added to its miter.
+expected=PASS
+[ -z "$trial_unit" ] || expected=FAIL
 status=0
 summary=()
 for line in "${units[@]}"; do
@@ -108,33 +111,7 @@ for line in "${units[@]}"; do
     echo "equiv_polarity: $unit miter assumes eco/equiv/$unit.assume"
   fi
 
-  sed -e "s/@TIMEOUT@/$timeout/" -e "/^@/{/^@$clock /!d;s/^@$clock //}" \
-    formal/equiv.sby > "$work/equiv.sby"
-  start=$SECONDS
-  (cd "$work" && timeout $((timeout + 120)) sby -f equiv.sby > sby.log 2>&1)
-  result=$?
-  elapsed=$((SECONDS - start))
-  grep -E 'Assert failed|failed assertion|summary:|DONE' "$work/sby.log" | sed 's/^SBY [0-9:]* //'
-
-  # Name the output behind each failed assertion
-  for line_number in $(grep -oE 'failed assertion .* at miter\.v:[0-9]+' "$work/sby.log" \
-                       | sed -E 's/.*miter\.v:([0-9]+)/\1/' | sort -un); do
-    echo "failed at miter.v:$line_number: $(sed -n "${line_number}p" "$work/miter.v" | sed 's/^ *//')"
-  done
-
-  case $result in
-    0)  verdict=PASS ;;
-    2)  verdict=FAIL ;;
-    4)  verdict=UNKNOWN ;;
-    8|124)  verdict=TIMEOUT ;;
-    *)  verdict=ERROR ;;
-  esac
-  summary+=("$unit $verdict after $elapsed s")
-  if [ -n "$trial_unit" ]; then
-    [ "$verdict" = FAIL ] || status=1
-  else
-    [ "$verdict" = PASS ] || status=1
-  fi
+  equiv_solve "$unit" "$work" "$timeout" "$clock" "$expected" || status=1
 done
 
 # ---------------------------------------------------------------------------

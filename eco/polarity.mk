@@ -37,7 +37,9 @@ polarity-frozen-fail:
 # The frozen files are copied and patched afresh whenever one of them or a
 # patch changes. A patch must apply without fuzz, or the copy is removed.
 # The copy holds what the function checks of sign-off read, so that they run
-# with the copy as the project root.
+# with the copy as the project root. Its build folder links the ECO's
+# synthesis and final files, so that sign-off reads them at the frozen
+# configuration's paths and its report names them as inputs.
 POLARITY_INPUTS := $(DESIGN_JSON) $(RTL) $(POLARITY_PATCHES) signoff/$(DESIGN).limits.toml \
                    signoff/$(DESIGN).toml signoff/$(DESIGN)_polarity.toml runs/signoff.csv \
                    $(shell git ls-files tb tests/cases model doc flow constraints)
@@ -60,6 +62,8 @@ $(POLARITY_SRC)/files.sha: $(POLARITY)/src.sha
 	  patch -d $(POLARITY_SRC) -p1 -F0 --batch --no-backup-if-mismatch --reject-file=- < $$patch || \
 	    { echo "$$patch does not apply to the frozen files"; rm -rf $(POLARITY_SRC); exit 1; }; \
 	done
+	mkdir -p $(POLARITY_SRC)/build/$(DESIGN)
+	ln -s $(POLARITY)/synth $(POLARITY)/final $(POLARITY_SRC)/build/$(DESIGN)/
 	cd $(POLARITY_SRC) && sha256sum $(notdir $(DESIGN_JSON)) $(RTL) > $(POLARITY)/rtl.sha.new
 	cmp -s $(POLARITY)/rtl.sha.new $(POLARITY)/rtl.sha && rm $(POLARITY)/rtl.sha.new || \
 	  mv $(POLARITY)/rtl.sha.new $(POLARITY)/rtl.sha
@@ -176,9 +180,10 @@ $(POLARITY)/final/$(DESIGN).odb: $(POLARITY)/final/inputs.sha
 	$(POLARITY_TIME) $(OPENROAD) -log $(@D)/final.log flow/polarity_final.tcl
 	EXTRACT_ODB=$@ EXTRACT_PREFIX=$(@D)/$(DESIGN) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 
-$(POLARITY)/final/$(DESIGN).gds: $(POLARITY)/final/$(DESIGN).odb flow/stream.py
+$(POLARITY)/final/$(DESIGN).gds: $(POLARITY)/final/$(DESIGN).odb flow/stream.py flow/picture.py
 	DESIGN=$(DESIGN) MACROS="$(shell jq -r '.macros[]' $(DESIGN_JSON))" DEF=$(POLARITY)/final/$(DESIGN).def \
 	  GDS=$@ klayout -zz -r flow/stream.py > $(@D)/stream.log 2>&1 || { tail $(@D)/stream.log; false; }
+	GDS=$@ PNG=$(@D)/layout.png klayout -zz -r flow/picture.py
 
 # Extracted timing in each mode, the new registers' clock arrivals and the
 # ECO's changes against the start
@@ -187,25 +192,88 @@ $(POLARITY)/report/%.txt: $(POLARITY)/final/$(DESIGN).odb flow/polarity_report.t
 	@mkdir -p $(@D)
 	POLARITY_MODE=$* SDC=constraints/$*.sdc $(OPENROAD) -log $(@D)/$*.log flow/polarity_report.tcl
 
-# The own layout checks on the ECO's database and parasitics
+# The own checks on the ECO's database, parasitics and netlists
 POLARITY_CHECKS := $(POLARITY)/checks
 POLARITY_SPEF   := $(POLARITY)/final/$(DESIGN)
+POLARITY_FINAL  := $(POLARITY)/final/$(DESIGN)
 
-.PHONY: polarity-check-trunk polarity-check-slew polarity-scan-shift
-polarity-check-trunk: $(POLARITY)/final/$(DESIGN).odb
+.PHONY: polarity-own-checks polarity-check-trunk polarity-check-slew polarity-check-tm2 polarity-check-size \
+        polarity-check-size-fail polarity-idle-power polarity-scan-shift polarity-reset-x
+
+polarity-own-checks: polarity-check-trunk polarity-check-slew polarity-check-tm2 polarity-check-size \
+                     polarity-check-size-fail polarity-idle-power polarity-scan-shift polarity-reset-x \
+                     equiv-polarity equiv-polarity-fail polarity-frozen-fail
+
+polarity-check-trunk: $(POLARITY_FINAL).odb
 	@mkdir -p $(POLARITY_CHECKS)
 	ODB=$< $(OPENROAD) -log $(POLARITY_CHECKS)/trunk.log scripts/check_trunk.tcl
 
-polarity-check-slew: $(POLARITY)/final/$(DESIGN).odb
+polarity-check-slew: $(POLARITY_FINAL).odb
 	@mkdir -p $(POLARITY_CHECKS)
 	ODB=$< SPEF_SLOW=$(POLARITY_SPEF)_slow.spef SPEF_FAST=$(POLARITY_SPEF)_fast.spef \
 	  SPEF_TYP=$(POLARITY_SPEF)_typ.spef \
 	  $(OPENROAD) -log $(POLARITY_CHECKS)/clock_slew.log scripts/check_clock_slew.tcl
 
-polarity-scan-shift: $(POLARITY)/final/$(DESIGN).odb
+polarity-check-tm2: $(POLARITY_FINAL).gds
 	@mkdir -p $(POLARITY_CHECKS)
-	scripts/scan_shift/run.sh $(POLARITY)/final/$(DESIGN).v $(POLARITY_CHECKS)/scan_shift \
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< > $(POLARITY_CHECKS)/tm2.log 2>&1; \
+	  status=$$?; cat $(POLARITY_CHECKS)/tm2.log; exit $$status
+
+POLARITY_SIZE = ODB=$(POLARITY_FINAL).odb START_ODB=$(abspath $(POLARITY_START)) NETLIST=$(POLARITY)/synth/$(DESIGN).v
+
+polarity-check-size: $(POLARITY_FINAL).odb
+	@mkdir -p $(POLARITY_CHECKS)
+	$(POLARITY_SIZE) $(OPENROAD) -log $(POLARITY_CHECKS)/size.log scripts/check_size_polarity.tcl
+
+# The size check must fail on a copy of the ECO with one cell of no kind
+# added, and pass on the layout itself
+polarity-check-size-fail: $(POLARITY_FINAL).odb
+	@mkdir -p $(POLARITY_CHECKS)
+	ODB=$< BAD_ODB=$(POLARITY_CHECKS)/unknown_cell.odb \
+	  $(OPENROAD) -log $(POLARITY_CHECKS)/unknown_cell.log tests/cases/size/polarity_unknown_cell.tcl
+	$(POLARITY_SIZE) $(OPENROAD) -log $(POLARITY_CHECKS)/size_proper.log scripts/check_size_polarity.tcl
+	! $(POLARITY_SIZE) ODB=$(POLARITY_CHECKS)/unknown_cell.odb \
+	  $(OPENROAD) -log $(POLARITY_CHECKS)/size_unknown.log scripts/check_size_polarity.tcl
+	grep '^added cell spare_inverter (sg13g2_inv_1) fits no kind' $(POLARITY_CHECKS)/size_unknown.log
+
+# The testbench runs of the activity are the patched ones
+polarity-idle-power: $(POLARITY_FINAL).odb $(POLARITY_SRC)/files.sha
+	@mkdir -p $(POLARITY_CHECKS)
+	cd $(POLARITY_SRC) && ODB=$(POLARITY_FINAL).odb SPEF=$(POLARITY_SPEF)_slow.spef \
+	  NETLIST=$(POLARITY_FINAL).v WORK=$(POLARITY_CHECKS)/idle_power \
+	  $(OPENROAD) -log $(POLARITY_CHECKS)/idle_power.log $(CURDIR)/scripts/idle_power.tcl
+
+polarity-scan-shift: $(POLARITY_FINAL).odb
+	@mkdir -p $(POLARITY_CHECKS)
+	scripts/scan_shift/run.sh $(POLARITY_FINAL).v $(POLARITY_CHECKS)/scan_shift \
 	  > $(POLARITY_CHECKS)/scan_shift.log 2>&1; status=$$?; cat $(POLARITY_CHECKS)/scan_shift.log; exit $$status
+
+polarity-reset-x: $(POLARITY)/synth/$(DESIGN).v
+	@mkdir -p $(POLARITY_CHECKS)
+	scripts/reset_x.sh $< $(POLARITY_CHECKS)/reset_x \
+	  > $(POLARITY_CHECKS)/reset_x.log 2>&1; status=$$?; cat $(POLARITY_CHECKS)/reset_x.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO
+# ---------------------------------------------------------------------------
+
+# The command runs from the patched copy, so that the design files, bench
+# and cases are the patched ones, and judges the ECO's netlist and layout
+# against the start database.
+POLARITY_SIGNOFF_RUN = cd $(POLARITY_SRC) && signoff run signoff/$(DESIGN)_polarity.toml \
+                       -D start=$(abspath $(POLARITY_START))
+
+.PHONY: polarity-signoff polarity-signoff-run polarity-release
+
+polarity-signoff:
+	$(MAKE) --no-print-directory polarity-gds polarity-report
+	$(MAKE) --no-print-directory -k -O polarity-signoff-run polarity-own-checks
+
+polarity-signoff-run: $(POLARITY_FINAL).gds $(POLARITY_SRC)/files.sha
+	$(POLARITY_SIGNOFF_RUN) -j 8 --out $(POLARITY_SIGNOFF)/full
+
+polarity-release:
+	$(POLARITY_SIGNOFF_RUN) --release -j 8 --out $(POLARITY_SIGNOFF)/release
 
 # ---------------------------------------------------------------------------
 # Equivalence with POLARITY held at 0

@@ -8,7 +8,6 @@ source flow/polarity_edit.tcl
 read_db $::env(POLARITY_INPUT)
 routing_model
 
-set block [ord::get_db_block]
 set out   $build/polarity/antenna
 set start [clock seconds]
 
@@ -29,7 +28,7 @@ proc diode_count {} {
 # The start's fill leaves no room beside an unchanged gate, so a diode
 # for it landed 340 um away on the R4 trial, where it protected nothing.
 # The fill around every gate of a violating net is cleared first.
-proc clear_fill {report} {
+proc gate_windows {report} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(POLARITY_FILL_CLEARANCE) * $dbu)}]
@@ -44,48 +43,25 @@ proc clear_fill {report} {
     }
   }
   close $file
-  set cleared 0
-  foreach fill [$block getInsts] {
-    if {![[$fill getMaster] isFiller]} {
-      continue
-    }
-    set box [$fill getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        odb::dbInst_destroy $fill
-        incr cleared
-        break
-      }
-    }
-  }
-  return $cleared
-}
-
-# Every detailed route also rewrites wires that it was not asked to
-# touch. On the R4 trial it dropped the pix_clk segment from the port pin,
-# so the trunk nets are routed afresh from their guides each round.
-proc clear_trunk {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  return $windows
 }
 
 # Each round places diodes, clears the fill around them and routes again,
 # because rerouted long nets can break the rule anew. The repair takes one
-# iteration a round, as the router asks on a routed block.
+# iteration a round, as the router asks on a routed block. Every detailed
+# route also rewrites wires that it was not asked to touch (it dropped the
+# pix_clk segment from the port pin on the R4 trial), so the trunk nets
+# lose their wires each round and are routed afresh from their guides.
 set diodes     [diode_count]
 set found      [check_antennas -report_file $out/antenna_before.txt]
 set cleared    0
 set violations 0
 set rounds     0
 while {[check_antennas -report_file $out/antenna.txt] > 0 && $rounds < 5} {
-  incr cleared [clear_fill $out/antenna.txt]
+  incr cleared [clear_fill [gate_windows $out/antenna.txt]]
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
   legalize [added_insts]
-  clear_trunk
+  drop_wires [trunk_nets]
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set violations [drt::detailed_route_num_drvs]
   incr rounds
@@ -97,13 +73,7 @@ global_connect
 # ---------------------------------------------------------------------------
 
 set left [check_antennas -report_file $out/antenna.txt]
-set open_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
+set open_nets [unrouted_nets]
 
 set file [open $out/report.txt w]
 report_figure $file "antenna nets found" $found
@@ -111,9 +81,7 @@ report_figure $file "antenna rounds" $rounds
 report_figure $file "fill cells cleared" $cleared
 report_figure $file "diodes added" [expr {[diode_count] - $diodes}]
 report_figure $file "antenna nets left" $left
-report_figure $file "router violations" $violations
-report_figure $file "nets without wires" [llength $open_nets]
-report_size $file
+report_routing $file $violations $open_nets
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
 foreach name $open_nets {
   puts $file "not routed: $name"

@@ -56,12 +56,6 @@ proc leaf_nets {gate_net} {
   return $leaves
 }
 
-proc distance {inst other} {
-  lassign [$inst getLocation] x0 y0
-  lassign [$other getLocation] x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-
 proc clock_arrival {iterm} {
   timing_update
   return [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -71,6 +65,20 @@ proc timing_update {} {
   estimate_parasitics -placement
   sta::worst_slack -max
   estimate_parasitics -placement
+}
+
+# A leaf buffer beside the register, fed from the given net, that clocks it
+proc leaf_buffer {name master feed register} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  [$register findITerm CLK] connect $net
+  return $buffer
 }
 
 # ---------------------------------------------------------------------------
@@ -87,21 +95,11 @@ set tries     $::env(POLARITY_LEAF_TRIES)
 set rows      {}
 set buffers   {}
 set serial    0
-foreach inst [added_insts] {
-  set property [odb::dbStringProperty_find $inst polarity_clock]
-  if {$property eq "NULL"} {
-    continue
-  }
-  set source [$property getValue]
-  set clock  [$inst findITerm CLK]
-  set gate   [$block findInst $source]
-  if {$gate ne "NULL"} {
-    set gate_net [[$gate findITerm GCLK] getNet]
-  } else {
-    set gate_net [[$block findBTerm $source] getNet]
-  }
-  set sinks [tree_sinks $gate_net]
-  set mean  [mean_arrival $sinks]
+foreach {inst source} [new_registers] {
+  set clock    [$inst findITerm CLK]
+  set gate_net [unit_clock_net $source]
+  set sinks    [tree_sinks $gate_net]
+  set mean     [mean_arrival $sinks]
 
   set candidates {}
   foreach net [leaf_nets $gate_net] {
@@ -148,20 +146,13 @@ foreach inst [added_insts] {
       if {[incr tried] > $tries} {
         break
       }
-      set name   clock_polarity_leaf_[incr serial]
-      set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $net
-      $clock connect $net
-      set value [clock_arrival $clock]
+      set buffer [leaf_buffer clock_polarity_leaf_[incr serial] [$driver getMaster] $feed $inst]
+      set value  [clock_arrival $clock]
       set offset [expr {abs($value - $mean)}]
       if {$best eq "" || $offset < [lindex $best 0]} {
         set best [list $offset $feed [$driver getMaster]]
       }
+      set net [$clock getNet]
       $clock disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
@@ -171,14 +162,7 @@ foreach inst [added_insts] {
     }
     lassign $best offset feed master
     set name   clock_polarity_leaf_$serial
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $clock connect $net
+    set buffer [leaf_buffer $name $master $feed $inst]
     lappend buffers $buffer
     legalize [list $buffer]
     set value [clock_arrival $clock]

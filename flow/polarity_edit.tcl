@@ -95,6 +95,28 @@ proc resized_start_cells {} {
   return $resized
 }
 
+# New registers with the clock gate or port of their unit, as the cones
+# step recorded them
+proc new_registers {} {
+  set found {}
+  foreach inst [added_insts] {
+    set property [odb::dbStringProperty_find $inst polarity_clock]
+    if {$property ne "NULL"} {
+      lappend found $inst [$property getValue]
+    }
+  }
+  return $found
+}
+
+proc unit_clock_net {source} {
+  set block [ord::get_db_block]
+  set gate  [$block findInst $source]
+  if {$gate ne "NULL"} {
+    return [[$gate findITerm GCLK] getNet]
+  }
+  return [[$block findBTerm $source] getNet]
+}
+
 proc net_driver_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -110,7 +132,6 @@ proc net_driver_of {inst} {
 # legalizing it as a new cell would move it off its frozen place.
 proc keep_start_places {} {
   set block    [ord::get_db_block]
-  set dbu      [$block getDbUnitsPerMicron]
   set resized  [resized_start_cells]
   set restored 0
   if {![llength $resized]} {
@@ -179,13 +200,47 @@ proc keep_start_places {} {
     if {![llength $loads]} {
       continue
     }
-    lassign [$inst getLocation] x y
     incr restored
-    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -load_pins $loads -location [location_microns $inst] \
       -buffer_name polarity_keep_$restored -net_name polarity_keep_net_$restored
   }
   return $restored
+}
+
+# ---------------------------------------------------------------------------
+# Places
+# ---------------------------------------------------------------------------
+
+proc distance {inst other} {
+  lassign [$inst getLocation] x0 y0
+  lassign [$other getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc location_microns {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Fill cells that overlap any of the windows (x0 y0 x1 y1) are removed
+proc clear_fill {windows} {
+  set cleared 0
+  foreach fill [[ord::get_db_block] getInsts] {
+    if {![[$fill getMaster] isFiller]} {
+      continue
+    }
+    set box [$fill getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $fill
+        incr cleared
+        break
+      }
+    }
+  }
+  return $cleared
 }
 
 # ---------------------------------------------------------------------------
@@ -215,21 +270,7 @@ proc legalize {insts} {
     lappend windows [list [expr {$x - $reach - $width}] [expr {$y - $row_y}] \
                           [expr {$x + $reach + 2 * $width}] [expr {$y + 2 * $row_y}]]
   }
-  set cleared 0
-  foreach fill [$block getInsts] {
-    if {![[$fill getMaster] isFiller]} {
-      continue
-    }
-    set box [$fill getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        odb::dbInst_destroy $fill
-        incr cleared
-        break
-      }
-    }
-  }
+  set cleared [clear_fill $windows]
 
   set held {}
   foreach inst [$block getInsts] {
@@ -305,7 +346,6 @@ proc net_driver {net} {
 }
 
 proc nearest_copy {net iterm} {
-  lassign [[$iterm getInst] getLocation] x y
   set best NULL
   set best_distance 0
   foreach copy [buffered_copies $net] {
@@ -313,14 +353,103 @@ proc nearest_copy {net iterm} {
     if {$driver eq "NULL" || [load_count $copy] >= $::env(POLARITY_MAX_FANOUT)} {
       continue
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
+    set span [distance [$iterm getInst] [$driver getInst]]
+    if {$best eq "NULL" || $span < $best_distance} {
       set best $copy
-      set best_distance $distance
+      set best_distance $span
     }
   }
   return $best
+}
+
+# ---------------------------------------------------------------------------
+# Repair scope
+# ---------------------------------------------------------------------------
+
+proc net_scope {names} {
+  set scope {}
+  foreach name $names {
+    dict set scope $name 1
+  }
+  return $scope
+}
+
+# Every other signal net is held with dont_touch, so that the repairs act
+# only on the nets in scope and on the paths through them. The held nets
+# are returned, to be released after the repair.
+proc hold_other_nets {scope} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $scope [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# Pins over their slew, capacitance or fanout limit on the nets in scope
+proc scoped_violators {scope path} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set report [utl::teeStringEnd]
+  set file [open $path w]
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $scope [[$iterm getNet] getName]]} {
+      puts $file $line
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Nets with a routing rule, which are the clock trunk nets
+proc trunk_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc drop_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Signal and clock nets of two or more pins without wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc report_routing {file violations open_nets} {
+  report_figure $file "router violations" $violations
+  report_figure $file "nets without wires" [llength $open_nets]
+  report_size $file
 }
 
 # ---------------------------------------------------------------------------

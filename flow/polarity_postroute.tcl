@@ -38,37 +38,8 @@ read_constraints
 # paths through them
 set signatures [net_signatures $block]
 set changed    [changed_nets]
-set scope {}
-foreach name $changed {
-  dict set scope $name 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {![dict exists $scope [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-
-proc scoped_violators {scope path} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set report [utl::teeStringEnd]
-  set file [open $path w]
-  set count 0
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $scope [[$iterm getNet] getName]]} {
-      puts $file $line
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
+set scope      [net_scope $changed]
+set held       [hold_other_nets $scope]
 
 set file [open $out/report.txt w]
 report_timing_figures $file "extracted before"
@@ -103,7 +74,6 @@ while {[gets $report line] >= 0} {
 close $report
 set upsized 0
 set margin_buffers 0
-set dbu [$block getDbUnitsPerMicron]
 foreach name [lsort [dict keys $margin_nets]] {
   set driver [net_driver [$block findNet $name]]
   if {$driver eq "NULL"} {
@@ -114,11 +84,9 @@ foreach name [lsort [dict keys $margin_nets]] {
     replace_cell [$inst getName] $::env(ECO_LOAD_BUFFER)
     incr upsized
   } elseif {![[$inst getMaster] isBlock]} {
-    lassign [$inst getLocation] x y
     set loads [get_pins -of_objects [dict get $margin_nets $name] -filter "direction == input"]
     incr margin_buffers
-    insert_buffer -buffer_cell $::env(ECO_MARGIN_BUFFER) -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -buffer_cell $::env(ECO_MARGIN_BUFFER) -load_pins $loads -location [location_microns $inst] \
       -buffer_name polarity_margin_$margin_buffers -net_name polarity_margin_net_$margin_buffers
   }
 }
@@ -153,13 +121,8 @@ proc leaf_offset {buffer means} {
 
 set means {}
 set leaves {}
-foreach inst [added_insts] {
-  set property [odb::dbStringProperty_find $inst polarity_clock]
-  if {$property eq "NULL"} {
-    continue
-  }
-  set gate [$block findInst [$property getValue]]
-  dict set means [$inst getName] [mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]]
+foreach {inst source} [new_registers] {
+  dict set means [$inst getName] [mean_arrival [tree_sinks [unit_clock_net $source]]]
   set driver [[net_driver [[$inst findITerm CLK] getNet]] getInst]
   if {[string match clock_polarity_leaf_* [$driver getName]]} {
     dict set leaves [$driver getName] 1
@@ -189,13 +152,12 @@ foreach name [dict keys $leaves] {
     set leaf [[$buffer findITerm X] getNet]
     foreach iterm [$leaf getITerms] {
       if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
+        set register [$iterm getInst]
       }
     }
-    set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
       -load_pins [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -location [location_microns $register] \
       -buffer_name [string map {_buffer _delay} $name] -net_name [$leaf getName]_delayed
     incr delays
   }
@@ -230,34 +192,22 @@ puts $file ""
 
 # Nets whose pins the repair changed lose their wires, and the trunk nets
 # are routed afresh from their guides, as in the route step
-set rerouted 0
+set rerouted {}
 dict for {name pins} [net_signatures $block] {
-  set net [$block findNet $name]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins
-      && [$net getNonDefaultRule] eq "NULL"} {
-    continue
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins
+      || [[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+    lappend rerouted $name
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
 }
+drop_wires $rerouted
 global_route -end_incremental -verbose
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 global_connect
 
-set open_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
-report_figure $file "nets routed afresh" $rerouted
-report_figure $file "router violations" $violations
-report_figure $file "nets without wires" [llength $open_nets]
-report_size $file
+set open_nets [unrouted_nets]
+report_figure $file "nets routed afresh" [llength $rerouted]
+report_routing $file $violations $open_nets
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
 foreach name $open_nets {
   puts $file "not routed: $name"

@@ -45,15 +45,10 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $out/
 if {$mode eq "func"} {
   puts $file ""
   puts $file [format "%-40s %-26s %10s %10s %10s" register "unit gate" mean_ns clock_ns offset_ns]
-  foreach inst [added_insts] {
-    set property [odb::dbStringProperty_find $inst polarity_clock]
-    if {$property eq "NULL"} {
-      continue
-    }
-    set gate [$block findInst [$property getValue]]
-    set mean [mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  foreach {inst source} [new_registers] {
+    set mean  [mean_arrival [tree_sinks [unit_clock_net $source]]]
     set value [arrival [$inst getName]/CLK]
-    puts $file [format "%-40s %-26s %10.3f %10.3f %+10.3f" [$inst getName] [$gate getName] $mean $value \
+    puts $file [format "%-40s %-26s %10.3f %10.3f %+10.3f" [$inst getName] $source $mean $value \
       [expr {$value - $mean}]]
   }
 

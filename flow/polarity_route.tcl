@@ -16,25 +16,15 @@ set start [clock seconds]
 # Nets routed afresh
 # ---------------------------------------------------------------------------
 
-set changed [changed_nets]
-set trunk {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk [$net getName]
-  }
-}
+set changed  [changed_nets]
+set trunk    [trunk_nets]
 set rerouted [lsort -unique [concat $changed $trunk]]
 
 # The trunk nets lose their wires too and are routed again from their own
 # guides with their rule, as in the frozen eco stage, because the detailed
 # router otherwise rewrites them (it dropped the pix_clk pin segment on
 # run P6).
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+drop_wires $rerouted
 
 # The incremental global router reroutes a net only where its pins differ
 # from those it read at -start_incremental, and otherwise keeps the saved
@@ -79,21 +69,13 @@ set violations [drt::detailed_route_num_drvs]
 # Results
 # ---------------------------------------------------------------------------
 
-set open_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
+set open_nets [unrouted_nets]
 
 set file [open $out/report.txt w]
 report_figure $file "nets routed afresh" [llength $rerouted]
 report_figure $file "changed nets among them" [llength $changed]
 report_figure $file "trunk nets among them" [llength $trunk]
-report_figure $file "router violations" $violations
-report_figure $file "nets without wires" [llength $open_nets]
-report_size $file
+report_routing $file $violations $open_nets
 report_figure $file "run time" [expr {[clock seconds] - $start}] s
 puts $file ""
 puts $file "trunk nets: [lsort $trunk]"

@@ -64,12 +64,6 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 }
 set before [lmap index [dict keys $chains] {llength [dict get $chains $index]}]
 
-proc distance {a b} {
-  lassign [$a getLocation] x0 y0
-  lassign [$b getLocation] x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-
 # ---------------------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------------------

@@ -40,6 +40,7 @@ column give the cause and fix of each run that decided something.
    R5    f95c110      release        +0.930    0        +0.103    0          0      38,768        718,208      r5_release
    T1    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,813        718,925      t1_polarity_trial
    T2    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,816        718,974      t2_polarity_trial
+   C4    on C3        ECO record     +0.930    0        +0.103    0          0      38,816        718,974      t2_polarity_trial
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -66,4 +67,9 @@ C3's. T1 is the first trial of the display polarity ECO (release 1.3) on a
 copy of R5's database, judged by the sign-off command without the decks
 and the function checks; it failed the frozen check on two moved start
 cells. T2 keeps start cells in place and passed every check but the record
-(no row of the ECO yet) and the decks, whose DRC had not ended.
+(no row of the ECO yet) and the decks, whose DRC had not ended. C4 is
+the ECO stage run by the committed make rules on 8 threads on C3's
+database. Its final DEF and netlist equal T2's byte for byte, and its
+whole sign-off run with ``--record`` from the patched copy (DRC in 2,338 s,
+LVS, goals bound from T2 at 75, 32 and 227 against 75, 32 and 224) passed
+29 checks and wrote the ECO's rows of ``runs/signoff.csv``.

@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # Run from the patched copy that make writes (make polarity-src), so that the
-# design files, the testbench and its cases are the patched ones. The ECO's
-# netlist and layout are given with -D synth=... -D final=...
+# design files, the testbench and its cases are the patched ones. The copy's
+# build folder links the ECO's netlist and layout at the paths of the frozen
+# configuration.
 include = "signoff/kuban_isp.toml"
 name    = "kuban_isp_polarity"
 
@@ -36,12 +37,16 @@ reason = "the fan-in cones of out_luma, ack_rdata[2] and the POLARITY registers 
 # ECO goals
 # ---------------------------------------------------------------------------
 
-# Computed and recorded only, until a trial ECO has measured the allowances
+# Each bound is the patch's synthesis count plus the allowances measured on
+# trial T2 (runs/t2_polarity_trial.rst section 7, doc/design_review.rst E5)
 [[goal]]
 figure = "cells_added"
+max    = 75
 
 [[goal]]
 figure = "cells_removed"
+max    = 32
 
 [[goal]]
 figure = "nets_rerouted"
+max    = 227

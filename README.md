@@ -108,13 +108,12 @@ R5. These weaknesses and checks not run remain:
   change on release 1.2.2, is under way and not signed off. The RTL and
   test patches (`eco/`), the ECO stage (`flow/polarity_*.tcl`,
   `eco/polarity.mk`), its sign-off configuration
-  (`signoff/kuban_isp_polarity.toml`, goals not yet bound) and the
-  equivalence at POLARITY 0 against commit cff71d2 are in place. The
-  second trial T2 on R5's database (runs/t2_polarity_trial.rst) passed 27
-  checks of the sign-off command, frozen and the function group among
-  them, and LVS. Its DRC did not end in time, its record row is not yet
-  written, and the size check cannot yet name the ECO's cells. `make
-  signoff` does not yet build the ECO.
+  (`signoff/kuban_isp_polarity.toml`, goals bound from trial T2) and the
+  equivalence at POLARITY 0 against commit cff71d2 are in place, and `make
+  signoff` builds and signs off both the frozen release and the ECO. The
+  candidate C4, built by these rules, equals trial T2
+  (runs/t2_polarity_trial.rst); its whole sign-off run wrote the ECO's
+  record. The release run of release 1.3 has not yet been made.
 
 ## Building and testing
 
@@ -125,26 +124,33 @@ SG13G2 kit in `$PDK_ROOT`. Only a whole run of `signoff` that ends in
 **SIGNOFF PASS** signs the block off.
 
 The test command is `make ci`, which CI calls through `.ci/run` once it has
-found make, jq, python3, verilator, iverilog, yosys, openroad, sta, klayout
-and signoff (jq is installed with apt-get when it is missing). `make ci`
-runs the flow from synthesis through global placement and chain stitching,
-checks each mode's constraints and the supply connections on the stitched
-database (`flow/check_place.tcl`) and holds it to the floorplan plan
+found make, git, jq, python3, verilator, iverilog, yosys, openroad, sta,
+klayout and signoff (jq is installed with apt-get when it is missing).
+`make ci` checks that the files of release 1.2.2 that the ECO freezes match
+commit cff71d2 (`make polarity-frozen`), runs the flow from synthesis
+through global placement and chain stitching, checks each mode's
+constraints and the supply connections on the stitched database
+(`flow/check_place.tcl`) and holds it to the floorplan plan
 (`scripts/check_floorplan.tcl`). It then runs
 `signoff run signoff/kuban_isp.toml --only lock,design,bench,coverage,mutants`
 and `signoff run signoff/kuban_isp.toml --early` on the stitched database.
 Both leave checks out, so a pass there is SIGNOFF PARTIAL, not a sign-off.
 
 `make signoff` builds the block from the RTL to GDS, with the `eco` repair
-on extracted wires, fill and extraction at each corner, writes the hand-off
-views and runs the sign-off command with every check beside the project's
-own checks, among them the equivalence proof against release 1.1 and the
-failing trials of that proof and of the trunk check (`make equiv-release`,
-`make equiv-release-fail`, `make check-trunk-fail`). `make release` then
-runs the release bars, `make views` completes the views in
-`build/kuban_isp/views/` with the integration table and `MANIFEST.sha256`,
-`make views-check` times them as a black box against the flat block, and
-`make handoff` puts the sign-off reports and the own checks' logs beside
-them. doc/integration.rst lists the hand-off files for chip integration.
-The ECO of release 1.3 runs with `make polarity-function`, `make
-equiv-polarity` and `make polarity-eco polarity-gds polarity-report`.
+on extracted wires, fill and extraction at each corner, and runs the
+sign-off command with every check beside the project's own checks, among
+them the equivalence proof against release 1.1 and the failing trials of
+that proof and of the trunk check (`make equiv-release`,
+`make equiv-release-fail`, `make check-trunk-fail`). On that database it
+then runs the display polarity ECO of release 1.3 (`eco/polarity.mk`:
+patched copy, synthesis, ECO stage, GDS, reports), the sign-off command
+with `signoff/kuban_isp_polarity.toml` from the patched copy, and the
+own checks of the ECO (`make polarity-own-checks`, doc/verification.rst
+section 11.4). `make release` runs the release bars of both
+configurations. `make views` writes the hand-off views from the ECO's
+database into `build/kuban_isp/polarity/views/`, with the integration
+table and `MANIFEST.sha256`, `make views-check` times them as a black box
+against the flat ECO, and `make handoff` puts both sign-off reports and
+the own checks' logs beside them. `make views HANDOFF=frozen` writes the
+frozen release's views instead. doc/integration.rst lists the hand-off
+files for chip integration.
