@@ -465,8 +465,8 @@ the routed database of release 1.2.2, was reviewed before the change was
 made. The function held in every case worked through. Five faults were
 found in the implementation plan, and each is fixed in the ECO stage or
 its sign-off configuration. The trials T1 and T2
-(``runs/t1_polarity_trial.rst``, ``runs/t2_polarity_trial.rst``) give the
-runs made so far. Release 1.3 is not yet signed off.
+(``runs/t1_polarity_trial.rst``, ``runs/t2_polarity_trial.rst``) and the
+release run R6 (``runs/r6_release.rst``) show each fix.
 
 .. list-table:: Findings on the display polarity ECO
    :header-rows: 1
@@ -490,7 +490,7 @@ runs made so far. Release 1.3 is not yet signed off.
        compares each net's connections in the extracted SPEF with its
        pins.
      - check_trunk and check_clock_slew on the ECO database: both pass on
-       T2 (worst clock network pin 0.283 ns at the slow corner)
+       T2 and R6 (worst clock network pin 0.283 ns at the slow corner)
    * - E2
      - A new flop on its unit gate's own net is clocked about 0.7 ns before
        the ``out_luma`` registers that it feeds through one gate, so hold
@@ -499,9 +499,10 @@ runs made so far. Release 1.3 is not yet signed off.
      - New flops hang on new leaf buffers beside them, on a leaf net of
        their unit's register tree, within the 0.12 ns balance step of the
        unit's mean. Hold is repaired in function and shift mode.
-     - T2: the three new flops at -0.056, -0.056 and -0.053 ns from their
-       unit's mean; the sign-off command's hold slack +0.103 ns in both
-       modes at the fast corner
+     - T2 and R6: the three new flops at -0.056, -0.056 and -0.053 ns
+       from their unit's mean; the sign-off command's hold slack +0.103 ns
+       in both modes at the fast corner, and every mode and corner of the
+       ECO without a setup or hold miss
    * - E3
      - The polarity register's Q, its feedback multiplexer and a scan link
        can exceed the fanout limit of 8, and reset and scan-enable nets
@@ -510,7 +511,8 @@ runs made so far. Release 1.3 is not yet signed off.
      - Slew, capacitance and fanout are repaired on every new net and
        every net that gains a pin, on estimated wires and again on the
        extracted wires after routing.
-     - T2: the sign-off command's electrical check, 19 of 19 items
+     - T2 and R6: the sign-off command's electrical check, 19 of 19
+       items
    * - E4
      - The plan froze release 1.2.2 before it existed, while the [frozen]
        start and the equivalence at POLARITY 0 need a commit to build and
@@ -519,8 +521,9 @@ runs made so far. Release 1.3 is not yet signed off.
      - Release 1.2.2 was cut first (commit cff71d2). ``make
        polarity-frozen`` stops when the frozen files differ from it, and
        the equivalence reads the frozen RTL from that commit.
-     - ``make polarity-frozen`` (and its failing trial against release
-       1.2.1) and ``make equiv-polarity`` naming cff71d2
+     - R6: the frozen check against the rebuilt database of release
+       1.2.2, ``make polarity-frozen`` (and its failing trial against
+       release 1.2.1) and ``make equiv-polarity`` naming cff71d2
    * - E5
      - Goals taken from the patch's synthesis alone are missed, because the
        frozen check counts every net whose shapes differ as rerouted and
@@ -530,5 +533,5 @@ runs made so far. Release 1.3 is not yet signed off.
        on the trials T1 and T2, and is bound only after them: at most 75
        cells added, 32 removed and 227 nets rerouted
        (``runs/t2_polarity_trial.rst`` section 7).
-     - the goals of the release run of release 1.3 (not yet run); the
-       candidate C4 reads 75, 32 and 224
+     - the goals of the release run R6: 75, 32 and 224 (candidate C4
+       the same)

@@ -23,6 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
+   1.3     this commit    R6          b47ed8a    ``runs/r6_release.rst``
    1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
    1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
    1.2     450b476        R3          40ff5f9    ``runs/r3_release.rst``
@@ -33,28 +34,79 @@ table below, newest first.
 The main figures of the release runs are compared below. Each figure is the
 sign-off command's at the slow corner (1.08 V, 125 C, 5% OCV, 4% aging
 derate) unless the row names the fast corner or one of the project's own
-checks. Power is read over the sustained frames of the workload run.
+checks. Power is read over the sustained frames of the workload run. R6's
+figures are the ECO's, and its verdicts and own checks count both
+configurations.
 
 .. table:: Release runs compared
 
-   ========================================= ========= ========= ========= ========== ==========
-   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2)
-   ========================================= ========= ========= ========= ========== ==========
-   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns
-   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns
-   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns
-   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW
-   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW
-   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%
-   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%
-   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%
-   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns
-   cells as placed                           40,287    40,253    38,707    38,715     38,768
-   sign-off command                          PASS      PASS      PASS      PASS       PASS
-   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10
-   ========================================= ========= ========= ========= ========== ==========
+   ========================================= ========= ========= ========= ========== ========== ==========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)
+   ========================================= ========= ========= ========= ========== ========== ==========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns
+   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816
+   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21
+   ========================================= ========= ========= ========= ========== ========== ==========
 
-2. Release 1.2.2
+2. Release 1.3
+==============
+
+Release 1.3 adds CTRL bit 2, POLARITY, as an engineering change on the
+routed database of release 1.2.2. When a frame's copy of the bit is 1, the
+tone unit sends 255 - v in place of each luma v, at the palette address and
+on ``out_luma``, so the display turns black-hot between two frames without
+a palette reload over the ring (doc/interface.rst, doc/verification.rst
+section 11).
+
+- The RTL and test changes are ``eco/polarity_rtl.patch`` and
+  ``eco/polarity_test.patch``. Make applies them to a copy of the frozen
+  files in the build folder and synthesizes the copy with the frozen
+  script. The frozen files stay those of commit cff71d2, and ``make
+  polarity-frozen`` (also in ``make ci``) stops when they differ.
+- The ECO stage copies the changed cones into the rebuilt database of
+  release 1.2.2, removes the 32 gates of the old cones, clocks the three
+  new registers from new leaf buffers within the unit's balance step,
+  stitches them into scan chains 2 and 4, repairs on estimated and
+  extracted wires in both modes, routes the changed nets and the four
+  trunk nets afresh and repairs antennas.
+- ``signoff/kuban_isp_polarity.toml`` includes the frozen configuration,
+  names the start database in ``[frozen]`` with each exception, and bounds
+  the cells added, cells removed and nets rerouted from trial T2.
+- ``make signoff`` builds and signs off both the frozen design and the
+  ECO, with every own check on both. ``make release`` runs the release
+  bars of both, and ``make views`` writes the views from the ECO.
+
+Candidate C4 recorded the ECO's figures in ``runs/signoff.csv`` (commit
+b47ed8a), and R6 is built from that commit. The pins, the outline, the
+clock tree and the place of every start cell are those of release 1.2.2,
+and the LEF abstract is the same file. The netlists, GDS, SPEFs, timing
+views and constraints are the ECO's, so the top must take every view of
+release 1.3 together.
+
+.. table:: Figures moved by release 1.3, R5 and R6
+
+   ============================================== ============ ============
+   figure                                         R5           R6
+   ============================================== ============ ============
+   sign-off, setup slack in shift mode            +5.273 ns    +5.392 ns
+   sign-off, worst removal slack, slow corner     +1.338 ns    +0.868 ns
+   worst clock pin slew, typical corner           120.0 ps     123.4 ps
+   standard-cell power                            17.84 mW     17.85 mW
+   cells as placed                                38,768       38,816
+   registers in scan chains                       5,949        5,952
+   ``pix_clk`` mean arrival, slow corner          2.418 ns     2.421 ns
+   ============================================== ============ ============
+
+3. Release 1.2.2
 ================
 
 Release 1.2.2 keeps the RTL of release 1.2.1 and corrects how the flow
@@ -101,7 +153,7 @@ top must take the views of release 1.2.2.
    mutants caught, control logic                  18 of 20     19 of 20
    ============================================== ============ ============
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
 Release 1.2.1 corrects the fast corner's parasitics. The flow had written
@@ -145,7 +197,7 @@ The release commit 198028f holds the records of R4 and closes design
 review findings R27 and R28 (doc/design_review.rst section 5). The strict
 antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 lowers the sustained power without changing the function. The
@@ -221,7 +273,7 @@ bank gate (doc/verification.rst section 8). The review findings of the
 power change and of release 1.1 are given in doc/design_review.rst
 sections 3 and 4.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
@@ -237,7 +289,7 @@ removes ``signoff/pending``, whose only row no longer failed, and of the
 files that the flow reads it changes only one comment line in
 ``flow/cts.tcl``.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
@@ -253,7 +305,7 @@ The planning estimate of about 32,000 cells had already been corrected to
 about 40,200 cells as placed (specification section 10.3, commit
 df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
 
-7. Building a release
+8. Building a release
 =====================
 
 Each release was built by its release run from the run commit of section 1.
@@ -265,6 +317,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
+   1.3     b47ed8a    this commit    none
    1.2.2   f95c110    cff71d2        none
    1.2.1   ef98bd4    198028f        none
    1.2     40ff5f9    450b476        none
@@ -273,6 +326,7 @@ configuration against their run commits, except as the table below notes.
    1.0     42d609a    9f3b828        ``signoff/pending`` added
    ======= ========== ============== ===============================================
 
-Release 1.2.2 is built from f95c110, and release 1.2.1 stays buildable
-from ef98bd4. Release 1.2 stays buildable from
+Release 1.3 is built from b47ed8a. Release 1.2.2 stays buildable from
+f95c110 and from its release commit cff71d2, whose frozen files release
+1.3 keeps, and release 1.2.1 from ef98bd4. Release 1.2 stays buildable from
 40ff5f9, and release 1.1 from its release commit ac27f41.

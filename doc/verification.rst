@@ -719,12 +719,12 @@ same name and ports on both sides (``eco/equiv/frozen`` and
                         and nothing else
    ==================== ====================================================================
 
-The other conditions are those of section 9. Both proofs passed, in 2 s and
-1 s. ``make equiv-polarity-fail`` applies ``eco/polarity_wrong.patch``,
-which inverts the luma and the shadow copy at POLARITY 0, to a copy of the
-patched RTL, and passes only if both proofs fail. ``polarity_tonemap``
-failed at step 2 on ``out_luma`` and ``polarity_regs`` at step 2 on
-``cfg_polarity``, each within 3 s. A copy whose top inverted the luma at the
+The other conditions are those of section 9. On release run R6 both
+proofs passed, in 2 s each. ``make equiv-polarity-fail`` applies
+``eco/polarity_wrong.patch``, which inverts the luma and the shadow copy at
+POLARITY 0, to a copy of the patched RTL, and passes only if both proofs
+fail. ``polarity_tonemap`` failed at step 2 on ``out_luma`` and
+``polarity_regs`` at step 2 on ``cfg_polarity``, each within 3 s on R6. A copy whose top inverted the luma at the
 palette input, tried by hand, failed the wiring rule.
 
 

@@ -41,6 +41,7 @@ column give the cause and fix of each run that decided something.
    T1    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,813        718,925      t1_polarity_trial
    T2    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,816        718,974      t2_polarity_trial
    C4    on C3        ECO record     +0.930    0        +0.103    0          0      38,816        718,974      t2_polarity_trial
+   R6    b47ed8a      release, ECO   +0.930    0        +0.103    0          0      38,816        718,974      r6_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -72,4 +73,8 @@ the ECO stage run by the committed make rules on 8 threads on C3's
 database. Its final DEF and netlist equal T2's byte for byte, and its
 whole sign-off run with ``--record`` from the patched copy (DRC in 2,338 s,
 LVS, goals bound from T2 at 75, 32 and 227 against 75, 32 and 224) passed
-29 checks and wrote the ECO's rows of ``runs/signoff.csv``.
+29 checks and wrote the ECO's rows of ``runs/signoff.csv``. R6 is the
+release run of release 1.3 from a clean checkout of the commit that holds
+that record. It rebuilt release 1.2.2 (R5's database again), ran the ECO on
+it (C4's layout again) and signed off both; its row gives the ECO's
+figures.

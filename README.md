@@ -11,66 +11,83 @@ is implemented on IHP SG13G2 at 100 MHz for AEC-Q100 Grade 1, with ten kit
 SRAMs, full scan, one clock gate per unit and bank and stage clock gates
 below them.
 
-![Layout of kuban_isp, release run R5](runs/layout.png)
+![Layout of kuban_isp, release run R6](runs/layout.png)
 
-Release 1.2.2 is commit cff71d2, whose message begins with "Release 1.2.2".
-It is signed off on its release run R5, a clean checkout of commit f95c110
-built into an empty folder. The sign-off command passes the block whole
-(**SIGNOFF PASS**, 30 checks, DRC and LVS included), its release bars pass
-(`make release`), and every one of the project's own checks passes, so
-`make signoff` ends without an error. The earlier releases are 1.2.1
-(commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1
-(ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
-doc/release_notes.rst gives what each release changed and the commit from
-which each is built.
+Release 1.3 is the commit whose message begins with "Release 1.3". It
+adds the display polarity (CTRL.POLARITY, doc/interface.rst) as an
+engineering change on the routed database of release 1.2.2. Make
+rebuilds release 1.2.2 from its frozen files, applies the RTL and test
+patches of `eco/` to a copy, and the ECO stage (`eco/polarity.mk`,
+`flow/polarity_*.tcl`) changes the rebuilt database in place. Release 1.3
+is signed off on its release run R6, a clean checkout of commit b47ed8a
+built into an empty folder. The sign-off command passes both
+configurations whole (**SIGNOFF PASS**, `signoff/kuban_isp.toml` for the
+frozen design and `signoff/kuban_isp_polarity.toml` for the ECO, DRC and
+LVS included), the release bars of both pass (`make release`), and every
+one of the project's own checks passes on both databases, so `make
+signoff` ends without an error. The hand-off views are the ECO's.
+
+Release 1.2.2 is commit cff71d2 (run R5 on f95c110) and stays buildable
+from it. The earlier releases are 1.2.1 (commit 198028f, run R4 on
+ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1 (ac27f41, R2 on 2e76f46) and
+1.0 (9f3b828, R1 on 42d609a). doc/release_notes.rst gives what each
+release changed and the commit from which each is built.
 
 ## Targets and measured results
 
-Each figure is from the release run R5 on commit f95c110 (records in
-`runs/r5_release.rst`), read by the sign-off command unless the table names
-one of the project's own checks. Slack is with 5% OCV, the 4% aging derate
-at the slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold
-uncertainty. No target changed from release 1.2.1 to release 1.2.2, so no
-earlier figure is given beside R5's.
+The figures of release 1.3 are from the release run R6 on commit b47ed8a
+(record in `runs/r6_release.rst`), those of release 1.2.2 from R5 on
+commit f95c110 (`runs/r5_release.rst`). R6's frozen database is R5's byte
+for byte. Each figure is read by the sign-off command unless the table
+names one of the project's own checks. Slack is with 5% OCV, the 4% aging
+derate at the slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold
+uncertainty. No target changed from release 1.2.2 to release 1.3. The ECO
+adds the rows at the end of the table.
 
-| target | specification | measured in R5 | source | state |
-|---|---|---|---|---|
-| pix_clk, function mode | 10 ns at the slow corner | setup slack +0.930 ns, TNS 0 | sign-off | met |
-| scan shift mode | 50 ns | setup slack +5.273 ns | sign-off | met |
-| hold, every mode and corner | 0.05 ns uncertainty | +0.103 ns (fast corner) | sign-off | met |
-| throughput | one output pixel per cycle in each row | 100% | sign-off bench | met |
-| standard-cell power, sustained frames | at most 19.4 mW at the slow corner (20% below R2's 24.27 mW) | 17.84 mW | sign-off goal | met |
-| power, sustained frames | at most 25.1 mW at the slow corner (R2: 29.98 mW) | 23.55 mW, 5.71 mW of it in the SRAMs | sign-off goal | met |
-| idle power, standard cells | at most 15% of the sustained workload | 4.3% (0.769 of 17.96 mW) | idle_power | met |
-| static IR drop | at most 2% per rail | VDD 0.058%, VSS 0.049%, fed at the TopMetal2 pins | sign-off | met |
-| data transition | at most 1.0 ns | no pin over at any corner | sign-off | met |
-| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over 0.8 ns or its own limit at the slow corner | flow report | met |
-| clock transition | at most 0.5 ns at every clock pin | 0.282 ns (slow), 9,463 pins in each mode and corner | check_clock_slew | met |
-| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 120.0 ps | sign-off | met |
-| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.104 ns worst (LB3) | flow report | met |
-| clock trunks | Metal4 and Metal5, double width; unit gates only | 8 unit gates on 4 trunk nets, 0.40 um on Metal4 and Metal5; 106 bank and stage gates, none on a trunk net | check_trunk | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um | check_tm2_spacing | met |
-| starting utilization | 45% | 44.99% | check_size | met |
-| SRAM clock advance (R12) | 0.5 to 1.0 ns ahead of the unit's flops | 0.654 to 0.955 ns on the extracted tree | flow report | met |
-| cells as placed | about 38,700 (specification section 10.4, which replaces the planning estimate of about 32,000) | 38,768, band 37,926 to 39,474 | check_size | met |
-| die outline | at most 3,703,000 um2 | 3,646,663 um2 (2,324.64 x 1,568.70 um) | sign-off goal | met |
-| SRAMs | ten | ten | sign-off | met |
-| DRC, LVS | clean, no waiver | pass, pass (density rules not run) | sign-off | met |
-| antennas | none | none by the sign-off command; the stricter deck of section "What is open", run on R5's GDS, finds one gate at 208.6, none over 220 | sign-off | met |
-| netlist against synthesis | proved | `equiv` passes | sign-off | met |
-| netlist against RTL | proved | `rtl` passes, but 13 of its 19,740 compare points (`u_temporal.out_data[1..13]`) rest on 20,000 random cycles, not on a proof (section "What is open") | sign-off | met, not fully proved |
-| each changed unit against release 1.1 | proved at its outputs | temporal, defect, histogram and spatial proved (50, 9, 4 and 283 s) | equiv_release | met |
-| clock-domain crossings | listed schemes | pass | sign-off | met |
-| gate-level runs on each netlist | pass | 24 of 24 | sign-off | met |
-| scan shift through every chain | every chain shifts | 8 chains, 5,949 registers | scan_shift | met |
-| four-state reset | no control output unknown after reset | pass | reset_x | met |
-| RTL coverage | 90% of lines and branches | 99.3%, 98.7% | sign-off | met |
-| mutants | 26 of 30, 14 of 20 | 93%, 95% | sign-off | met |
+| target | specification | 1.2.2, R5 | 1.3, R6 (ECO) | source | state |
+|---|---|---|---|---|---|
+| pix_clk, function mode | 10 ns at the slow corner | setup slack +0.930 ns, TNS 0 | +0.930 ns, TNS 0 | sign-off | met |
+| scan shift mode | 50 ns | setup slack +5.273 ns | +5.392 ns | sign-off | met |
+| hold, every mode and corner | 0.05 ns uncertainty | +0.103 ns (fast corner) | +0.103 ns (fast corner) | sign-off | met |
+| throughput | one output pixel per cycle in each row | 100% | 100% | sign-off bench | met |
+| standard-cell power, sustained frames | at most 19.4 mW at the slow corner (20% below R2's 24.27 mW) | 17.84 mW | 17.85 mW | sign-off goal | met |
+| power, sustained frames | at most 25.1 mW at the slow corner (R2: 29.98 mW) | 23.55 mW, 5.71 mW of it in the SRAMs | 23.56 mW, 5.71 mW in the SRAMs | sign-off goal | met |
+| idle power, standard cells | at most 15% of the sustained workload | 4.3% (0.769 of 17.96 mW) | 4.3% (0.770 of 17.97 mW) | idle_power | met |
+| static IR drop | at most 2% per rail | VDD 0.058%, VSS 0.049%, fed at the TopMetal2 pins | VDD 0.058%, VSS 0.049% | sign-off | met |
+| data transition | at most 1.0 ns | no pin over at any corner | no pin over at any corner | sign-off | met |
+| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over 0.8 ns or its own limit at the slow corner (flow report) | worst 0.578 ns, an SRAM input within its own 0.595 ns | flow report, sign-off | met |
+| clock transition | at most 0.5 ns at every clock pin | 0.282 ns (slow), 9,463 pins in each mode and corner | 0.283 ns, 9,472 pins | check_clock_slew | met |
+| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 120.0 ps | 123.4 ps | sign-off | met |
+| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.104 ns worst (LB3) | 0.104 ns worst (LB3) | flow report (on R6's ECO files by hand) | met |
+| clock trunks | Metal4 and Metal5, double width; unit gates only | 8 unit gates on 4 trunk nets, 0.40 um on Metal4 and Metal5; 106 bank and stage gates, none on a trunk net | the same | check_trunk | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um | the same | check_tm2_spacing | met |
+| starting utilization | 45% | 44.99% | 44.99% (start's floorplan) | check_size, check_size_polarity | met |
+| SRAM clock advance (R12) | 0.5 to 1.0 ns ahead of the unit's flops | 0.654 to 0.955 ns on the extracted tree | 0.654 to 0.955 ns | flow report (on R6's ECO files by hand) | met |
+| cells as placed | about 38,700 (specification section 10.4, which replaces the planning estimate of about 32,000) | 38,768, band 37,926 to 39,474 | 38,816 | check_size, check_size_polarity | met |
+| die outline | at most 3,703,000 um2 | 3,646,663 um2 (2,324.64 x 1,568.70 um) | unchanged | sign-off goal | met |
+| SRAMs | ten | ten | ten | sign-off | met |
+| DRC, LVS | clean, no waiver | pass, pass (density rules not run) | pass, pass (density rules not run) | sign-off | met |
+| antennas | none | none by the sign-off command; the stricter deck of section "What is open" finds one gate at 208.6, none over 220 | the same, on C4's GDS | sign-off | met |
+| netlist against synthesis | proved | `equiv` passes | `equiv` passes | sign-off | met |
+| netlist against RTL | proved | `rtl` passes, but 13 of its 19,740 compare points (`u_temporal.out_data`) rest on 20,000 random cycles, not on a proof (section "What is open") | the same, 13 of 19,749 | sign-off | met, not fully proved |
+| each changed unit against release 1.1 | proved at its outputs | temporal, defect, histogram and spatial proved (50, 9, 4 and 283 s) | the same on the frozen design (35, 10, 4 and 243 s) | equiv_release | met |
+| clock-domain crossings | listed schemes | pass | pass | sign-off | met |
+| gate-level runs on each netlist | pass | 24 of 24 | 24 of 24 | sign-off | met |
+| scan shift through every chain | every chain shifts | 8 chains, 5,949 registers | 8 chains, 5,952 registers (chain 2 at 831, chain 4 at 830) | scan_shift | met |
+| four-state reset | no control output unknown after reset | pass | pass | reset_x | met |
+| RTL coverage | 90% of lines and branches | 99.3%, 98.7% | 99.3%, 98.7% | sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 93%, 95% | 93%, 95% (the new-logic mutant caught) | sign-off | met |
+| ECO: frozen design | pins, pin order, outline, placement and clock tree of release 1.2.2, exceptions named | - | 6 of 6 items pass | sign-off frozen | met |
+| ECO: cells added | at most 75 (doc/verification.rst section 11.5) | - | 75 | sign-off goal | met |
+| ECO: cells removed | at most 32 | - | 32 | sign-off goal | met |
+| ECO: nets rerouted | at most 227 | - | 224 | sign-off goal | met |
+| ECO: new registers' clock | within the 0.12 ns balance step of the unit's mean | - | -0.056, -0.056, -0.053 ns | ECO report | met |
+| ECO: changed units against 1.2.2, POLARITY at 0 | proved at their outputs | - | regs and tonemap proved (2 s each); the wrong patch fails both | equiv_polarity | met |
 
 ## What is open
 
 Nothing that the specification or the sign-off command asks for is open on
-R5. These weaknesses and checks not run remain:
+R6. These weaknesses and checks not run remain:
 
 - The sign-off command's `rtl` check leaves 13 of its 19,740 compare points
   (`u_temporal.out_data[1]` to `[13]`, the temporal blend's shift-add, which
@@ -88,8 +105,9 @@ R5. These weaknesses and checks not run remain:
   where it joins the gate's net on the layer being judged, was run outside
   the flow on R5's GDS. One gate exceeds the cumulative ratio of 200
   (208.6, inside LB3 near its pin edge, two gate polygons) and none exceeds
-  220 (runs/r5_release.rst section 6). The sign-off command's antenna check
-  and the kit's deck pass.
+  220 (runs/r5_release.rst section 6). The same probe on the ECO's GDS (C4,
+  whose database R6 reproduces) finds the same ten items. The sign-off
+  command's antenna check and the kit's deck pass.
 - The DRC density rules were not run at the block. Fill and density are
   left to the top (doc/integration.rst).
 - On R5's worst setup path the flow reads +0.765 ns, the hand-off
@@ -104,16 +122,15 @@ R5. These weaknesses and checks not run remain:
   alone.
 - Mutant survivors 0, 5 and 90, and the reasons no legal input shows them,
   are listed in doc/verification.rst section 8.
-- Release 1.3, the display polarity (CTRL.POLARITY) made as an engineering
-  change on release 1.2.2, is under way and not signed off. The RTL and
-  test patches (`eco/`), the ECO stage (`flow/polarity_*.tcl`,
-  `eco/polarity.mk`), its sign-off configuration
-  (`signoff/kuban_isp_polarity.toml`, goals bound from trial T2) and the
-  equivalence at POLARITY 0 against commit cff71d2 are in place, and `make
-  signoff` builds and signs off both the frozen release and the ECO. The
-  candidate C4, built by these rules, equals trial T2
-  (runs/t2_polarity_trial.rst); its whole sign-off run wrote the ECO's
-  record. The release run of release 1.3 has not yet been made.
+- No make rule reports the ECO's SRAM clock pins. The frozen flow's
+  report script, run by hand on a copy of R6's ECO files, reads the same
+  worst pin (0.104 ns, LB3) and advances (0.654 to 0.955 ns) as on R5. The
+  worst clock pin at the typical corner rose by 3.4 ps on a register whose
+  own clock nets the ECO did not change, and that cause was not traced
+  (runs/r6_release.rst section 3).
+- The trunk check's failing trial runs on the frozen database only. The
+  allowances of the ECO's goals rest on trials T1 and T2, and candidate C4
+  and R6 are T2's layout again.
 
 ## Building and testing
 
