@@ -23,7 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
-   1.3     this commit    R6          b47ed8a    ``runs/r6_release.rst``
+   1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
    1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
    1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
    1.2     450b476        R3          40ff5f9    ``runs/r3_release.rst``
@@ -317,7 +317,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
-   1.3     b47ed8a    this commit    none
+   1.3     b47ed8a    2559bf4        none
    1.2.2   f95c110    cff71d2        none
    1.2.1   ef98bd4    198028f        none
    1.2     40ff5f9    450b476        none

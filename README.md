@@ -13,7 +13,7 @@ below them.
 
 ![Layout of kuban_isp, release run R6](runs/layout.png)
 
-Release 1.3 is the commit whose message begins with "Release 1.3". It
+Release 1.3 is commit 2559bf4, whose message begins with "Release 1.3". It
 adds the display polarity (CTRL.POLARITY, doc/interface.rst) as an
 engineering change on the routed database of release 1.2.2. Make
 rebuilds release 1.2.2 from its frozen files, applies the RTL and test
