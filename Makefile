@@ -14,7 +14,7 @@ TIME      = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 # Settings by stage
 # ---------------------------------------------------------------------------
 
-KIT_SETTINGS       = PDK_ROOT FLOW_HOME TECH_LEF STDCELL_LEF SLOW_LIB SRAM_DIR SRAM_CORNER RC_TCL
+KIT_SETTINGS       = SPEED_GRADE PDK_ROOT FLOW_HOME TECH_LEF STDCELL_LEF SLOW_LIB SRAM_DIR SRAM_CORNER RC_TCL
 CORNER_SETTINGS    = FAST_LIB SRAM_FAST_CORNER
 SYNTH_SETTINGS     = ABC_SCRIPT ABC_DRIVER ABC_LOAD DONT_USE TIE_HI TIE_LO
 FLOORPLAN_SETTINGS = TIE_HI TIE_LO TIE_FANOUT TIE_MACRO_FANOUT CORE_UTILIZATION CORE_ASPECT \
@@ -37,7 +37,7 @@ ECO_SETTINGS       = ROUTING_LAYERS CLOCK_LAYERS LAYER_ADJUST RCX_RULES RC_SLOW 
                      DROUTE_END_ITER
 FINISH_SETTINGS    = FILL_CELLS RCX_RULES RC_SLOW RC_FAST CLOCK_GATE
 
-export DESIGN_JSON BUILD THREADS SDC
+export DESIGN_JSON BUILD THREADS SDC SPEED_GRADE
 export $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(STITCH_SETTINGS)
 export $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CORNER_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 export $(ECO_SETTINGS) $(FINISH_SETTINGS)
@@ -219,19 +219,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py flow/p
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Release 1.3 hands off the polarity ECO. Its views and their check are
-# made by flow/views.mk in a make of its own on the ECO's folder, which
-# holds the final files and the sign-off report as the frozen folder does.
-# HANDOFF=frozen makes them from the frozen layout.
-ifeq ($(HANDOFF),frozen)
 include flow/views.mk
-else
-.PHONY: views-files views-check
-views views-files views-check:
-	$(MAKE) --no-print-directory -f eco/polarity_views.mk BUILD=$(abspath $(BUILD))/polarity $@
-endif
-
-include eco/polarity.mk
 
 # ---------------------------------------------------------------------------
 # CI
@@ -245,12 +233,13 @@ ci-place: $(BUILD)/stitch/$(DESIGN).odb
 	SDC=constraints/shift.sdc STAGE=stitch $(OPENROAD) -log $(BUILD)/ci/shift.log flow/check_place.tcl
 	ODB=$< $(OPENROAD) -log $(BUILD)/ci/floorplan.log scripts/check_floorplan.tcl
 
-# Every landing: the frozen files of the release that the ECO starts from,
-# the function checks, the placement checks and the early sign-off on the
-# stitched database
-ci: polarity-frozen ci-place
+# Every landing: the function checks, the placement checks and the early
+# sign-off of both grades on the stitched database
+ci: ci-place
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff/ci-function
+	signoff run signoff/$(DESIGN)_125.toml --early $(BUILD)/stitch/$(DESIGN).odb \
+	  --out $(BUILD)/signoff/ci-early-125
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).odb \
 	  --out $(BUILD)/signoff/ci-early
 
@@ -258,44 +247,48 @@ ci: polarity-frozen ci-place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run and the project's own checks on the same layout,
-# for the frozen release and for the polarity ECO on its database. The
-# slew and idle-power checks read the flow's parasitics, which are
-# extracted and scaled to the corners as sign-off does.
-SIGNOFF_OUT := $(BUILD)/signoff/full
-FINAL_SPEF  := $(BUILD)/final/$(DESIGN)
+# The whole sign-off run of both grades and the project's own checks on
+# the one layout. The slew and idle-power checks read the flow's parasitics,
+# which are extracted and scaled to the corners as sign-off does.
+SIGNOFF_OUT     := $(BUILD)/signoff/full
+SIGNOFF_OUT_125 := $(BUILD)/signoff/full_125
+FINAL_SPEF      := $(BUILD)/final/$(DESIGN)
 
-.PHONY: signoff signoff-run release release-frozen handoff own-checks check-trunk check-trunk-fail check-slew \
-        check-tm2 check-size idle-power scan-shift reset-x
+.PHONY: signoff signoff-run signoff-run-125 release release-100 release-125 handoff own-checks \
+        check-trunk check-trunk-fail check-slew check-tm2 check-size idle-power scan-shift reset-x
 signoff:
-	$(MAKE) gds
-	$(MAKE) -k -j 3 -O signoff-run own-checks polarity-signoff
+	$(MAKE) gds views-files
+	$(MAKE) -k -j 3 -O signoff-run-125 signoff-run own-checks
+
+signoff-run-125:
+	signoff run signoff/$(DESIGN)_125.toml -j 8 --out $(SIGNOFF_OUT_125)
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT)
 
-# The release bars of both configurations, after make signoff
+# The release bars of both grades, after make signoff and make views
 release:
-	$(MAKE) -k -j 2 -O release-frozen polarity-release
+	$(MAKE) -k -j 2 -O release-125 release-100
 
-release-frozen:
+release-125:
+	signoff run signoff/$(DESIGN)_125.toml --release -j 8 --out $(BUILD)/signoff/release_125
+
+release-100:
 	signoff run signoff/$(DESIGN).toml --release -j 8 --out $(BUILD)/signoff/release
 
-# The sign-off reports and the own checks' outputs of both beside the
-# views, which are the ECO's
-HANDOFF_REPORTS := $(POLARITY)/views/reports
+# The sign-off reports of both grades and the own checks' outputs beside
+# the views
+HANDOFF_REPORTS := $(BUILD)/views/reports
 
 handoff:
 	@mkdir -p $(HANDOFF_REPORTS)
-	cp $(POLARITY_SIGNOFF)/full/report.json $(HANDOFF_REPORTS)/signoff_report.json
-	cp $(POLARITY_SIGNOFF)/release/report.json $(HANDOFF_REPORTS)/release_report.json
-	cp $(POLARITY_CHECKS)/*.log $(POLARITY)/report/func.txt $(POLARITY)/report/shift.txt $(HANDOFF_REPORTS)/
-	mkdir -p $(HANDOFF_REPORTS)/frozen
-	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/frozen/signoff_report.json
-	cp $(BUILD)/signoff/release/report.json $(HANDOFF_REPORTS)/frozen/release_report.json
-	cp $(BUILD)/checks/*.log $(BUILD)/final/report.txt $(HANDOFF_REPORTS)/frozen/
+	cp $(SIGNOFF_OUT_125)/report.json $(HANDOFF_REPORTS)/signoff_report_125.json
+	cp $(BUILD)/signoff/release_125/report.json $(HANDOFF_REPORTS)/release_report_125.json
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/signoff_report_100.json
+	cp $(BUILD)/signoff/release/report.json $(HANDOFF_REPORTS)/release_report_100.json
+	cp $(BUILD)/checks/*.log $(BUILD)/final/report.txt $(HANDOFF_REPORTS)/
 	cd $(HANDOFF_REPORTS) && { echo "# sha256 of the reports beside the views of $(DESIGN), written by make handoff"; \
-	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
+	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.sha256
 	@cat $(HANDOFF_REPORTS)/MANIFEST.sha256
 
 own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x \

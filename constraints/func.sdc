@@ -3,12 +3,13 @@
 # ---------------------------------------------------------------------------
 
 set sdc_dir [file dirname [info script]]
+source $sdc_dir/speed_grade.sdc
 
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name pix_clk  -period 10.0 [get_ports pix_clk]
+create_clock -name pix_clk  -period $pix_period [get_ports pix_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # ---------------------------------------------------------------------------

@@ -18,7 +18,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # ---------------------------------------------------------------------------
 
 set sensor_inputs [get_ports sen_*]
-set_input_delay {*}$pix_outside -max 4.0 $sensor_inputs
+set_input_delay {*}$pix_outside -max $sensor_budget $sensor_inputs
 set_input_delay {*}$pix_outside -min 0.0 $sensor_inputs
 
 # ---------------------------------------------------------------------------
@@ -27,9 +27,9 @@ set_input_delay {*}$pix_outside -min 0.0 $sensor_inputs
 
 set dma_inputs  [get_ports {dma_wr_ready dma_rd_data* dma_rd_valid dma_rd_sof}]
 set dma_outputs [get_ports {dma_wr_data* dma_wr_valid dma_wr_sof dma_rd_ready}]
-set_input_delay  {*}$pix_outside -max 5.0 $dma_inputs
+set_input_delay  {*}$pix_outside -max $dma_budget $dma_inputs
 set_input_delay  {*}$pix_outside -min 0.0 $dma_inputs
-set_output_delay {*}$pix_outside -max 5.0 $dma_outputs
+set_output_delay {*}$pix_outside -max $dma_budget $dma_outputs
 set_output_delay {*}$pix_outside -min 0.0 $dma_outputs
 
 # ---------------------------------------------------------------------------
@@ -37,7 +37,7 @@ set_output_delay {*}$pix_outside -min 0.0 $dma_outputs
 # ---------------------------------------------------------------------------
 
 set video_outputs [get_ports out_*]
-set_output_delay {*}$pix_outside -max 4.5 $video_outputs
+set_output_delay {*}$pix_outside -max $video_budget $video_outputs
 set_output_delay {*}$pix_outside -min 0.0 $video_outputs
 
 # ---------------------------------------------------------------------------

@@ -7,6 +7,10 @@ DESIGN_JSON       ?= design.json
 BUILD             ?= build/$(DESIGN)
 THREADS           := 8
 
+# The layout closes at the 125 MHz grade and is signed off at both
+# (constraints/speed_grade.sdc)
+SPEED_GRADE       ?= 125
+
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------

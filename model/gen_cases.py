@@ -318,6 +318,15 @@ def size_max_case():
     return feature_case(404, 1024, 8, 2, defects)
 
 
+def polarity_case():
+    def defects(rng, plan):
+        return random_defects(rng, plan, 4)
+    case, plan, count = feature_case(505, 32, 16, 5, defects)
+    case.polarity = [0, 1, 1, 0, 1]
+    case.vblank[2] = 220
+    return case, plan, count
+
+
 def stream_case():
     rng = random.Random(505)
     width, height, frames = 64, 16, 4
@@ -517,6 +526,13 @@ def check_features(name, case, plan, count, result):
         require(result.filtered[1:] == [True] * (frames - 1), "%s: filtering" % name)
         require(all(result.table_built[1:]), "%s: tables" % name)
 
+    if name == "polarity":
+        polarity = case.polarity
+        require(polarity[0] == 0, "polarity frame 0 follows the reset value")
+        require(any(a == b == 1 for a, b in zip(polarity, polarity[1:])), "polarity needs a frame held at 1")
+        require(any(a != b for a, b in zip(polarity, polarity[1:])), "polarity must toggle")
+        require(result.late == [False, False, False, True, False], "polarity frame 3 is late")
+
     if name == "size_min":
         require(len(plan.entries) > count, "size_min needs entries past DL_SIZE")
 
@@ -602,6 +618,8 @@ def write_case(name, case, plan, result):
     write_hex(directory, "frames.hex", case.frames.ravel(), 4, "%s nominal input pixels" % name)
     write_hex(directory, "errors.hex", case.faults, 8, "%s sensor fault of each frame" % name)
     write_hex(directory, "history.hex", case.history.ravel(), 4, "%s fetch words of frame 0" % name)
+    if case.polarity is not None:
+        write_hex(directory, "polarity.hex", case.polarity, 1, "%s CTRL.POLARITY of each frame" % name)
     write_hex(directory, "expect_spatial.hex", np.concatenate([a.ravel() for a in result.spatial]), 4,
               "%s spatial filter output" % name)
     write_hex(directory, "expect_store.hex", np.concatenate([a.ravel() for a in result.store]), 4,
@@ -623,6 +641,7 @@ CASE_LIST = [
     ("hist",      lambda: hist_case(808, 5, [0] * 5)),
     ("late",      lambda: hist_case(909, 6, [300, 300, 300, 12000, 0, 0])),
     ("stream",    stream_case),
+    ("polarity",  polarity_case),
     ("frame_err", frame_err_case),
     ("ecc",       ecc_case),
     ("size_min",  size_min_case),

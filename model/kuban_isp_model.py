@@ -53,7 +53,7 @@ RESET_VALUES = {
 }
 
 WRITE_MASKS = {
-    REG_CTRL:      0x00000003,
+    REG_CTRL:      0x00000007,
     REG_FRAME:     0x03FF07FF,
     REG_DL_SIZE:   0x000007FF,
     REG_SP_WEIGHT: 0xFFFFFFFF,
@@ -408,6 +408,11 @@ def tonemap_frame(pixels, table):
     return luma
 
 
+def polarity_frame(luma, black):
+    """A black-hot frame shows 255 - v, at the palette address and on out_luma."""
+    return 255 - luma if black else luma
+
+
 def palette_frame(luma, palette):
     return np.array(palette, dtype=np.int64)[luma]
 
@@ -528,6 +533,7 @@ class Case:
     history: np.ndarray
     hblank: int = 0
     spatial_size: int = 5
+    polarity: list = None
 
 
 @dataclass
@@ -558,6 +564,8 @@ def run_sequence(case):
     require(case.frames.shape[1:] == (case.height, case.width), "frame shape")
     require(int(case.frames.min()) >= 0 and int(case.frames.max()) <= PIXEL_MAX, "pixel exceeds 14 bits")
     require(case.hblank == 0 or case.hblank >= HBLANK_MIN, "horizontal blanking below 32")
+    polarity = case.polarity if case.polarity is not None else [0] * frame_count
+    require(len(polarity) == frame_count and set(polarity) <= {0, 1}, "one polarity bit per frame")
 
     dl_words = [0] * DL_ENTRIES
     for index, (raw, word) in enumerate(case.dl_writes):
@@ -594,6 +602,7 @@ def run_sequence(case):
             result.status |= 1 << HIST_LATE
         table = previous_table if previous_counted and not late else None
         luma = tonemap_frame(temporal_out, table if table is not None else linear_table())
+        luma = polarity_frame(luma, polarity[index])
         rgb = palette_frame(luma, case.palette)
 
         result.spatial.append(filtered_pixels)
@@ -643,6 +652,7 @@ def load_case(directory):
     require(len(palette) in (0, PAL_ENTRIES), "palette size")
     pixels = np.array(read_hex(path("frames.hex")), dtype=np.int64)
     history = np.array(read_hex(path("history.hex")), dtype=np.int64)
+    polarity = read_hex(path("polarity.hex")) if os.path.exists(path("polarity.hex")) else None
     return Case(
         width=width,
         height=height,
@@ -654,6 +664,7 @@ def load_case(directory):
         vblank=read_hex(path("vblank.hex")),
         history=history.reshape(height, width),
         hblank=hblank,
+        polarity=polarity,
     )
 
 
@@ -837,6 +848,10 @@ def selftest_palette(failures):
     palette[7] = 0x123456
     rgb = palette_frame(np.array([[0, 7], [255, 128]]), palette)
     _check(failures, "palette", rgb.tolist(), [[0, 0x123456], [0xFFFFFF, 0x808080]])
+    black = polarity_frame(np.array([[0, 7], [255, 128]]), 1)
+    _check(failures, "black-hot luma", black.tolist(), [[255, 248], [0, 127]])
+    _check(failures, "black-hot palette", palette_frame(black, palette)[0].tolist(), [0xFFFFFF, 0xF8F8F8])
+    _check(failures, "white-hot luma", polarity_frame(np.array([3, 250]), 0).tolist(), [3, 250])
 
 
 def selftest_sensor(failures):
@@ -870,6 +885,10 @@ def selftest_sequence(failures):
     _check(failures, "sequence linear frame 0", int(result.luma[0][0, 0]), (8000 + 8) >> 6)
     _check(failures, "sequence built frame 1", int(result.luma[1][0, 0]), 0)
     _check(failures, "sequence filtering", result.filtered, [False, True])
+    case.polarity = [1, 0]
+    result = run_sequence(case)
+    _check(failures, "sequence black-hot frame 0", int(result.luma[0][0, 0]), 255 - ((8000 + 8) >> 6))
+    _check(failures, "sequence white-hot frame 1", int(result.luma[1][0, 0]), 0)
 
 
 def selftest():

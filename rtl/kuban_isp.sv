@@ -113,6 +113,7 @@ module kuban_isp #(
   logic [31:0] cfg_tf_alpha;
   logic [3:0]  cfg_tf_shift;
   logic [19:0] cfg_plateau;
+  logic        cfg_polarity;
   logic        frame_start;
   logic [12:0] evt;
   logic [31:0] dl_counts;
@@ -154,6 +155,7 @@ module kuban_isp #(
     .cfg_tf_alpha  (cfg_tf_alpha),
     .cfg_tf_shift  (cfg_tf_shift),
     .cfg_plateau   (cfg_plateau),
+    .cfg_polarity  (cfg_polarity),
     .frame_start   (frame_start),
     .evt           (evt),
     .dl_counts     (dl_counts),
@@ -409,23 +411,24 @@ module kuban_isp #(
   logic [7:0] tonemap_luma;
 
   tonemap u_tonemap (
-    .clk         (pix_clk),
-    .rst_n       (pix_rst_sync_n),
-    .scan_en     (scan_en),
-    .run         (run),
-    .run_toggle  (run_toggle),
-    .in_valid    (temporal_valid),
-    .in_sof      (temporal_sof),
-    .in_eol      (temporal_eol),
-    .in_data     (temporal_data),
-    .tt_write    (tt_write),
-    .tt_addr     (tt_addr),
-    .tt_wdata    (tt_wdata),
-    .table_valid (table_valid),
-    .out_valid   (tonemap_valid),
-    .out_sof     (tonemap_sof),
-    .out_eol     (tonemap_eol),
-    .out_luma    (tonemap_luma)
+    .clk          (pix_clk),
+    .rst_n        (pix_rst_sync_n),
+    .scan_en      (scan_en),
+    .run          (run),
+    .run_toggle   (run_toggle),
+    .in_valid     (temporal_valid),
+    .in_sof       (temporal_sof),
+    .in_eol       (temporal_eol),
+    .in_data      (temporal_data),
+    .tt_write     (tt_write),
+    .tt_addr      (tt_addr),
+    .tt_wdata     (tt_wdata),
+    .table_valid  (table_valid),
+    .cfg_polarity (cfg_polarity),
+    .out_valid    (tonemap_valid),
+    .out_sof      (tonemap_sof),
+    .out_eol      (tonemap_eol),
+    .out_luma     (tonemap_luma)
   );
 
   // ---------------------------------------------------------------------------

@@ -25,6 +25,7 @@ module regs (
   output logic [31:0] cfg_tf_alpha,
   output logic [3:0]  cfg_tf_shift,
   output logic [19:0] cfg_plateau,
+  output logic        cfg_polarity,
   input  logic        frame_start,
   input  logic [12:0] evt,
   input  logic [31:0] dl_counts,
@@ -168,6 +169,7 @@ module regs (
   localparam logic [3:0] TARGET_PAL       = 4'd13;
 
   logic        dl_raw;
+  logic        polarity;
   logic [10:0] frame_width;
   logic [9:0]  frame_height;
   logic [10:0] dl_size;
@@ -252,7 +254,7 @@ module regs (
   always_comb begin
     case (target)
       TARGET_ID:        read_value = BLOCK_ID;
-      TARGET_CTRL:      read_value = {30'd0, dl_raw, run};
+      TARGET_CTRL:      read_value = {29'd0, polarity, dl_raw, run};
       TARGET_FRAME:     read_value = {6'd0, frame_height, 5'd0, frame_width};
       TARGET_DL_SIZE:   read_value = {21'd0, dl_size};
       TARGET_SP_WEIGHT: read_value = sp_weight;
@@ -274,6 +276,7 @@ module regs (
     if (!rst_n) begin
       run          <= 1'b0;
       dl_raw       <= 1'b0;
+      polarity     <= 1'b0;
       frame_width  <= WIDTH_RESET;
       frame_height <= HEIGHT_RESET;
       dl_size      <= 11'd0;
@@ -285,8 +288,9 @@ module regs (
     end else if (write_enable) begin
       case (target)
         TARGET_CTRL: begin
-          run    <= req_wdata[0];
-          dl_raw <= req_wdata[1];
+          run      <= req_wdata[0];
+          dl_raw   <= req_wdata[1];
+          polarity <= req_wdata[2];
         end
         TARGET_FRAME: begin
           frame_width  <= new_width;
@@ -341,12 +345,14 @@ module regs (
       cfg_tf_alpha  <= 32'hFFFF_FFFF;
       cfg_tf_shift  <= 4'd0;
       cfg_plateau   <= 20'hF_FFFF;
+      cfg_polarity  <= 1'b0;
     end else if (frame_start) begin
       cfg_sp_weight <= sp_weight;
       cfg_sp_shift  <= sp_shift;
       cfg_tf_alpha  <= tf_alpha;
       cfg_tf_shift  <= tf_shift;
       cfg_plateau   <= plateau;
+      cfg_polarity  <= polarity;
     end
   end
 

@@ -16,6 +16,7 @@ module tonemap (
   input  logic [9:0]  tt_addr,
   input  logic [15:0] tt_wdata,
   input  logic        table_valid,
+  input  logic        cfg_polarity,
   output logic        out_valid,
   output logic        out_sof,
   output logic        out_eol,
@@ -27,6 +28,7 @@ module tonemap (
   // ---------------------------------------------------------------------------
 
   logic        frame_table;
+  logic        frame_polarity;
 
   logic        s1_valid;
   logic        s1_sof;
@@ -93,42 +95,45 @@ module tonemap (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_table <= 1'b0;
-      s1_valid    <= 1'b0;
-      s1_sof      <= 1'b0;
-      s1_eol      <= 1'b0;
-      s2_valid    <= 1'b0;
-      s2_sof      <= 1'b0;
-      s2_eol      <= 1'b0;
-      s3_valid    <= 1'b0;
-      s3_sof      <= 1'b0;
-      s3_eol      <= 1'b0;
-      s4_valid    <= 1'b0;
-      s4_sof      <= 1'b0;
-      s4_eol      <= 1'b0;
-      out_valid   <= 1'b0;
-      out_sof     <= 1'b0;
-      out_eol     <= 1'b0;
+      frame_table    <= 1'b0;
+      frame_polarity <= 1'b0;
+      s1_valid       <= 1'b0;
+      s1_sof         <= 1'b0;
+      s1_eol         <= 1'b0;
+      s2_valid       <= 1'b0;
+      s2_sof         <= 1'b0;
+      s2_eol         <= 1'b0;
+      s3_valid       <= 1'b0;
+      s3_sof         <= 1'b0;
+      s3_eol         <= 1'b0;
+      s4_valid       <= 1'b0;
+      s4_sof         <= 1'b0;
+      s4_eol         <= 1'b0;
+      out_valid      <= 1'b0;
+      out_sof        <= 1'b0;
+      out_eol        <= 1'b0;
     end else if (!run) begin
-      frame_table <= 1'b0;
-      s1_valid    <= 1'b0;
-      s1_sof      <= 1'b0;
-      s1_eol      <= 1'b0;
-      s2_valid    <= 1'b0;
-      s2_sof      <= 1'b0;
-      s2_eol      <= 1'b0;
-      s3_valid    <= 1'b0;
-      s3_sof      <= 1'b0;
-      s3_eol      <= 1'b0;
-      s4_valid    <= 1'b0;
-      s4_sof      <= 1'b0;
-      s4_eol      <= 1'b0;
-      out_valid   <= 1'b0;
-      out_sof     <= 1'b0;
-      out_eol     <= 1'b0;
+      frame_table    <= 1'b0;
+      frame_polarity <= 1'b0;
+      s1_valid       <= 1'b0;
+      s1_sof         <= 1'b0;
+      s1_eol         <= 1'b0;
+      s2_valid       <= 1'b0;
+      s2_sof         <= 1'b0;
+      s2_eol         <= 1'b0;
+      s3_valid       <= 1'b0;
+      s3_sof         <= 1'b0;
+      s3_eol         <= 1'b0;
+      s4_valid       <= 1'b0;
+      s4_sof         <= 1'b0;
+      s4_eol         <= 1'b0;
+      out_valid      <= 1'b0;
+      out_sof        <= 1'b0;
+      out_eol        <= 1'b0;
     end else begin
       if (in_valid && in_sof) begin
-        frame_table <= table_valid;
+        frame_table    <= table_valid;
+        frame_polarity <= cfg_polarity;
       end
       s1_valid  <= in_valid;
       s1_sof    <= in_valid & in_sof;
@@ -199,8 +204,12 @@ module tonemap (
 
   assign weighted_sum = product_low + product_high + 13'd8;
 
+  // Black-hot frames are inverted ahead of the output register, so that the
+  // palette address path gains no gate. A frame's first pixel arrives rows
+  // after the last pixel of the frame before, so none of those is left in the
+  // pipeline when the copy changes.
   always_ff @(posedge gated_clk) begin
-    out_luma <= weighted_sum[11:4];
+    out_luma <= weighted_sum[11:4] ^ {8{frame_polarity}};
   end
 
 endmodule

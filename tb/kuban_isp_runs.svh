@@ -594,7 +594,7 @@
     u_ring.write(REG_DL_SIZE, 32'd1024);
     u_ring.expect_read(REG_DL_SIZE, 32'd1024);
     u_ring.write(REG_CTRL, 32'hFFFF_FFFE);
-    u_ring.expect_read(REG_CTRL, CTRL_DL_RAW);
+    u_ring.expect_read(REG_CTRL, CTRL_DL_RAW | CTRL_POLARITY);
     u_ring.write(REG_CTRL, 32'h0);
 
     // Refused geometry and list size change nothing
@@ -872,4 +872,5 @@
     ring_packets();
     ring_status();
     ring_shadow();
+    ring_polarity();
   endtask

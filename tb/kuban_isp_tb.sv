@@ -362,6 +362,7 @@ module kuban_isp_tb;
   endtask
 
   `include "tb/kuban_isp_runs.svh"
+  `include "tb/kuban_isp_polarity.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection

@@ -26,6 +26,7 @@ package kuban_tb_pkg;
 
   localparam logic [31:0] CTRL_RUN      = 32'h0000_0001;
   localparam logic [31:0] CTRL_DL_RAW   = 32'h0000_0002;
+  localparam logic [31:0] CTRL_POLARITY = 32'h0000_0004;
 
   // STATUS bits 5 to 8 depend on the DMA behaviour of each run
   localparam logic [31:0] STATUS_STREAM = 32'h0000_01E0;
@@ -472,10 +473,11 @@ package kuban_tb_pkg;
   int plan_last  [0:MAX_FRAMES-1];
   bit plan_skips [0:MAX_FRAMES-1];
 
-  // Temporal and histogram settings in force for each frame
-  logic [31:0] frame_alpha   [0:MAX_FRAMES-1];
-  logic [3:0]  frame_shift   [0:MAX_FRAMES-1];
-  int          frame_plateau [0:MAX_FRAMES-1];
+  // Temporal, histogram and polarity settings in force for each frame
+  logic [31:0] frame_alpha    [0:MAX_FRAMES-1];
+  logic [3:0]  frame_shift    [0:MAX_FRAMES-1];
+  int          frame_plateau  [0:MAX_FRAMES-1];
+  bit          frame_polarity [0:MAX_FRAMES-1];
 
   function automatic void hold_settings(logic [31:0] alpha, logic [3:0] shift, int plateau);
     for (int i = 0; i < MAX_FRAMES; i++) begin
@@ -487,10 +489,11 @@ package kuban_tb_pkg;
 
   function automatic void clear_plan();
     for (int i = 0; i < MAX_FRAMES; i++) begin
-      plan_kind[i]  = PLAN_FILTERED;
-      plan_first[i] = 0;
-      plan_last[i]  = 0;
-      plan_skips[i] = 1'b0;
+      plan_kind[i]      = PLAN_FILTERED;
+      plan_first[i]     = 0;
+      plan_last[i]      = 0;
+      plan_skips[i]     = 1'b0;
+      frame_polarity[i] = 1'b0;
     end
     plan_kind[0] = PLAN_UNFILTERED;
   endfunction
@@ -577,6 +580,9 @@ package kuban_tb_pkg;
       for (int i = 0; i < frame_size; i++) begin
         index    = frame * frame_size + i;
         expected = {tone_luma(temporal_pixels[index]), 24'h0};
+        if (frame_polarity[frame]) begin
+          expected[31:24] = ~expected[31:24];
+        end
         expected[23:0] = pal_words[expected[31:24]];
         check(out_log[index] == expected,
               $sformatf("%s out frame %0d pixel (%0d, %0d): %08h, expected %08h", label, frame,
