@@ -225,24 +225,25 @@ The chain lengths of P5 are given below.
 
 Each scan port leaves 40% of its chain clock's period to the tester and the
 SoC outside the block, the same share that the ring ports have (20 of
-50 ns). The budgets follow in the table below.
+50 ns). The budgets of both speed grades follow in the table below.
 
 .. table:: Scan port budgets
 
-   ============================ ========== ============ ============
-   ports                        mode       clock        in and out
-   ============================ ========== ============ ============
-   scan_in[6:0], scan_out[6:0]  shift      pix_clk      20.0 ns
-   scan_in[7], scan_out[7]      shift      ring_clk     20.0 ns
-   scan_in[6:0], scan_out[6:0]  func       pix_clk      4.0 ns
-   scan_in[7], scan_out[7]      func       ring_clk     20.0 ns
-   ============================ ========== ============ ============
+   ============================ ========== ============ ============ ============
+   ports                        mode       clock        125 MHz      100 MHz
+   ============================ ========== ============ ============ ============
+   scan_in[6:0], scan_out[6:0]  shift      pix_clk      20.0 ns      20.0 ns
+   scan_in[7], scan_out[7]      shift      ring_clk     20.0 ns      20.0 ns
+   scan_in[6:0], scan_out[6:0]  func       pix_clk      3.2 ns       4.0 ns
+   scan_in[7], scan_out[7]      func       ring_clk     20.0 ns      20.0 ns
+   ============================ ========== ============ ============ ============
 
 In shift mode this leaves the block 50 - 20 - 0.3 = 29.7 ns, less setup,
 from a scan pin to the first flop of its chain or from the last flop to the
 pin, which covers a wire across the whole die. In function mode the scan
 inputs are idle and the scan outputs follow functional registers. They keep
-a budget of 10 - 4 - 0.3 = 5.7 ns inside the block so that every endpoint is
+8.0 - 3.2 - 0.3 = 4.5 ns inside the block in the 125 MHz grade and
+10 - 4 - 0.3 = 5.7 ns in the 100 MHz grade, so that every endpoint is
 constrained in both modes. The minimum delays are 0 ns.
 
 8. Clock structure

@@ -12,43 +12,45 @@ KUBAN-ISP interface
 Every data output is driven from a register and every data input enters a
 register, except ``dma_wr_ready``, which loads the store output register
 directly. The clocks, resets and scan controls are listed with their own
-rules. Budgets count from the mean clock arrival at the registers.
+rules. Budgets count from the mean clock arrival at the registers. They are
+given for the 125 MHz and the 100 MHz speed grade, whose ``pix_clk``
+periods are 8.0 and 10.0 ns (specification section 5.6).
 
 .. table:: Ports by edge
 
-   ===== ======================== === ===== ========= =================
-   edge  port                     dir width clock     budget
-   ===== ======================== === ===== ========= =================
-   west  ``sen_data``             in  14    pix_clk   input 4.0 ns
-   west  ``sen_valid``            in  1     pix_clk   input 4.0 ns
-   west  ``sen_sof``              in  1     pix_clk   input 4.0 ns
-   west  ``sen_eol``              in  1     pix_clk   input 4.0 ns
-   south ``dma_wr_data``          out 16    pix_clk   output 5.0 ns
-   south ``dma_wr_valid``         out 1     pix_clk   output 5.0 ns
-   south ``dma_wr_sof``           out 1     pix_clk   output 5.0 ns
-   south ``dma_wr_ready``         in  1     pix_clk   input 5.0 ns
-   south ``dma_rd_data``          in  16    pix_clk   input 5.0 ns
-   south ``dma_rd_valid``         in  1     pix_clk   input 5.0 ns
-   south ``dma_rd_sof``           in  1     pix_clk   input 5.0 ns
-   south ``dma_rd_ready``         out 1     pix_clk   output 5.0 ns
+   ===== ======================== === ===== ========= ================= =================
+   edge  port                     dir width clock     budget 125 MHz    budget 100 MHz
+   ===== ======================== === ===== ========= ================= =================
+   west  ``sen_data``             in  14    pix_clk   input 3.2 ns      input 4.0 ns
+   west  ``sen_valid``            in  1     pix_clk   input 3.2 ns      input 4.0 ns
+   west  ``sen_sof``              in  1     pix_clk   input 3.2 ns      input 4.0 ns
+   west  ``sen_eol``              in  1     pix_clk   input 3.2 ns      input 4.0 ns
+   south ``dma_wr_data``          out 16    pix_clk   output 4.0 ns     output 5.0 ns
+   south ``dma_wr_valid``         out 1     pix_clk   output 4.0 ns     output 5.0 ns
+   south ``dma_wr_sof``           out 1     pix_clk   output 4.0 ns     output 5.0 ns
+   south ``dma_wr_ready``         in  1     pix_clk   input 4.0 ns      input 5.0 ns
+   south ``dma_rd_data``          in  16    pix_clk   input 4.0 ns      input 5.0 ns
+   south ``dma_rd_valid``         in  1     pix_clk   input 4.0 ns      input 5.0 ns
+   south ``dma_rd_sof``           in  1     pix_clk   input 4.0 ns      input 5.0 ns
+   south ``dma_rd_ready``         out 1     pix_clk   output 4.0 ns     output 5.0 ns
    south ``pix_clk``              in  1     clock
    south ``pix_rst_n``            in  1     async     reset, low active
-   east  ``out_rgb``              out 24    pix_clk   output 4.5 ns
-   east  ``out_luma``             out 8     pix_clk   output 4.5 ns
-   east  ``out_valid``            out 1     pix_clk   output 4.5 ns
-   east  ``out_sof``              out 1     pix_clk   output 4.5 ns
-   east  ``out_eol``              out 1     pix_clk   output 4.5 ns
+   east  ``out_rgb``              out 24    pix_clk   output 3.6 ns     output 4.5 ns
+   east  ``out_luma``             out 8     pix_clk   output 3.6 ns     output 4.5 ns
+   east  ``out_valid``            out 1     pix_clk   output 3.6 ns     output 4.5 ns
+   east  ``out_sof``              out 1     pix_clk   output 3.6 ns     output 4.5 ns
+   east  ``out_eol``              out 1     pix_clk   output 3.6 ns     output 4.5 ns
    north ``ring_clk``             in  1     clock
    north ``ring_rst_n``           in  1     async     reset, low active
-   north ``ring_in_data``         in  8     ring_clk  input 20 ns
-   north ``ring_in_valid``        in  1     ring_clk  input 20 ns
-   north ``ring_out_data``        out 8     ring_clk  output 20 ns
-   north ``ring_out_valid``       out 1     ring_clk  output 20 ns
-   north ``scan_en``              in  1     static    held in each mode
-   north ``scan_mode``            in  1     static    held in each mode
-   north ``scan_in``              in  8     shift     doc/floorplan.rst
-   north ``scan_out``             out 8     shift     doc/floorplan.rst
-   ===== ======================== === ===== ========= =================
+   north ``ring_in_data``         in  8     ring_clk  input 20 ns       input 20 ns
+   north ``ring_in_valid``        in  1     ring_clk  input 20 ns       input 20 ns
+   north ``ring_out_data``        out 8     ring_clk  output 20 ns      output 20 ns
+   north ``ring_out_valid``       out 1     ring_clk  output 20 ns      output 20 ns
+   north ``scan_en``              in  1     static    held in each mode held in each mode
+   north ``scan_mode``            in  1     static    held in each mode held in each mode
+   north ``scan_in``              in  8     shift     doc/floorplan.rst doc/floorplan.rst
+   north ``scan_out``             out 8     shift     doc/floorplan.rst doc/floorplan.rst
+   ===== ======================== === ===== ========= ================= =================
 
 The streams ``dma_wr_*`` (store) and ``dma_rd_*`` (fetch) are valid/ready.
 A word moves in each cycle in which both are high, and ``dma_*_sof`` marks
@@ -90,12 +92,10 @@ POLARITY selects the display polarity: 0 is white-hot and 1 black-hot, in
 which every luma v of a frame is sent as 255 - v on ``out_luma`` and as the
 PAL address, so ``out_rgb`` is PAL[255 - v]. It is a shadowed setting
 (section 4.4 of the specification) and acts from the first frame that
-starts after the write, for the whole of that frame. POLARITY belongs to
-release 1.3, which is made as an engineering change on release 1.2.2
-(``eco/polarity_rtl.patch``). Release 1.2.2 ignores bit 2 of a CTRL write
-and reads it as 0. A host that writes CTRL with every bit set, or with bit
-2 set by accident, gets black-hot frames from release 1.3 and reads bit 2
-back as 1.
+starts after the write, for the whole of that frame. Releases up to 1.2.2
+ignore bit 2 of a CTRL write and read it as 0. A host that writes CTRL with
+every bit set, or with bit 2 set by accident, gets black-hot frames from
+release 1.3 on and reads bit 2 back as 1.
 
 FRAME holds the width W in bits 10:0 and the height H in bits 25:16, and
 resets to 1024 x 768 (0x03000400). A write with W odd, below 16 or above

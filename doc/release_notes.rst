@@ -57,7 +57,46 @@ configurations.
    own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21
    ========================================= ========= ========= ========= ========== ========== ==========
 
-2. Release 1.3
+2. Release 2.0
+==============
+
+Release 2.0 is in preparation on the mainline and has no release run yet,
+so this section lists its changes and no figures. Its function is that of
+release 1.3.
+
+- CTRL.POLARITY (doc/interface.rst) is part of the mainline's RTL,
+  reference model, testbench and bench cases from commit 03b9c0e, which
+  applies the patches that release 1.3 kept in ``eco/``. The locked
+  testbench and cases are those with which release 1.3 was signed off.
+- The block is implemented afresh and closed with ``pix_clk`` at 125 MHz
+  (8.0 ns) for a 120 Hz readout of the sensor. The one layout is signed off
+  as the 125 MHz grade and as the 100 MHz grade, so a camera at 60 Hz uses
+  the same GDS (specification section 5.6).
+- ``constraints/speed_grade.sdc`` takes the grade from ``SPEED_GRADE`` (125
+  or 100, a Tcl or environment variable), and the SDCs of the two grades
+  differ only in the ``pix_clk`` period, the ``pix_clk`` port budgets and
+  the crossing bound. The flow sets 125.
+- ``signoff/kuban_isp_125.toml`` with the limits
+  ``signoff/kuban_isp_125.limits.toml`` signs off the 125 MHz grade, and
+  ``signoff/kuban_isp.toml`` the 100 MHz grade with its limits unchanged.
+  Both include ``signoff/kuban_isp_block.toml``, which holds what they share.
+  The power goals of the 125 MHz grade are release 1.2's times 1.25,
+  rounded down (specification section 11). ``make signoff``, ``make
+  release`` and ``make handoff`` run both grades, and ``make ci`` runs the
+  early sign-off of both.
+- The polarity ECO's make targets, its sign-off configuration
+  ``signoff/kuban_isp_polarity.toml``, its stage scripts and the checks
+  built on them (``polarity-frozen``, ``equiv-polarity``,
+  ``polarity-check-size`` with ``scripts/check_size_polarity.tcl``, and the
+  rest of ``polarity-own-checks``) left the mainline, because the frozen
+  release 1.2.2 that they start from is no longer built there. Release 1.3
+  stays buildable from its release commit 2559bf4, as release 1.2.2 does
+  from cff71d2 (section 9).
+
+The figures of the release 2.0 layout, the timing changes made for 125 MHz
+and the verdicts of both grades will be added here from its release run.
+
+3. Release 1.3
 ==============
 
 Release 1.3 adds CTRL bit 2, POLARITY, as an engineering change on the
@@ -106,7 +145,7 @@ release 1.3 together.
    ``pix_clk`` mean arrival, slow corner          2.418 ns     2.421 ns
    ============================================== ============ ============
 
-3. Release 1.2.2
+4. Release 1.2.2
 ================
 
 Release 1.2.2 keeps the RTL of release 1.2.1 and corrects how the flow
@@ -153,7 +192,7 @@ top must take the views of release 1.2.2.
    mutants caught, control logic                  18 of 20     19 of 20
    ============================================== ============ ============
 
-4. Release 1.2.1
+5. Release 1.2.1
 ================
 
 Release 1.2.1 corrects the fast corner's parasitics. The flow had written
@@ -197,7 +236,7 @@ The release commit 198028f holds the records of R4 and closes design
 review findings R27 and R28 (doc/design_review.rst section 5). The strict
 antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 lowers the sustained power without changing the function. The
@@ -273,7 +312,7 @@ bank gate (doc/verification.rst section 8). The review findings of the
 power change and of release 1.1 are given in doc/design_review.rst
 sections 3 and 4.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
@@ -289,7 +328,7 @@ removes ``signoff/pending``, whose only row no longer failed, and of the
 files that the flow reads it changes only one comment line in
 ``flow/cts.tcl``.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
@@ -305,7 +344,7 @@ The planning estimate of about 32,000 cells had already been corrected to
 about 40,200 cells as placed (specification section 10.3, commit
 df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
 
-8. Building a release
+9. Building a release
 =====================
 
 Each release was built by its release run from the run commit of section 1.
@@ -326,7 +365,10 @@ configuration against their run commits, except as the table below notes.
    1.0     42d609a    9f3b828        ``signoff/pending`` added
    ======= ========== ============== ===============================================
 
-Release 1.3 is built from b47ed8a. Release 1.2.2 stays buildable from
-f95c110 and from its release commit cff71d2, whose frozen files release
-1.3 keeps, and release 1.2.1 from ef98bd4. Release 1.2 stays buildable from
-40ff5f9, and release 1.1 from its release commit ac27f41.
+Release 1.3 is built from b47ed8a and stays buildable from its release
+commit 2559bf4. The mainline from commit 03b9c0e on holds the polarity in
+its RTL and no longer the ECO's targets, so neither release 1.3 nor its
+frozen release 1.2.2 is built from later commits. Release 1.2.2 stays
+buildable from f95c110 and from its release commit cff71d2, whose frozen
+files release 1.3 keeps, and release 1.2.1 from ef98bd4. Release 1.2 stays
+buildable from 40ff5f9, and release 1.1 from its release commit ac27f41.

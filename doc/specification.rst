@@ -10,12 +10,14 @@ KUBAN-ISP specification
 =========
 
 KUBAN-ISP is the thermal image pipeline of the camera SoC. It takes one
-14-bit pixel per cycle from a 1024 x 768 microbolometer sensor at 60 Hz and
-sends one 24-bit RGB pixel per cycle with its 8-bit luma. It is one flat
-block, top module ``kuban_isp``, on IHP SG13G2 with the kit's standard cells
-and ten of the kit's SRAM macros. The pixel logic runs on ``pix_clk`` at
-100 MHz. Configuration, table loading and status use an 8-bit daisy-chained
-register ring on ``ring_clk`` at 20 MHz, asynchronous to ``pix_clk``.
+14-bit pixel per cycle from a 1024 x 768 microbolometer sensor and sends one
+24-bit RGB pixel per cycle with its 8-bit luma. It is one flat block, top
+module ``kuban_isp``, on IHP SG13G2 with the kit's standard cells and ten of
+the kit's SRAM macros. The pixel logic runs on ``pix_clk``. One layout
+serves two speed grades (section 5.6), with ``pix_clk`` at 125 MHz for a
+120 Hz readout of the sensor and at 100 MHz for a 60 Hz readout.
+Configuration, table loading and status use an 8-bit daisy-chained register
+ring on ``ring_clk`` at 20 MHz, asynchronous to ``pix_clk``.
 
 The pixel path runs west to east through seven units.
 
@@ -40,8 +42,9 @@ gate and synchroniser sits behind a wrapper (``sram_*``, ``clock_gate``,
 
 The spatial window size is the parameter ``SPATIAL_SIZE`` of ``kuban_isp``,
 3 or 5. Size 5 is the product and needs all six line buffers. Size 3 leaves
-out LB4 and LB5. The block is built at size 5 and holds about 40,200
-standard cells as placed, beside the ten macros (section 10).
+out LB4 and LB5. The block is built at size 5. Release 1.3 holds about
+38,700 standard cells as placed beside the ten macros (section 10.4), and
+the count of release 2.0 is derived in section 10.5.
 
 2. Frames and timing
 ====================
@@ -78,7 +81,7 @@ pixel of the next frame reaches it three rows plus the same latency after
 end of the flush by at least 2,048 + 128 - 3 x (W + 32) cycles, which the
 second term gives with 64 cycles to spare at W = 16. At full width the flush
 alone (3,232 cycles) is longer than the build, and V\ :sub:`min` is 3,232
-cycles, well inside the sensor's blanking at 60 Hz (880,000 cycles).
+cycles, well inside the sensor's blanking at either frame rate (section 2.4).
 After a frame error the blanking counts from the end of the completion
 (section 3.1), which ``sensor_if`` feeds at one pixel per cycle with 32 idle
 cycles before each row.
@@ -91,6 +94,32 @@ consecutive cycles from the pixel marked ``out_sof`` or the first pixel of a
 row to the pixel marked ``out_eol``. Pixels leave in raster order. The
 latency from ``sen_*`` to ``out_*`` is three rows plus a fixed number of
 cycles, and no test depends on that number.
+
+2.4 Frame rates
+---------------
+
+The sensor is read at 60 Hz with ``pix_clk`` at 100 MHz, or at 120 Hz with
+``pix_clk`` at 125 MHz. At 60 Hz a frame lasts 1,666,667 cycles, of which
+about 880,000 carry no pixel. The 120 Hz readout uses the timing in the
+following table.
+
+.. table:: Readout at 120 Hz
+
+   ======================== ==========================================
+   figure                   value
+   ======================== ==========================================
+   ``pix_clk``              125 MHz (8.0 ns)
+   row                      1,248 cycles, 224 of them blanking
+   frame                    834 rows, 66 of them blanking
+   blanking rows            82,368 cycles
+   frame period             1,040,832 cycles (8.327 ms)
+   frame rate               120.1 Hz
+   ======================== ==========================================
+
+Counted as in section 2.2, the vertical blanking is 82,592 cycles, since it
+includes the blanking of the last row. Both blankings lie far above the
+minimum of 32 cycles a row and 3,232 cycles a frame, so every unit runs the
+same cycles at either rate.
 
 3. Units
 ========
@@ -472,10 +501,11 @@ they stand.
 5.1 Clocks
 ----------
 
-The two clocks are asynchronous. ``pix_clk`` has a period of 10 ns in
-function mode and ``ring_clk`` 50 ns. Every crossing has
-``set_max_delay -ignore_clock_latency`` of one ``pix_clk`` period and
-``set_false_path -hold``.
+The two clocks are asynchronous. In function mode ``pix_clk`` has a period
+of 8.0 ns in the 125 MHz grade and 10.0 ns in the 100 MHz grade (section
+5.6), and ``ring_clk`` has 50 ns in both. Every crossing has
+``set_max_delay -ignore_clock_latency`` of one function-mode ``pix_clk``
+period of the grade, in both modes, and ``set_false_path -hold``.
 
 5.2 Resets
 ----------
@@ -524,9 +554,12 @@ polarity that CTRL holds at its frame start.
    ========= ========= ========== ==============================
    mode      pix_clk   ring_clk   case analysis
    ========= ========= ========== ==============================
-   ``func``  10 ns     50 ns      scan_mode 0, scan_en 0
+   ``func``  8.0 ns or 50 ns      scan_mode 0, scan_en 0
+             10.0 ns
    ``shift`` 50 ns     50 ns      scan_mode 1, scan_en 1
    ========= ========= ========== ==============================
+
+Scan shift runs at 20 MHz in both grades.
 
 Full scan uses eight chains. Chains 0 to 6 hold ``pix_clk`` registers and
 chain 7 the ``ring_clk`` registers, so no chain crosses a domain. In scan
@@ -552,9 +585,9 @@ with the test enable on ``scan_en``. The enable of a bank gate is the load
 condition that the bank had in release 1.1, so the bank loads on the same
 edges as before and its feedback multiplexer is removed. An enable stuck
 open is therefore a functional fault in every gated bank, and the
-equivalence proof against release 1.1 covers it (doc/verification.rst
-section 9). An enable counts as power-only only where its register keeps
-its load multiplexer. The bank gates are listed in the following table, in
+sequential equivalence proof of doc/verification.rst section 9 covers it.
+An enable counts as power-only only where its register keeps its load
+multiplexer. The bank gates are listed in the following table, in
 which ``list_restart`` is ``!run | frame_sof``.
 
 .. table:: Bank gates
@@ -651,6 +684,41 @@ out would key the enable on the row.
 The unit gates are trunk gates. The bank and stage gates are leaf gates of
 their unit's tree, placed by the clock tree stage at the mean position of
 their registers (doc/floorplan.rst section 8).
+
+5.6 Speed grades
+----------------
+
+The block is implemented once, closed with ``pix_clk`` at 125 MHz, and that
+layout is signed off as two speed grades. A camera that reads the sensor at
+120 Hz runs ``pix_clk`` at 125 MHz, and one that reads it at 60 Hz runs it
+at 100 MHz from the same GDS. The function, the ring clock, the scan shift
+clock and the grade rules of section 9 are the same in both grades.
+
+The constraints take the grade from the variable ``SPEED_GRADE`` (125 or
+100), given in Tcl or in the environment. The SDCs of the two grades differ
+only in the ``pix_clk`` period of function mode, the budgets of the
+``pix_clk`` ports and the crossing bound. Each port budget keeps its share
+of the cycle, counts from the mean clock arrival at the registers and holds
+in both modes. Each scan port leaves 40% of its chain clock's period outside
+the block in each mode. The figures of the two grades are given in the
+following table.
+
+.. table:: Figures of the speed grades
+
+   =============================================== ================= =================
+   figure                                          125 MHz           100 MHz
+   =============================================== ================= =================
+   ``pix_clk`` period, function mode               8.0 ns            10.0 ns
+   ``sen_*`` input budget (40%)                    3.2 ns            4.0 ns
+   ``dma_*`` budget each way (50%)                 4.0 ns            5.0 ns
+   ``out_*`` output budget (45%)                   3.6 ns            4.5 ns
+   ``ring_*`` budget each way, on ``ring_clk``     20 ns             20 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``, function   3.2 ns            4.0 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``, shift      20 ns             20 ns
+   ``scan_in[7]``, ``scan_out[7]``, both modes     20 ns             20 ns
+   crossing bound                                  8.0 ns            10.0 ns
+   sign-off configuration                          ``kuban_isp_125`` ``kuban_isp``
+   =============================================== ================= =================
 
 6. Memories
 ===========
@@ -761,28 +829,46 @@ south row between LB5 and HIST, and the ring and scan pins in an opening of
 the north row between LB3 and TT. Signals route on Metal1 to Metal5. The
 sizes are derived in doc/floorplan.rst.
 
+Release 2.0 keeps these rules, the pin order and the edge of every pin of
+release 1.3. Its core is sized from its own synthesis, so the outline can
+grow with the netlist, within the die-area goal of 3,703,000 um2. The core,
+die and pin figures of the release 2.0 layout will be given here once it is
+routed.
+
 9. Timing budget
 ================
 
 The slow corner (1.08 V, 125 C) carries 5% OCV, a 4% aging derate on cell
 delays, macros included (late cell derate 1.092), 0.3 ns setup and 0.05 ns
-hold uncertainty. The SRAMs bind. Their clock-to-output at the slow corner
-is 6.4 ns (512x32), 7.25 ns (1024x32) and 7.4 to 7.6 ns (two-port), up to
-8.3 ns with derates, so every SRAM output enters a flop beside its pin with
-no logic between. Each pipeline stage is planned for about 6.5 ns of
-derated cell delay, which keeps 1.5 ns for wire and skew after
-clock-to-output, setup and uncertainty.
+hold uncertainty, in both speed grades. The SRAMs bind. Their
+clock-to-output at the slow corner is 6.4 ns (512x32), 7.25 ns (1024x32)
+and 7.4 to 7.6 ns (two-port), up to 8.3 ns with derates, which is more than
+the 8.0 ns period of the 125 MHz grade. Every SRAM output therefore enters
+a flop beside its pin with no logic between, and each macro is clocked
+ahead of its capture registers (below).
+
+The pipeline stages were planned for the 10 ns period with about 6.5 ns of
+derated cell delay each, which keeps 1.5 ns for wire and skew after
+clock-to-output, setup and uncertainty. At 8.0 ns the same allowances leave
+about 4.5 ns. A stage that does not fit is shortened in the RTL only from a
+path in a placed or routed report at 8.0 ns, and the output latency may
+change by whole cycles (section 2.3).
 
 The centre pixel of the spatial window is registered in seven copies, six
 feeding four weighting units each and one for the divide bypass, so that no
 copy drives more than eight pins. The divide takes two quotient bits a
 stage. The histogram increment, from the registered read data through the
 forwarding mux and incrementer to the write port, is one cycle and carries
-the aging derate.
+the aging derate in both grades. No multicycle path is set on it.
 
-The SRAM inputs need up to 1.0 ns of hold at the slow corner, so each
-macro's clock pin is clocked 0.5 to 1.0 ns ahead of the mean of its unit's
-flops.
+The SRAM inputs need up to 1.0 ns of hold at the slow corner, so in the
+releases up to 1.3 each macro's clock pin is clocked 0.5 to 1.0 ns ahead of
+the mean of its unit's flops. At 8.0 ns the read paths of HIST and DL need a
+larger advance over their own capture registers than release 1.3 gives them.
+For release 2.0 each macro's least advance is derived from its read path
+against the arrival of its own capture registers, and the upper edge from
+its input paths and from the hold of its read data at the fast corner. That
+derivation will be given here from the figures of the 8.0 ns layout.
 
 The limits are 1.0 ns of transition on data nets and 0.5 ns on clock nets
 in both modes at every corner, and hold with the 0.05 ns uncertainty. The
@@ -988,3 +1074,39 @@ The core is sized at the floorplan from the synthesised area at the
 starting utilization of 45%, so the smaller netlist gives a smaller core
 and die, 2,324.64 x 1,568.70 um against 2,343.36 x 1,580.04 um in release
 1.1, within the outline limit of 3,703,000 um2.
+
+10.5 Release 2.0
+----------------
+
+The timing changes of release 2.0 can add cells, and the core is sized from
+the synthesised area at 45%, so the estimate and the band are derived again
+from the 2.0 synthesis with the cells of each change. SPATIAL_SIZE stays 5,
+and nothing is added or left out to reach the band. The count, the band and
+the cells of each change will be given here from the 2.0 synthesis and its
+layout.
+
+11. Power
+=========
+
+Power is read at the slow corner over the sustained frames of the workload
+run, with ``pix_clk`` at the grade's frequency. The goals of the 100 MHz
+grade are those of release 1.2. The goals of the 125 MHz grade are the same
+figures times the clock ratio 1.25, rounded down. Idle power is read with
+the sensor stopped and the clocks running, against the sustained
+standard-cell power at the same ``pix_clk``. The goals are given in the
+following table.
+
+.. table:: Power goals
+
+   ======================================== ================= =================
+   figure                                   125 MHz           100 MHz
+   ======================================== ================= =================
+   standard cells, sustained                at most 24.25 mW  at most 19.4 mW
+   in all, SRAMs included, sustained        at most 31.37 mW  at most 25.1 mW
+   idle standard cells against sustained    at most 15%       at most 15%
+   ======================================== ================= =================
+
+Release 1.2.2 reads 17.84 mW of standard-cell power at 100 MHz (R5), which
+leaves 1.56 mW under the goal. Scaled to 125 MHz it reads 22.30 mW, which
+leaves 1.95 mW. A register loaded with every pixel costs about 3 uW, so
+each timing change of release 2.0 is charged against both figures.

@@ -460,6 +460,13 @@ proofs from ``formal/``, and ``make signoff`` runs it with the project's
 own checks. The target fails on a failed, undecided or timed-out proof, and
 on any RTL file changed since ac27f41 that no listed unit holds.
 
+This section describes the run against release 1.1 as releases 1.2 to 1.3
+used it. For release 2.0 the run is based on release 1.3 instead, the RTL
+of release 1.2.2 with the polarity patches applied, so that the units that
+2.0 changes, ``tonemap`` and ``regs`` among them, are compared with their
+polarity logic in place. The run on that base will be described here when
+it is in place.
+
 For each unit a miter holds the release 1.1 unit and the release 1.2 unit
 with shared inputs, and asserts that every output is equal at every step
 after reset. For ``temporal``, ``defect`` and ``histogram`` the proof runs
@@ -590,11 +597,18 @@ note of the ``rtl`` check reads::
 11. Display polarity
 ====================
 
-Release 1.3 adds CTRL.POLARITY as an engineering change on release 1.2.2.
-Its RTL and test changes are kept as ``eco/polarity_rtl.patch`` and
-``eco/polarity_test.patch``, which make applies to a copy of the frozen
-files in the build folder. The tests below run on that copy, and the
-frozen bench of release 1.2.2 does not hold them.
+CTRL.POLARITY is part of the RTL, the reference model, the testbench and the
+bench cases from release 2.0, so the tests of section 11.1 are part of the
+``ring`` run of every bench run. Release 1.3 (commit 2559bf4) added it as an
+engineering change on release 1.2.2, with its RTL and test changes kept as
+``eco/polarity_rtl.patch`` and ``eco/polarity_test.patch``, which make
+applied to a copy of the frozen files in the build folder.
+
+Sections 11.2 to 11.5 record the checks of that change as release 1.3 ran
+them. Their make targets, the ECO's sign-off configuration and its scripts
+are not in the mainline, because the frozen release 1.2.2 that they start
+from is no longer built there. They remain at commit 2559bf4, from which
+release 1.3 is built.
 
 11.1 Testbench
 --------------
@@ -645,7 +659,7 @@ that same edge. Trial 4 is therefore the write in the cycle of the copy,
 and must leave frame 4 with the old value. Trials 1 to 4 must act one frame
 late and trials 5 to 8 at once. The ring clock keeps one phase to
 ``pix_clk`` in this run, so every write takes the same number of cycles. On
-the patched RTL L is 48.
+the RTL of release 1.3 L is 48.
 
 The full-width frames bring each shadow copy as close to the tail of the
 previous frame as the minimum blanking allows, and there the copy still
@@ -662,9 +676,10 @@ each luma v of a frame whose value is 1, at the palette address and on
 11.2 Mutants and hand trials
 ----------------------------
 
-``make polarity-function`` runs the sign-off command's design, bench,
-coverage and mutant checks with the patched copy as the project root
-(``signoff/kuban_isp_polarity.toml``). On the patches applied to release
+In release 1.3, ``make polarity-function`` ran the sign-off command's
+design, bench, coverage and mutant checks with the patched copy as the
+project root (``signoff/kuban_isp_polarity.toml``). In the mainline these
+checks are those of every sign-off run. On the patches applied to release
 1.2.2 all twelve runs passed, coverage passed, and the draw caught 28 of 30
 mutants and 19 of 20 in control logic. The survivors are 0, 5 and 90 of
 section 8, as on release 1.2.2 itself. One mutant of the draw lies in the
@@ -692,14 +707,16 @@ project's checks.
 11.3 Equivalence with POLARITY at 0
 -----------------------------------
 
-With POLARITY held at 0 the patched units are proved equal at their outputs
-to those of the frozen release by the run of section 9. ``make
-equiv-polarity`` reads the frozen RTL from git at ``FROZEN_COMMIT`` and the
-patched RTL from the patched copy, and runs ``eco/equiv_polarity.sh`` with
-``formal/equiv_prep.tcl`` and ``formal/equiv.sby`` unchanged (``abc scorr``
-then PDR, counterexamples on z3). Each unit stands under a wrapper of the
-same name and ports on both sides (``eco/equiv/frozen`` and
-``eco/equiv/patched``).
+``make equiv-polarity`` and ``make equiv-polarity-fail`` belong to release
+1.3 and are not in the mainline, which builds no frozen release beside the
+design. In release 1.3, with POLARITY held at 0, the patched units were
+proved equal at their outputs to those of the frozen release by the run of
+section 9. ``make equiv-polarity`` reads the frozen RTL from git at
+``FROZEN_COMMIT`` and the patched RTL from the patched copy, and runs
+``eco/equiv_polarity.sh`` with ``formal/equiv_prep.tcl`` and
+``formal/equiv.sby`` unchanged (``abc scorr`` then PDR, counterexamples on
+z3). Each unit stands under a wrapper of the same name and ports on both
+sides (``eco/equiv/frozen`` and ``eco/equiv/patched``).
 
 .. table:: Units and conditions
 
@@ -731,11 +748,13 @@ palette input, tried by hand, failed the wiring rule.
 11.4 Checks of the ECO's layout
 -------------------------------
 
-``make signoff`` builds the frozen release, runs the ECO stage on its
-final database and runs the sign-off command and the project's own checks
-on both. The own checks of the ECO (``make polarity-own-checks``) are
-listed below. Each reads the ECO's files with the frozen script, apart
-from the size check.
+In release 1.3, ``make signoff`` builds the frozen release, runs the ECO
+stage on its final database and runs the sign-off command and the project's
+own checks on both. The own checks of the ECO (``make
+polarity-own-checks``) are listed below. Each reads the ECO's files with
+the frozen script, apart from the size check. These targets left the
+mainline with the ECO stage, and release 2.0 runs the project's own checks
+on its one layout.
 
 .. table:: Own checks of the ECO
 
@@ -769,13 +788,14 @@ names the cell.
 11.5 Goals of the ECO
 ---------------------
 
-The sign-off configuration of the ECO bounds three figures of its frozen
-check. Each bound is the count that the patch's synthesis gives plus the
-allowances that trial T2 measured (``runs/t2_polarity_trial.rst``), as
-given in the table below. The command leaves antenna diodes out of the
-added cells and counts each removed net as rerouted. The four trunk nets
-are allowed for, because the ECO routes them afresh and their shapes may
-change, and each stitched flop brings two chain links.
+The sign-off configuration of the ECO in release 1.3 bounds three figures
+of its frozen check. It is not in the mainline. Each bound is the count
+that the patch's synthesis gives plus the allowances that trial T2
+measured (``runs/t2_polarity_trial.rst``), as given in the table below.
+The command leaves antenna diodes out of the added cells and counts each
+removed net as rerouted. The four trunk nets are allowed for, because the
+ECO routes them afresh and their shapes may change, and each stitched flop
+brings two chain links.
 
 .. table:: Derivation of the ECO's goals
 

@@ -99,3 +99,44 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# Read data registers of a macro, through repair buffers on its DOUT nets.
+# Every DOUT must land in a register with no logic between.
+proc capture_pins {macro} {
+  set pending {}
+  foreach iterm [[[ord::get_db_block] findInst $macro] getITerms] {
+    if {[string match *_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set pins {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend pending [output_net $inst]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend pins [$inst getName]/CLK
+      } else {
+        error "$macro DOUT reaches [$inst getName] ([[$inst getMaster] getName]) ahead of a register"
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Least advance of an SRAM clock ahead of its read data registers and most
+# advance ahead of its unit's registers
+proc advance_bounds {macro} {
+  set bounds [list $::env(ADVANCE_MIN) $::env(ADVANCE_MAX)]
+  foreach {name least most} $::env(SRAM_ADVANCE) {
+    if {$name eq $macro} {
+      set bounds [list $least $most]
+    }
+  }
+  return $bounds
+}

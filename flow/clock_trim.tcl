@@ -129,10 +129,10 @@ for {set step 0} {$step <= [llength $trim_sizes] * $::env(CLOCK_TRIM_LEVELS)} {i
 # SRAM clock advance
 # ---------------------------------------------------------------------------
 
-# Registers now arrive later. Where an SRAM clock runs more than
-# ADVANCE_MAX ahead of its unit's registers, a DELAY_BUFFER goes ahead of
-# the buffer that drives the SRAM clock pin alone, which keeps driving the
-# long wire to the macro.
+# Registers now arrive later. Where an SRAM clock runs more than its most
+# advance ahead of its unit's registers, a DELAY_BUFFER goes ahead of the
+# buffer that drives the SRAM clock pin alone, which keeps driving the long
+# wire to the macro.
 proc trim_advances {} {
   set advances {}
   foreach inst $::trim_cells {
@@ -171,7 +171,7 @@ set trim_delays 0
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
   dict for {pin advance} [trim_advances] {
-    if {$advance <= $::env(ADVANCE_MAX)} {
+    if {$advance <= [lindex [advance_bounds [regsub {/[^/]+$} $pin ""]] 1]} {
       continue
     }
     set branch [trim_branch_buffer [sta::sta_to_db_pin [sta::find_pin $pin]]]
@@ -216,16 +216,18 @@ foreach pin [tree_sinks [[[ord::get_db_block] findBTerm pix_clk] getNet]] {
   }
 }
 set trim_worst [trim_worst_slew $trim_registers]
-set trim_advances [dict values [trim_advances]]
+set trim_advances [trim_advances]
 puts "clock_trim: [llength $trim_dummies] dummy loads removed"
 puts "clock_trim: [dict size $trim_taken] buffers trimmed, now $trim_masters"
 puts [format "clock_trim: worst register clock pin %.3f ns" $trim_worst]
 puts "clock_trim: $trim_delays SRAM clock delay buffers"
-if {[llength $trim_advances]} {
-  set low  [tcl::mathfunc::min {*}$trim_advances]
-  set high [tcl::mathfunc::max {*}$trim_advances]
-  puts [format "clock_trim: SRAM clock advance %.3f to %.3f ns" $low $high]
-  if {$low < $::env(ADVANCE_MIN) || $high > $::env(ADVANCE_MAX)} {
-    error "clock_trim: SRAM clock advance outside $::env(ADVANCE_MIN) to $::env(ADVANCE_MAX) ns"
+dict for {pin advance} $trim_advances {
+  set macro [regsub {/[^/]+$} $pin ""]
+  lassign [advance_bounds $macro] least most
+  set capture [expr {[mean_arrival [dict get $capture_regs $macro]] - [arrival $pin]}]
+  puts [format "clock_trim: %s advance %.3f ns, %.3f ns on its read data registers" $pin $advance $capture]
+  if {$advance < $::env(ADVANCE_MIN) || $advance > $most || $capture < $least} {
+    error [format "clock_trim: %s advance %.3f ns outside %.2f to %.2f ns, or %.3f ns on its read data registers under %.2f ns" \
+      $pin $advance $::env(ADVANCE_MIN) $most $capture $least]
   }
 }

@@ -175,6 +175,53 @@ foreach gate $unit_gates {
 }
 
 # ---------------------------------------------------------------------------
+# Capture branches
+# ---------------------------------------------------------------------------
+
+set capture_regs {}
+foreach entry $sram_clocks {
+  set macro [lindex $entry 0]
+  if {![dict exists $capture_regs $macro]} {
+    dict set capture_regs $macro [capture_pins $macro]
+    if {![llength [dict get $capture_regs $macro]]} {
+      error "$macro has no read data registers"
+    }
+  }
+}
+
+# The read data registers of a macro in CAPTURE_BRANCH hang from their
+# gate on a branch of their own, which the advance below delays where the
+# macro's input paths bound its clock advance. Like a bank branch, the
+# buffer's input stays open until the trees are built.
+set capture_branches {}
+foreach macro $::env(CAPTURE_BRANCH) {
+  set iterms [lmap pin [dict get $capture_regs $macro] {
+    [$block findInst [regsub {/CLK$} $pin ""]] findITerm CLK
+  }]
+  set feeds [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
+  if {[llength $feeds] != 1} {
+    error "read data registers of $macro are clocked from [llength $feeds] nets"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name   [string map {. _} [regsub {\.u_macro$} $macro ""]]_capture
+  set buffer [new_buffer ${name}_buffer $::env(DELAY_BUFFER) [expr {$sum_x / [llength $iterms]}] \
+    [expr {$sum_y / [llength $iterms]}]]
+  set net    [new_clock_net $name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  dict set capture_branches $macro [list ${name}_buffer [lindex $feeds 0]]
+}
+
+# ---------------------------------------------------------------------------
 # Trunk
 # ---------------------------------------------------------------------------
 
@@ -260,7 +307,8 @@ foreach inst [concat $unit_gates [list $root $free] [lmap side {west east} {$blo
 # The tree builder clones a gate or buffer that is not fixed where the
 # sinks of its net lie far apart. Bank gates and their branch buffers are
 # held in place while it runs and released after.
-set held [concat $bank_gates [lmap name [dict values $bank_branches] {$block findInst $name}]]
+set held [concat $bank_gates [lmap name [dict values $bank_branches] {$block findInst $name}] \
+  [lmap entry [dict values $capture_branches] {$block findInst [lindex $entry 0]}]]
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
@@ -273,7 +321,7 @@ set tree_nets [list clock_free [[[$block findBTerm ring_clk] getNet] getName]]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-foreach name [dict values $bank_branches] {
+foreach name [concat [dict values $bank_branches] [lmap entry [dict values $capture_branches] {lindex $entry 0}]] {
   lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }
 
@@ -287,6 +335,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $::env(CTS_BUFFERS) \
 
 dict for {name buffer} $bank_branches {
   [[$block findInst $buffer] findITerm A] connect [[[$block findInst $name] findITerm GCLK] getNet]
+}
+dict for {macro entry} $capture_branches {
+  lassign $entry buffer feed
+  [[$block findInst $buffer] findITerm A] connect [$block findNet $feed]
 }
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -413,17 +465,6 @@ proc gate_sinks {gate} {
   return [tree_sinks [[$gate findITerm GCLK] getNet]]
 }
 
-proc sram_advance {gate flop_mean} {
-  set advances {}
-  foreach entry $::sram_branches {
-    lassign $entry macro pin owner
-    if {$owner eq $gate} {
-      lappend advances [expr {$flop_mean - [arrival $macro/$pin]}]
-    }
-  }
-  return $advances
-}
-
 # Load pins of a net other than those of the given instances
 proc other_loads {net excluded} {
   set iterms {}
@@ -472,9 +513,12 @@ proc sram_buffers {gate} {
 # ---------------------------------------------------------------------------
 
 # Bank registers and the unit's other registers exchange data every cycle,
-# so their mean latencies are brought within BALANCE_STEP of each other by
-# a buffer on the earlier side: ahead of the register tree where the banks
-# are late, else ahead of the bank branch.
+# so their mean latencies must end within BALANCE_STEP of each other. A
+# buffer on the earlier side brings the difference into BANK_SKEW_WINDOW:
+# ahead of the register tree where the banks are late, else ahead of the
+# bank branch. The window leans early, because the spatial bank branch came
+# out 0.125 ns later on the extracted wires of release run R5 than on these
+# estimates, while the other units moved by under 0.01 ns.
 set delay_count 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
@@ -487,12 +531,13 @@ for {set round 0} {$round < 8} {incr round} {
     set skew [expr {[mean_arrival [bank_sinks $name]] - [mean_arrival $own]}]
     puts [format "cts: bank registers below %s %+.3f ns from the others" $name $skew]
     set gate [$block findInst $name]
-    if {$skew > $::env(BALANCE_STEP)} {
+    lassign $::env(BANK_SKEW_WINDOW) window_low window_high
+    if {$skew > $window_high} {
       incr delay_count
       buffer_ahead [other_loads [[$gate findITerm GCLK] getNet] [concat [list $branch] [sram_buffers $gate]]] \
         $::env(DELAY_BUFFER) clock_delay_$delay_count [$gate getLocation]
       set changed 1
-    } elseif {$skew < -$::env(BALANCE_STEP)} {
+    } elseif {$skew < $window_low} {
       incr delay_count
       set buffer [$block findInst $branch]
       buffer_ahead [list [$buffer findITerm A]] $::env(DELAY_BUFFER) clock_delay_$delay_count \
@@ -509,31 +554,47 @@ for {set round 0} {$round < 8} {incr round} {
 # SRAM clock advance
 # ---------------------------------------------------------------------------
 
-# A macro must be clocked ADVANCE_MIN to ADVANCE_MAX ahead of its unit's
-# flops. Where it is too early, a buffer goes into its branch. Where it is
-# too late, a buffer goes between the gate and the register tree.
-for {set round 0} {$round < 8} {incr round} {
+# Each macro is clocked at least its least advance ahead of its own read
+# data registers, and from ADVANCE_MIN to its most advance ahead of its
+# unit's registers (SRAM_ADVANCE, else ADVANCE_MIN and ADVANCE_MAX). Where it is
+# too late, a buffer goes ahead of its capture branch, or else between the
+# gate and the register tree. Where it is too early, a buffer goes into its
+# own branch.
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set changed 0
   foreach gate $gates {
-    set advances [sram_advance $gate [mean_arrival [gate_sinks $gate]]]
-    if {![llength $advances]} {
-      continue
-    }
-    set branches [sram_buffers $gate]
-    if {[tcl::mathfunc::min {*}$advances] < $::env(ADVANCE_MIN)} {
-      incr delay_count
-      set gate_net [[$gate findITerm GCLK] getNet]
-      buffer_ahead [other_loads $gate_net $branches] $::env(DELAY_BUFFER) clock_delay_$delay_count \
-        [$gate getLocation]
-      set changed 1
-    } elseif {[tcl::mathfunc::max {*}$advances] > $::env(ADVANCE_MAX)} {
-      foreach branch $branches {
+    set unit_mean [mean_arrival [gate_sinks $gate]]
+    set late_tree 0
+    foreach entry $sram_branches {
+      lassign $entry macro pin owner name
+      if {$owner ne $gate} {
+        continue
+      }
+      lassign [advance_bounds $macro] least most
+      set capture [expr {[mean_arrival [dict get $capture_regs $macro]] - [arrival $macro/$pin]}]
+      set advance [expr {$unit_mean - [arrival $macro/$pin]}]
+      if {$capture < $least && [dict exists $capture_branches $macro]} {
         incr delay_count
-        set buffer [$block findInst $branch]
+        set buffer [$block findInst [lindex [dict get $capture_branches $macro] 0]]
         buffer_ahead [list [$buffer findITerm A]] $::env(DELAY_BUFFER) clock_delay_$delay_count \
           [$buffer getLocation]
+        set changed 1
+      } elseif {$capture < $least || $advance < $::env(ADVANCE_MIN)} {
+        set late_tree 1
+      } elseif {$advance > $most} {
+        incr delay_count
+        set buffer [$block findInst ${name}_buffer]
+        buffer_ahead [list [$buffer findITerm A]] $::env(DELAY_BUFFER) clock_delay_$delay_count \
+          [$buffer getLocation]
+        set changed 1
       }
+    }
+    if {$late_tree} {
+      incr delay_count
+      set gate_net [[$gate findITerm GCLK] getNet]
+      buffer_ahead [other_loads $gate_net [sram_buffers $gate]] $::env(DELAY_BUFFER) \
+        clock_delay_$delay_count [$gate getLocation]
       set changed 1
     }
   }
@@ -784,11 +845,15 @@ dict for {name branch} $bank_branches {
 }
 
 puts $file ""
-puts $file [format "%-36s %10s %10s" "SRAM clock" arrival_ns advance_ns]
+puts $file [format "%-44s %10s %10s %10s %10s %10s" "SRAM clock" arrival_ns advance_ns most_ns \
+  capture_ns least_ns]
 foreach entry $sram_branches {
   lassign $entry macro pin gate
-  set mean [mean_arrival [gate_sinks $gate]]
-  puts $file [format "%-36s %10.3f %10.3f" $macro/$pin [arrival $macro/$pin] [expr {$mean - [arrival $macro/$pin]}]]
+  lassign [advance_bounds $macro] least most
+  set arrival [arrival $macro/$pin]
+  puts $file [format "%-44s %10.3f %10.3f %10.3f %10.3f %10.3f" $macro/$pin $arrival \
+    [expr {[mean_arrival [gate_sinks $gate]] - $arrival}] $most \
+    [expr {[mean_arrival [dict get $capture_regs $macro]] - $arrival}] $least]
 }
 
 puts $file ""

@@ -118,8 +118,13 @@ CTS_CLUSTER_SIZE     =  8
 CTS_CLUSTER_DIAMETER =  60
 CTS_BUF_DISTANCE     =  200
 ADVANCE_MIN          =  0.55
-ADVANCE_MAX          =  0.95
+ADVANCE_MAX          =  1.40
+SRAM_ADVANCE         =  u_histogram.u_hist.u_macro 1.20 1.10 \
+                        u_defect.u_dl.u_macro     1.00 1.40 \
+                        u_tonemap.u_tt.u_macro    0.70 1.40
+CAPTURE_BRANCH       =  u_histogram.u_hist.u_macro
 BALANCE_STEP         =  0.12
+BANK_SKEW_WINDOW     =  -0.10 0.02
 SINK_SLEW_MAX        =  0.20
 CLOCK_TRIM_SLEW      =  0.15
 CLOCK_TRIM_LEVELS    =  2

@@ -32,9 +32,12 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 
 # SRAM clock advance on the extracted tree at the slow corner, against
-# the mean of every register below the macro's gate, bank registers too
+# the mean of every register below the macro's gate, bank registers too,
+# and against the mean of the macro's own read data registers. A macro
+# outside its bounds fails the report.
 puts $file ""
-puts $file [format "%-44s %10s %10s %10s %10s" "SRAM clock" arrival_ns flops_ns advance_ns slew_ns]
+puts $file [format "%-44s %10s %10s %10s %10s %10s %10s %10s" "SRAM clock" arrival_ns flops_ns advance_ns \
+  capture_ns least_ns most_ns slew_ns]
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
@@ -42,6 +45,7 @@ foreach inst [$block getInsts] {
     lappend gates [$inst getName]
   }
 }
+set sram_misses {}
 foreach gate [lsort $gates] {
   set net [[[$block findInst $gate] findITerm GCLK] getNet]
   set macros [tree_sinks $net macros]
@@ -50,9 +54,17 @@ foreach gate [lsort $gates] {
   }
   set flops [mean_arrival [tree_sinks $net]]
   foreach pin $macros {
-    set slew [get_property [sta::find_pin $pin] slew_max]
-    puts $file [format "%-44s %10.3f %10.3f %10.3f %10.3f" $pin [arrival $pin] $flops \
-      [expr {$flops - [arrival $pin]}] $slew]
+    set macro   [regsub {/[^/]+$} $pin ""]
+    set arrival [arrival $pin]
+    set advance [expr {$flops - $arrival}]
+    set capture [expr {[mean_arrival [capture_pins $macro]] - $arrival}]
+    set slew    [get_property [sta::find_pin $pin] slew_max]
+    lassign [advance_bounds $macro] least most
+    puts $file [format "%-44s %10.3f %10.3f %10.3f %10.3f %10.2f %10.2f %10.3f" $pin $arrival $flops \
+      $advance $capture $least $most $slew]
+    if {$capture < $least || $advance < $::env(ADVANCE_MIN) || $advance > $most} {
+      lappend sram_misses $pin
+    }
     if {![info exists sram_worst] || $slew > [lindex $sram_worst 1]} {
       set sram_worst [list $pin $slew]
     }
@@ -106,3 +118,7 @@ puts $file ""
 report_figure $file "pins over 0.8 ns or own limit" [sta::max_slew_violation_count]
 close $file
 report_check_types -max_slew -violators > $build/final/slew_margin.txt
+
+if {[llength $sram_misses]} {
+  error "report: SRAM clock advance out of bounds at [join $sram_misses {, }]"
+}

@@ -5,14 +5,19 @@
 package require json
 
 set unit   $::env(EQUIV_UNIT)
+set top    $::env(EQUIV_TOP)
 set work   $::env(EQUIV_WORK)
 set sram   $::env(EQUIV_SRAM)
 set clock  $::env(EQUIV_CLOCK)
+set delay  $::env(EQUIV_DELAY)
 if {$sram ni {cut model}} {
   error "unknown SRAM treatment $sram"
 }
 if {$clock ni {gated enable}} {
   error "unknown clock treatment $clock"
+}
+if {$unit eq $top && ($sram ne "cut" || $clock ne "gated")} {
+  error "the top $top is proved with SRAM cut and clock gated"
 }
 set models [lsort [glob -nocomplain formal/sg13g2_*.sv formal/sram_*.sv formal/RM_IHPSG13_*.sv]]
 if {$clock eq "enable"} {
@@ -132,16 +137,22 @@ foreach side {gold gate} {
   yosys read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories --keep-hierarchy \
     --top $unit {*}$models {*}$files
   yosys hierarchy -check -top $unit
-  if {$side eq "gate"} {
-    set modules {}
-    foreach module [yosys tee -q -s result.string select -list-mod] {
-      lappend modules [regsub {\$.*} $module {}]
-    }
-    set channel [open $work/modules.txt w]
-    puts $channel [join [lsort -unique $modules] "\n"]
-    close $channel
+
+  # The top holds only the wiring between its units, so every instance in
+  # it is cut like a macro
+  set cut t:RM_IHPSG13_*
+  if {$unit eq $top} {
+    yosys blackbox =* %% =$top %d
+    yosys hierarchy -top $top
+    set cut t:*
   }
   yosys proc
+  if {$side eq "gate"} {
+    set unit_outputs {}
+    foreach name [yosys tee -q -s result.string select -list $unit/o:*] {
+      lappend unit_outputs [regsub {^[^/]*/} $name {}]
+    }
+  }
   if {$sram eq "cut"} {
     yosys blackbox RM_IHPSG13_*
   }
@@ -151,7 +162,7 @@ foreach side {gold gate} {
   # A cut macro leaves its pins as ports. Its read data becomes a miter
   # input shared by both sides, and its other pins are compared as outputs.
   if {$sram eq "cut"} {
-    yosys expose -evert $unit/t:RM_IHPSG13_*
+    yosys expose -evert $unit/$cut
   }
 
   if {$clock eq "enable"} {
@@ -252,11 +263,60 @@ dict for {name size} $outputs {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Delayed outputs
+# ---------------------------------------------------------------------------
+
+# A unit that gains cycles of latency is compared with the release's outputs
+# delayed by those cycles of its clock. The setting is a list of
+# PATTERN=CYCLES, in which a later item overrides an earlier one. Patterns
+# match the unit's own outputs, never the pins of a cut macro.
+set delays  {}
+set longest 0
+if {$delay ne "-"} {
+  foreach item [split $delay ,] {
+    if {![regexp {^([^=]+)=([0-9]+)$} $item -> pattern cycles]} {
+      error "delay $item is not PATTERN=CYCLES"
+    }
+    set matched [lsearch -all -inline -glob $unit_outputs $pattern]
+    if {[llength $matched] == 0} {
+      error "delay pattern $pattern matches no output of $unit"
+    }
+    foreach name $matched {
+      dict set delays $name [scan $cycles %d]
+    }
+  }
+}
+dict for {name cycles} $delays {
+  if {$cycles == 0} {
+    dict unset delays $name
+  } elseif {$cycles > $longest} {
+    set longest $cycles
+  }
+}
+if {$longest > 0} {
+  set clock_inputs [lsearch -all -inline -regexp [dict keys $inputs] {^(clk|.*_clk)$}]
+  set reset_inputs [lsearch -all -inline -regexp [dict keys $inputs] {^(rst_n|.*_rst_n)$}]
+  if {[llength $clock_inputs] != 1 || [llength $reset_inputs] != 1} {
+    error "delayed outputs need one clock and one reset input, $unit has\
+      [llength $clock_inputs] and [llength $reset_inputs]"
+  }
+}
+
 # Register bits that start equal: a bit driven by a register on both sides,
-# at a port or exposed wire of the same name and width
+# at a port or exposed wire of the same name and width.
+#
+# Behind a delay a gate register can hold the word that the gold register of
+# the same name held cycles before. A unit with delayed outputs therefore
+# shares no start value, and every register without reset starts at zero on
+# both sides.
 set pairs  {}
 set paired 0
-dict for {name port} $exposed(gold) {
+set named  $exposed(gold)
+if {$longest > 0} {
+  set named {}
+}
+dict for {name port} $named {
   if {[dict get $port direction] ne "output" || ![dict exists $exposed(gate) $name]} {
     continue
   }
@@ -456,17 +516,18 @@ close $channel
 # ---------------------------------------------------------------------------
 
 # Clocks start low and resets start asserted, in the first step only. Scan
-# enables are tied low, because in shift mode the registers take the scan
-# path, which the RTL does not hold.
+# enables of a unit are tied low, because in shift mode the registers take
+# the scan path, which the RTL does not hold. The top holds no register, so
+# its scan enables stay inputs and their wiring is compared too.
 proc drive {name} {
-  global clock
+  global clock unit top
   if {$clock eq "enable" && [regexp {^(clk|.*_clk)$} $name]} {
     return "!first_step"
   }
   if {[regexp {^(clk|.*_clk|rst_n|.*_rst_n)$} $name]} {
     return "[escape $name] & !first_step"
   }
-  if {[regexp {^(scan_en|test_enable)$} $name]} {
+  if {$unit ne $top && [regexp {^(scan_en|test_enable)$} $name]} {
     return "1'b0"
   }
   return [escape $name]
@@ -514,9 +575,51 @@ foreach side {gold gate} {
   lappend lines "  );"
 }
 
+# The delay lines and their count of clock edges since reset. A delayed
+# output is not compared in reset and for its cycles after it, because the
+# reference of those cycles lies before the reset.
+if {$longest > 0} {
+  set count_bits 1
+  while {(1 << $count_bits) <= $longest} {
+    incr count_bits
+  }
+  if {$clock eq "enable"} {
+    lappend lines "  wire delay_clock = [escape step_clock];"
+  } else {
+    lappend lines "  wire delay_clock = [drive [lindex $clock_inputs 0]];"
+  }
+  lappend lines "  wire delay_reset_n = [drive [lindex $reset_inputs 0]];"
+  lappend lines "  reg \[[expr {$count_bits - 1}]:0\] delay_count;"
+  lappend lines "  always @(posedge delay_clock or negedge delay_reset_n) begin"
+  lappend lines "    if (!delay_reset_n)"
+  lappend lines "      delay_count <= 0;"
+  lappend lines "    else if (delay_count != $longest)"
+  lappend lines "      delay_count <= delay_count + 1;"
+  lappend lines "  end"
+  set stages {}
+  dict for {name cycles} $delays {
+    set size [dict get $outputs $name]
+    set previous [escape gold.$name]
+    for {set cycle 1} {$cycle <= $cycles} {incr cycle} {
+      lappend lines "  reg \[[expr {$size - 1}]:0\] [escape delay.$name.$cycle];"
+      lappend stages "    [escape delay.$name.$cycle] <= $previous;"
+      set previous [escape delay.$name.$cycle]
+    }
+  }
+  lappend lines "  always @(posedge delay_clock) begin"
+  lappend lines {*}$stages
+  lappend lines "  end"
+}
+
 set checks {}
 dict for {name size} $outputs {
-  lappend checks "[escape gold.$name] == [escape gate.$name]"
+  if {[dict exists $delays $name]} {
+    set cycles [dict get $delays $name]
+    lappend checks "!(delay_reset_n && delay_count >= $cycles) ||\
+      [escape delay.$name.$cycles] == [escape gate.$name]"
+  } else {
+    lappend checks "[escape gold.$name] == [escape gate.$name]"
+  }
 }
 lappend checks {*}$helpers
 
@@ -546,4 +649,4 @@ close $channel
 
 yosys log "equiv_prep: $unit, [dict size $inputs] inputs, [dict size $outputs] outputs compared,\
   $paired register bits paired, $shared bits of registers without reset start shared,\
-  [llength $helpers] helper assertions"
+  [llength $helpers] helper assertions, [dict size $delays] outputs delayed"

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# equiv_release.sh    Changed units proved against release 1.1
+# equiv_release.sh    Changed units proved against release 1.3
 # ---------------------------------------------------------------------------
 set -uo pipefail
 
-release=ac27f41
+# Release 1.3 is the RTL of release 1.2.2 with the polarity ECO patch
+release=cff71d2
+release_patch=2559bf4:eco/polarity_rtl.patch
 out=${1:?usage: equiv_release.sh OUT [UNIT PATCH], a unit with PATCH applied must fail}
 trial_unit=${2:-}
 trial_patch=${3:-}
@@ -34,8 +36,12 @@ for file in $gold_files; do
   mkdir -p "$gold/$(dirname "$file")"
   git show "$release:$file" > "$gold/$file" || fail "no $file at $release"
 done
+git show "$release_patch" > "$out/release.patch" || fail "no $release_patch"
+patch -d "$gold" -p1 --batch --no-backup-if-mismatch --forward < "$out/release.patch" > "$out/release_patch.log" 2>&1 \
+  || fail "$release_patch does not apply to $release, see $out/release_patch.log"
 
 gate=$PWD
+top=$(jq -r '.top' design.json) || fail "unreadable design.json"
 gate_files=$(jq -r '.files[]' design.json) || fail "unreadable design.json"
 
 # A trial runs on a copy of the work tree with the wrong change applied
@@ -74,16 +80,17 @@ expected=PASS
 status=0
 summary=()
 for line in "${units[@]}"; do
-  read -r unit timeout sram clock <<< "$line"
+  read -r unit timeout sram clock delay <<< "$line"
   timeout=${timeout:-$default_timeout}
   sram=${sram:-cut}
   clock=${clock:-gated}
+  delay=${delay:--}
   work=$out/$unit
   rm -rf "$work"
   mkdir -p "$work"
 
-  EQUIV_UNIT=$unit EQUIV_WORK=$work EQUIV_SRAM=$sram EQUIV_CLOCK=$clock \
-  EQUIV_GOLD=$gold EQUIV_GOLD_FILES="$gold_files" \
+  EQUIV_UNIT=$unit EQUIV_TOP=$top EQUIV_WORK=$work EQUIV_SRAM=$sram EQUIV_CLOCK=$clock \
+  EQUIV_DELAY=$delay EQUIV_GOLD=$gold EQUIV_GOLD_FILES="$gold_files" \
   EQUIV_GATE=$gate EQUIV_GATE_FILES="$gate_files" \
     yosys -q -l "$work/prep.log" -c formal/equiv_prep.tcl > /dev/null 2>&1
   if [ $? -ne 0 ] || [ ! -s "$work/miter.v" ]; then
@@ -100,27 +107,61 @@ for line in "${units[@]}"; do
 done
 
 # ---------------------------------------------------------------------------
-# Coverage of changed files
+# Coverage of changed units
 # ---------------------------------------------------------------------------
 
-# Every RTL file that differs from the release must hold a listed unit or
-# one of its submodules. Modules come one per file, named as the file.
+# A unit is a module that the top instances, with every module below it.
+# It has changed when the file of any of those modules differs from the
+# release, and then it must be listed. The top itself is the unit of its own
+# file only, because its proof cuts every instance.
 if [ -z "$trial_unit" ]; then
-  covered=" "
-  for line in "${units[@]}"; do
-    read -r unit _ <<< "$line"
-    [ -s "$out/$unit/modules.txt" ] && covered+="$(tr '\n' ' ' < "$out/$unit/modules.txt")"
-  done
-  for file in $gate_files; do
-    if [ -f "$gold/$file" ] && cmp -s "$gold/$file" "$file"; then
-      continue
-    fi
-    module=$(basename "$file" .sv)
-    if [[ "$covered" != *" $module "* ]]; then
-      summary+=("$file changed since $release and is in no listed unit")
-      status=1
-    fi
-  done
+  models=$(ls formal/sg13g2_*.sv formal/sram_*.sv formal/RM_IHPSG13_*.sv | tr '\n' ' ')
+  yosys -q -l "$out/hierarchy.log" -p "read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories \
+    --keep-hierarchy --top $top $models $(echo $gate_files); hierarchy -check -top $top; \
+    tee -q -o $out/hierarchy.txt select -list-mod" > /dev/null 2>&1
+  if [ $? -ne 0 ] || ! grep -qx "$top" "$out/hierarchy.txt" 2>/dev/null; then
+    summary+=("no module hierarchy of $top, see $out/hierarchy.log")
+    status=1
+  else
+    # Each module instance as "unit module", from its instance path
+    awk -F '$' -v top="$top" '
+      NF == 2 { type[$2] = $1; path[NR] = $2 }
+      END {
+        for (line in path) {
+          count = split(path[line], parts, ".")
+          prefix = parts[1]
+          for (index_part = 2; index_part <= count; index_part++) {
+            prefix = prefix "." parts[index_part]
+            if (prefix in type) break
+          }
+          print type[prefix], type[path[line]]
+        }
+        print top, top
+      }' "$out/hierarchy.txt" | sort -u > "$out/unit_modules.txt"
+
+    listed=" "
+    for line in "${units[@]}"; do
+      read -r unit _ <<< "$line"
+      listed+="$unit "
+    done
+    for file in $gate_files; do
+      if [ -f "$gold/$file" ] && cmp -s "$gold/$file" "$file"; then
+        continue
+      fi
+      module=$(basename "$file" .sv)
+      owners=$(awk -v module="$module" '$2 == module {print $1}' "$out/unit_modules.txt" | sort -u)
+      if [ -z "$owners" ]; then
+        summary+=("$file changed since release 1.3 and is instanced nowhere below $top")
+        status=1
+      fi
+      for owner in $owners; do
+        if [[ "$listed" != *" $owner "* ]]; then
+          summary+=("$file changed since release 1.3, so unit $owner must be listed")
+          status=1
+        fi
+      done
+    done
+  fi
 fi
 
 # ---------------------------------------------------------------------------

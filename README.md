@@ -7,17 +7,21 @@ filter and a recursive temporal filter against a history frame held in DRAM,
 equalizes the frame through a 1,024-bin plateau-clipped histogram and sends
 one 24-bit RGB pixel per cycle with its 8-bit luma. Tables and settings load
 over an 8-bit register ring on its own 20 MHz clock. The block, `kuban_isp`,
-is implemented on IHP SG13G2 at 100 MHz for AEC-Q100 Grade 1, with ten kit
-SRAMs, full scan, one clock gate per unit and bank and stage clock gates
-below them.
+is implemented on IHP SG13G2 for AEC-Q100 Grade 1, with ten kit SRAMs, full
+scan, one clock gate per unit and bank and stage clock gates below them.
+Releases up to 1.3 run `pix_clk` at 100 MHz. The mainline is release 2.0 in
+preparation, which closes the block at 125 MHz (8.0 ns) for a 120 Hz
+readout and signs the one layout off both as a 125 MHz and as a 100 MHz
+grade, so a 60 Hz camera uses the same GDS. Release 2.0 is not signed off
+yet, and the table below gives the figures of releases 1.3 and 1.2.2.
 
 ![Layout of kuban_isp, release run R6](runs/layout.png)
 
 Release 1.3 is commit 2559bf4, whose message begins with "Release 1.3". It
 adds the display polarity (CTRL.POLARITY, doc/interface.rst) as an
-engineering change on the routed database of release 1.2.2. Make
-rebuilds release 1.2.2 from its frozen files, applies the RTL and test
-patches of `eco/` to a copy, and the ECO stage (`eco/polarity.mk`,
+engineering change on the routed database of release 1.2.2. At that
+commit make rebuilds release 1.2.2 from its frozen files, applies the RTL
+and test patches of `eco/` to a copy, and the ECO stage (`eco/polarity.mk`,
 `flow/polarity_*.tcl`) changes the rebuilt database in place. Release 1.3
 is signed off on its release run R6, a clean checkout of commit b47ed8a
 built into an empty folder. The sign-off command passes both
@@ -25,7 +29,10 @@ configurations whole (**SIGNOFF PASS**, `signoff/kuban_isp.toml` for the
 frozen design and `signoff/kuban_isp_polarity.toml` for the ECO, DRC and
 LVS included), the release bars of both pass (`make release`), and every
 one of the project's own checks passes on both databases, so `make
-signoff` ends without an error. The hand-off views are the ECO's.
+signoff` ends without an error. The hand-off views are the ECO's. The
+mainline holds the polarity in its RTL and no longer the ECO's make
+targets, configuration or scripts, so release 1.3 is built from commit
+2559bf4.
 
 Release 1.2.2 is commit cff71d2 (run R5 on f95c110) and stays buildable
 from it. The earlier releases are 1.2.1 (commit 198028f, run R4 on
@@ -140,34 +147,55 @@ with ABC and z3 (for `make equiv-release`), Python 3, `jq` and the IHP
 SG13G2 kit in `$PDK_ROOT`. Only a whole run of `signoff` that ends in
 **SIGNOFF PASS** signs the block off.
 
+The constraints take the speed grade from `SPEED_GRADE` (125 or 100, a Tcl
+or environment variable read by `constraints/speed_grade.sdc`). The flow
+sets 125, so the layout is closed at 8.0 ns, and two sign-off
+configurations judge that one layout:
+
+| grade | `pix_clk` | configuration | limits |
+|---|---|---|---|
+| 125 MHz | 8.0 ns | `signoff/kuban_isp_125.toml` | `signoff/kuban_isp_125.limits.toml` |
+| 100 MHz | 10.0 ns | `signoff/kuban_isp.toml` | `signoff/kuban_isp.limits.toml` |
+
+Both include `signoff/kuban_isp_block.toml`, which holds what they share and
+no limits.
+
 The test command is `make ci`, which CI calls through `.ci/run` once it has
 found make, git, jq, python3, verilator, iverilog, yosys, openroad, sta,
 klayout and signoff (jq is installed with apt-get when it is missing).
-`make ci` checks that the files of release 1.2.2 that the ECO freezes match
-commit cff71d2 (`make polarity-frozen`), runs the flow from synthesis
-through global placement and chain stitching, checks each mode's
-constraints and the supply connections on the stitched database
-(`flow/check_place.tcl`) and holds it to the floorplan plan
-(`scripts/check_floorplan.tcl`). It then runs
+`make ci` runs the flow from synthesis through global placement and chain
+stitching, checks each mode's constraints and the supply connections on the
+stitched database (`flow/check_place.tcl`) and holds it to the floorplan
+plan (`scripts/check_floorplan.tcl`). It then runs
 `signoff run signoff/kuban_isp.toml --only lock,design,bench,coverage,mutants`
-and `signoff run signoff/kuban_isp.toml --early` on the stitched database.
-Both leave checks out, so a pass there is SIGNOFF PARTIAL, not a sign-off.
+and the early sign-off of both grades on the stitched database
+(`signoff run signoff/kuban_isp_125.toml --early` and the same with
+`signoff/kuban_isp.toml`). These leave checks out, so a pass there is
+SIGNOFF PARTIAL, not a sign-off.
+
+A whole build and sign-off of both grades runs from a clean checkout:
+
+```
+make signoff
+make release
+make views views-check handoff
+```
 
 `make signoff` builds the block from the RTL to GDS, with the `eco` repair
-on extracted wires, fill and extraction at each corner, and runs the
-sign-off command with every check beside the project's own checks, among
-them the equivalence proof against release 1.1 and the failing trials of
-that proof and of the trunk check (`make equiv-release`,
-`make equiv-release-fail`, `make check-trunk-fail`). On that database it
-then runs the display polarity ECO of release 1.3 (`eco/polarity.mk`:
-patched copy, synthesis, ECO stage, GDS, reports), the sign-off command
-with `signoff/kuban_isp_polarity.toml` from the patched copy, and the
-own checks of the ECO (`make polarity-own-checks`, doc/verification.rst
-section 11.4). `make release` runs the release bars of both
-configurations. `make views` writes the hand-off views from the ECO's
-database into `build/kuban_isp/polarity/views/`, with the integration
-table and `MANIFEST.sha256`, `make views-check` times them as a black box
-against the flat ECO, and `make handoff` puts both sign-off reports and
-the own checks' logs beside them. `make views HANDOFF=frozen` writes the
-frozen release's views instead. doc/integration.rst lists the hand-off
-files for chip integration.
+on extracted wires, fill and extraction at each corner, and writes the view
+files. It then runs the sign-off command with both configurations
+(`make signoff-run-125` and `make signoff-run`) beside the project's own
+checks (`make own-checks`), among them idle power at the `pix_clk` of each
+grade, the sequential equivalence proof of the changed units against an
+earlier release (`make equiv-release`, doc/verification.rst section 9) and
+the failing trials of that proof, of the trunk check and of the ecc guards
+(`make equiv-release-fail`, `make check-trunk-fail`,
+`make ecc-guard-fail`).
+`make release` runs the release bars of both grades (`make release-125`
+and `make release-100`). `make views` writes the hand-off views into
+`build/kuban_isp/views/`, with an SDC per mode and grade, Liberty views per
+corner and grade, the integration table and `MANIFEST.sha256`. `make
+views-check` times the views as a black box against the flat block in both
+grades, and `make handoff` puts the sign-off and release reports of both
+grades and the own checks' logs beside them. doc/integration.rst lists the
+hand-off files for chip integration.
