@@ -291,7 +291,7 @@ handoff:
 	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST.sha256
 	@cat $(HANDOFF_REPORTS)/MANIFEST.sha256
 
-own-checks: check-trunk check-slew check-tm2 check-size idle-power scan-shift reset-x \
+own-checks: check-trunk check-slew check-tm2 check-size idle-power ecc-guard-fail scan-shift reset-x \
             check-trunk-fail equiv-release equiv-release-fail
 
 check-trunk:
@@ -327,11 +327,23 @@ check-size:
 	ODB=$(BUILD)/final/$(DESIGN).odb NETLIST=$(BUILD)/synth/$(DESIGN).v \
 	  $(OPENROAD) -log $(BUILD)/checks/size.log scripts/check_size.tcl
 
+# Idle against sustained standard-cell power at the pix_clk of each grade,
+# in the bench and in the constraints
 idle-power:
 	@mkdir -p $(BUILD)/checks
-	ODB=$(BUILD)/final/$(DESIGN).odb SPEF=$(FINAL_SPEF)_slow.spef \
+	ODB=$(BUILD)/final/$(DESIGN).odb SPEF=$(FINAL_SPEF)_slow.spef SDC=constraints/func.sdc \
 	  NETLIST=$(BUILD)/final/$(DESIGN).v WORK=$(BUILD)/checks/idle_power \
 	  $(OPENROAD) -log $(BUILD)/checks/idle_power.log scripts/idle_power.tcl
+
+# The ecc run must fail on a frame too small for its mid-list reads, where
+# only its guards can see that, and pass on its own case
+ECC_GUARD_OUT := $(BUILD)/checks/ecc_guard
+
+.PHONY: ecc-guard-fail
+ecc-guard-fail:
+	@mkdir -p $(BUILD)/checks
+	tests/cases/ecc_guard/run.sh $(ECC_GUARD_OUT) > $(BUILD)/checks/ecc_guard.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/ecc_guard.log; exit $$status
 
 scan-shift:
 	@mkdir -p $(BUILD)/checks

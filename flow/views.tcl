@@ -7,20 +7,22 @@
 source flow/views_probe.tcl
 
 set corner $::env(VIEW_CORNER)
+set grade  $::env(VIEW_GRADE)
 set ::SIGNOFF_ROLE $corner
+set view   ${top}_${corner}_$grade
 
 read_kit_libraries $corner
 read_db $build/final/$top.odb
 read_spef $build/final/${top}_$corner.spef
-read_probe_constraints $views/${top}_func.sdc $build/views_log/slews_$corner.txt
+read_probe_constraints $views/${top}_func_$grade.sdc $build/views_log/slews_func_${corner}_$grade.txt
 
 # ---------------------------------------------------------------------------
 # Model
 # ---------------------------------------------------------------------------
 
 file mkdir $build/views_log
-set raw $build/views_log/${top}_${corner}_raw.lib
-write_timing_model -library_name ${top}_$corner $raw
+set raw $build/views_log/${view}_raw.lib
+write_timing_model -library_name $view $raw
 
 # write_timing_model sets the derates aside, so its arcs are nominal. The
 # same figures are timed again with the OCV and aging derates in force and
@@ -31,10 +33,10 @@ set insertion {}
 foreach clock {pix_clk ring_clk} {
   dict set insertion $clock [clock_insertion $clock]
 }
-write_figures $derated $build/views_log/${top}_${corner}_figures.txt
+write_figures $derated $build/views_log/${view}_figures.txt
 
 # First stage behind each pin as the view times it, for the black-box check
-write_stages [stage_arrivals] $build/views_log/${top}_${corner}_stages.txt
+write_stages [stage_arrivals] $build/views_log/${view}_stages.txt
 
 # ---------------------------------------------------------------------------
 # Liberty rewrite
@@ -173,18 +175,18 @@ set uses {
   early "Clock-to-output arcs hold the early arrival, for hold (read_liberty -min)."
 }
 foreach {side suffix} {late "" early _min} {
-  set name ${top}_$corner$suffix.lib
+  set name $view$suffix.lib
   set header [list \
     "/*" \
     "  $name" \
-    "  Timing view of $top, $corner corner ([dict get $conditions $corner]), function mode." \
+    "  Timing view of $top, $corner corner ([dict get $conditions $corner]), function mode, $grade MHz grade." \
     "  Written by flow/views.tcl with write_timing_model from $top.odb (sha256 [checksum $build/final/$top.odb])" \
-    "  and ${top}_$corner.spef (sha256 [checksum $build/final/${top}_$corner.spef]), constraints ${top}_func.sdc." \
+    "  and ${top}_$corner.spef (sha256 [checksum $build/final/${top}_$corner.spef]), constraints ${top}_func_$grade.sdc." \
     "  Derates in the arcs: [dict get $derates $corner]." \
     "  The top must not derate this cell again (set_timing_derate 1.0 on its instance)." \
     "  [dict get $uses $side]" \
     "  Input transitions as the constraints' sg13g2_buf_4 drivers give them: [transitions]." \
     "*/"]
-  rewrite $raw $views/$name $side ${top}_$corner$suffix $header
+  rewrite $raw $views/$name $side $view$suffix $header
   puts "views: wrote $views/$name"
 }

@@ -7,21 +7,24 @@ source flow/views_probe.tcl
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
 set side   $::env(VIEW_SIDE)
+set grade  $::env(VIEW_GRADE)
 set ::SIGNOFF_ROLE $corner
 set work   $build/views_log
-set flat_figures $work/flat_${mode}_$corner.txt
+set run    ${mode}_${corner}_$grade
+set flat_figures $work/flat_$run.txt
 file mkdir $work
 
 # Liberty views under test, by default the hand-off pair of the corner
-set late_lib  $views/${top}_$corner.lib
-set early_lib $views/${top}_${corner}_min.lib
+set late_lib  $views/${top}_${corner}_$grade.lib
+set early_lib $views/${top}_${corner}_${grade}_min.lib
 if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB) ne ""} {
   lassign $::env(VIEW_LIB) late_lib early_lib
 }
 
-set inputs [list $views/${top}_$mode.sdc]
+set sdc $views/${top}_${mode}_$grade.sdc
+set inputs [list $sdc]
 if {$side ne "flat"} {
-  lappend inputs $views/$top.lef $late_lib $early_lib $work/${top}_${corner}_stages.txt
+  lappend inputs $views/$top.lef $late_lib $early_lib $work/${top}_${corner}_${grade}_stages.txt
 }
 foreach path $inputs {
   if {![file isfile $path]} {
@@ -39,15 +42,15 @@ if {$side eq "flat"} {
   read_kit_libraries $corner
   read_db $build/final/$top.odb
   read_spef $build/final/${top}_$corner.spef
-  read_probe_constraints $views/${top}_$mode.sdc
+  read_probe_constraints $sdc
   write_figures [port_figures] $flat_figures
-  write_stages [stage_arrivals] $work/stages_${mode}_$corner.txt
-  write_port_slews $work/slews_$corner.txt
+  write_stages [stage_arrivals] $work/stages_$run.txt
+  write_port_slews $work/slews_$run.txt
 
   # Insertion delay for balancing at the top, with the mean arrival that
   # the port budgets count from
   source /opt/signoff/sdc.tcl
-  set file [open $work/insertion_${mode}_$corner.txt w]
+  set file [open $work/insertion_$run.txt w]
   foreach clock {pix_clk ring_clk} {
     dict for {edge times} [clock_insertion $clock] {
       puts $file [format "%-9s %-5s early %7.3f late %7.3f mean %7.3f ns" $clock $edge {*}$times \
@@ -103,7 +106,7 @@ close $file
 
 read_verilog $wrapper
 link_design ${top}_top
-read_probe_constraints $views/${top}_$mode.sdc
+read_probe_constraints $sdc
 foreach skipped $::probe_skipped {
   puts "views_check: left out at the top: $skipped ..."
 }
@@ -132,7 +135,7 @@ foreach port [lmap object [all_inputs] {get_full_name $object}] {
 # Comparison
 # ---------------------------------------------------------------------------
 
-foreach path [list $flat_figures $work/stages_${mode}_$corner.txt] {
+foreach path [list $flat_figures $work/stages_$run.txt] {
   if {![file isfile $path]} {
     puts "views_check: $path is missing"
     puts "VIEWS CHECK FAIL"
@@ -140,8 +143,8 @@ foreach path [list $flat_figures $work/stages_${mode}_$corner.txt] {
   }
 }
 set flat [read_figures $flat_figures]
-set flat_stages [read_stages $work/stages_${mode}_$corner.txt]
-set view_stages [read_stages $work/${top}_${corner}_stages.txt]
+set flat_stages [read_stages $work/stages_$run.txt]
+set view_stages [read_stages $work/${top}_${corner}_${grade}_stages.txt]
 
 # How much later the first stage behind a pin switches in the black box
 # than in the flat block: the top's driving cell into the lumped pin
@@ -225,7 +228,7 @@ set failures 0
 set explained 0
 set rows 0
 puts ""
-puts "Port timing, $mode mode, $corner corner: black box ([file tail $late_lib], [file tail $early_lib]) against the flat block"
+puts "Port timing, $mode mode, $corner corner, $grade MHz grade: black box ([file tail $late_lib], [file tail $early_lib]) against the flat block"
 puts [format "%-16s %-6s %-5s %-9s %10s %10s %8s  %s" port kind edge clock "black box" flat "diff %" ""]
 foreach port [lsort -dictionary -unique [concat [dict keys $flat] [dict keys $black_box]]] {
   foreach kind {setup hold late early} {

@@ -4,8 +4,12 @@
 
 source flow/views_probe.tcl
 
-set mode $::env(VIEW_MODE)
+set mode  $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set source_sdc constraints/$mode.sdc
+
+# The Tcl global comes before the flow's SPEED_GRADE in the environment
+set ::SPEED_GRADE $grade
 
 # ---------------------------------------------------------------------------
 # Reference register of one corner
@@ -31,6 +35,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_sdc $source_sdc
 
   set file [open $::env(VIEW_REFERENCE) w]
+  puts $file [list grade $grade]
   foreach clock {pix_clk ring_clk} {
     set words [at_mean_arrival $clock]
     set at [lsearch -exact $words -reference_pin]
@@ -42,7 +47,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set arrival [sta::time_sta_ui [lindex [dict get $rising $clock] 1]]
     set mean [mean_clock_arrival $clock]
     puts $file [list $clock [get_full_name $pin] [format %.4f $arrival] [format %.4f $mean]]
-    puts [format "%-9s %-5s reference %s at %.4f ns, mean %.4f ns" $clock $corner [get_full_name $pin] $arrival $mean]
+    puts [format "%-9s %-5s %s MHz reference %s at %.4f ns, mean %.4f ns" $clock $corner $grade \
+      [get_full_name $pin] $arrival $mean]
   }
   close $file
   exit
@@ -54,13 +60,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 set references {}
 foreach corner {slow typ fast} {
-  set path $::env(VIEW_LOG)/reference_${mode}_$corner.txt
+  set path $::env(VIEW_LOG)/reference_${mode}_${corner}_$grade.txt
   set file [open $path]
+  set written_grade ""
   foreach line [split [string trim [read $file]] \n] {
+    if {[lindex $line 0] eq "grade"} {
+      set written_grade [lindex $line 1]
+      continue
+    }
     lassign $line clock pin arrival mean
     dict set references $clock $corner $pin
   }
   close $file
+  if {$written_grade ne $grade} {
+    error "views_sdc: $path is of grade '$written_grade', not $grade"
+  }
   foreach clock {pix_clk ring_clk} {
     if {![dict exists $references $clock $corner]} {
       error "views_sdc: $path names no reference register for $clock"
@@ -72,15 +86,39 @@ foreach corner {slow typ fast} {
 # Flattened copy
 # ---------------------------------------------------------------------------
 
-proc flatten {path references} {
+# The figures that speed_grade.sdc sets for this grade, as plain settings
+proc grade_settings {path grade} {
+  set child [interp create -safe]
+  $child eval [list set ::SPEED_GRADE $grade]
+  set before [$child eval {info vars ::*}]
+  set file [open $path]
+  $child eval [read $file]
+  close $file
+  set lines [list "# Speed grade $grade MHz"]
+  foreach name [lsort [$child eval {info vars ::*}]] {
+    if {$name in $before} {
+      continue
+    }
+    set value [$child eval [list set $name]]
+    lappend lines [format "set %-15s %s" [string trimleft $name :] $value]
+  }
+  interp delete $child
+  return $lines
+}
+
+proc flatten {path references grade} {
   set lines {}
   set file [open $path]
   foreach line [split [string trimright [read $file]] \n] {
     if {[regexp {^set sdc_dir } $line]} {
       continue
     }
+    if {[regexp {^source \$sdc_dir/speed_grade\.sdc$} $line]} {
+      lappend lines {*}[grade_settings [file join [file dirname $path] speed_grade.sdc] $grade]
+      continue
+    }
     if {[regexp {^source \$sdc_dir/(\S+)$} $line -> name]} {
-      lappend lines {*}[flatten [file join [file dirname $path] $name] $references]
+      lappend lines {*}[flatten [file join [file dirname $path] $name] $references $grade]
       continue
     }
     if {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
@@ -105,22 +143,23 @@ proc flatten {path references} {
 }
 
 set titles {func "Function mode" shift "Scan shift mode"}
-set name ${top}_$mode.sdc
+set name ${top}_${mode}_$grade.sdc
 set rule [string repeat - 75]
 set file [open $views/$name w]
 puts $file "# $rule"
-puts $file [format "# %-18s %s constraints of the routed block" $name [dict get $titles $mode]]
+puts $file [format "# %-24s %s constraints, %s MHz grade" $name [dict get $titles $mode] $grade]
 puts $file "# $rule"
 puts $file ""
 puts $file "# Written by flow/views_sdc.tcl from $source_sdc and the files that it"
-puts $file "# sources, with their comments. The port budgets count from the clock"
-puts $file "# arrival at a register of this layout, the one that the sign-off helper"
-puts $file "# picks as nearest the mean with each corner alone, so the file needs no"
-puts $file "# helper. The slow corner with its aging derate is timed unless"
-puts $file "# SIGNOFF_ROLE (Tcl global or environment) is set to typ or fast."
+puts $file "# sources, with their comments. The figures that speed_grade.sdc sets"
+puts $file "# for the $grade MHz grade stand in place of that file. The port budgets"
+puts $file "# count from the clock arrival at a register of this layout, the one that"
+puts $file "# the sign-off helper picks as nearest the mean with each corner alone, so"
+puts $file "# the file needs no helper. The slow corner with its aging derate is timed"
+puts $file "# unless SIGNOFF_ROLE (Tcl global or environment) is set to typ or fast."
 puts $file ""
 puts $file "set ::clock_tree_built 1"
 puts $file ""
-puts $file [join [flatten $source_sdc $references] \n]
+puts $file [join [flatten $source_sdc $references $grade] \n]
 close $file
 puts "views_sdc: wrote $views/$name"

@@ -21,13 +21,15 @@ proc need {path} {
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   set mode   $::env(VIEW_MODE)
+  set grade  $::env(VIEW_GRADE)
+  set run    ${mode}_${corner}_$grade
   set ::SIGNOFF_ROLE $corner
 
   set stdcell_libs  [dict create slow $::env(SLOW_LIB) typ $::env(TYP_LIB) fast $::env(FAST_LIB)]
   set sram_corners  [dict create slow $::env(SRAM_CORNER) typ $::env(SRAM_TYP_CORNER) fast $::env(SRAM_FAST_CORNER)]
   set odb  $build/final/$top.odb
   set spef $build/final/${top}_$corner.spef
-  set sdc  $views/${top}_$mode.sdc
+  set sdc  $views/${top}_${mode}_$grade.sdc
   foreach path [list $odb $spef $sdc] {
     need $path
   }
@@ -41,7 +43,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_sdc $sdc
   source /opt/signoff/sdc.tcl
 
-  set file [open $build/views_log/latency_${mode}_$corner.txt w]
+  set file [open $build/views_log/latency_$run.txt w]
   foreach clock {pix_clk ring_clk} {
     set insertion [clock_insertion $clock]
     puts $file [format "clock %-9s %7.4f %7.4f %7.4f %7.4f %7.4f" $clock \
@@ -50,7 +52,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   # Port budgets as the hand-off constraints set them, read back from the
   # timer so that every bit carries its own value
-  set written $build/views_log/latency_${mode}_$corner.sdc
+  set written $build/views_log/latency_$run.sdc
   write_sdc -no_timestamp $written
   set in [open $written]
   foreach line [split [read $in] \n] {
@@ -67,7 +69,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   close $in
   close $file
-  puts "views_table: wrote $build/views_log/latency_${mode}_$corner.txt"
+  puts "views_table: wrote $build/views_log/latency_$run.txt"
   exit 0
 }
 
@@ -78,52 +80,67 @@ if {[info exists ::env(VIEW_CORNER)]} {
 set table_corners {slow typ fast}
 set view_corners  {slow fast}
 set modes         {func shift}
-set report_path   $::env(VIEW_SIGNOFF)/report.json
+set grades        {125 100}
 set output        $views/${top}_integration.rst
 
-need $report_path
+# Sign-off configuration and report of each grade
+set configurations [dict create 125 ${top}_125 100 $top]
+set report_paths   [dict create 125 $::env(VIEW_SIGNOFF_125)/report.json 100 $::env(VIEW_SIGNOFF_100)/report.json]
+
 need $build/final/$top.odb
-foreach mode $modes {
-  foreach corner $table_corners {
-    need $build/views_log/latency_${mode}_$corner.txt
+foreach grade $grades {
+  need [dict get $report_paths $grade]
+  foreach mode $modes {
+    foreach corner $table_corners {
+      need $build/views_log/latency_${mode}_${corner}_$grade.txt
+    }
+  }
+  foreach corner $view_corners {
+    need $views/${top}_${corner}_$grade.lib
+    need $build/views_log/${top}_${corner}_${grade}_figures.txt
   }
 }
-foreach corner $view_corners {
-  need $views/${top}_$corner.lib
-  need $build/views_log/${top}_${corner}_figures.txt
-}
 
-set report [json::json2dict [read [open $report_path]]]
-set figures [dict get $report figures]
-
-# The sign-off report must be of this database
+# Each report must be of its grade's configuration and of this database
 set odb_sha [lindex [exec sha256sum $build/final/$top.odb] 0]
-set report_sha ""
-dict for {path sha} [dict get $report inputs] {
-  if {[string match */final/$top.odb $path]} {
-    set report_sha $sha
+set reports {}
+foreach grade $grades {
+  set path [dict get $report_paths $grade]
+  set report [json::json2dict [read [open $path]]]
+  if {[dict get $report name] ne [dict get $configurations $grade]} {
+    puts "views_table: $path is a report of [dict get $report name], not [dict get $configurations $grade]"
+    puts "VIEWS TABLE FAIL"
+    exit 1
   }
-}
-if {$report_sha ne $odb_sha} {
-  puts "views_table: $report_path is of a database with sha256 '$report_sha', not $build/final/$top.odb ($odb_sha)"
-  puts "VIEWS TABLE FAIL"
-  exit 1
+  set report_sha ""
+  dict for {input sha} [dict get $report inputs] {
+    if {[string match */final/$top.odb $input]} {
+      set report_sha $sha
+    }
+  }
+  if {$report_sha ne $odb_sha} {
+    puts "views_table: $path is of a database with sha256 '$report_sha', not $build/final/$top.odb ($odb_sha)"
+    puts "VIEWS TABLE FAIL"
+    exit 1
+  }
+  dict set reports $grade $report
 }
 
-proc figure {name} {
-  if {![dict exists $::figures $name]} {
-    error "views_table: the sign-off report has no figure $name"
+proc figure {grade name} {
+  set figures [dict get $::reports $grade figures]
+  if {![dict exists $figures $name]} {
+    error "views_table: the $grade MHz sign-off report has no figure $name"
   }
-  return [dict get $::figures $name]
+  return [dict get $figures $name]
 }
 
-proc item {check name} {
-  foreach entry [dict get $::report checks $check items] {
+proc item {grade check name} {
+  foreach entry [dict get $::reports $grade checks $check items] {
     if {[dict get $entry name] eq $name} {
       return [dict get $entry text]
     }
   }
-  error "views_table: the sign-off report has no item $check $name"
+  error "views_table: the $grade MHz sign-off report has no item $check $name"
 }
 
 set commit [exec git rev-parse --short HEAD]
@@ -184,35 +201,56 @@ proc say {args} {
 # Header
 # ---------------------------------------------------------------------------
 
+set verdicts [join [lmap grade $grades {string cat "$grade MHz " [dict get $reports $grade verdict]}] ", "]
 say ".. Generated by flow/views_table.tcl (make views), do not edit. Final database"
 say ".. $top.odb sha256 [string range $odb_sha 0 15], checkout $commit,"
-say ".. sign-off verdict [dict get $report verdict]."
+say ".. sign-off verdicts $verdicts."
 say ""
 
 # ---------------------------------------------------------------------------
 # Clock insertion delay
 # ---------------------------------------------------------------------------
 
-set rows [list {clock mode corner "rise earliest" "rise latest" "fall earliest" "fall latest" mean "sign-off mean"}]
+proc read_insertion {mode corner grade clock} {
+  set path $::build/views_log/latency_${mode}_${corner}_$grade.txt
+  set file [open $path]
+  set found {}
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "clock" && [lindex $line 1] eq $clock} {
+      set found [lrange $line 2 6]
+    }
+  }
+  close $file
+  if {[llength $found] != 5} {
+    error "views_table: $path has no line for $clock"
+  }
+  return $found
+}
+
+# The grades differ in period and budgets alone, so their sessions must
+# give the same insertion delay to the picosecond.
+set titles [list clock mode corner "rise earliest" "rise latest" "fall earliest" "fall latest" mean]
+foreach grade $grades {
+  lappend titles "sign-off mean $grade MHz"
+}
+set rows [list $titles]
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 foreach clock {pix_clk ring_clk} {
   foreach mode $modes {
     foreach corner $table_corners {
-      set found 0
-      set file [open $build/views_log/latency_${mode}_$corner.txt]
-      foreach line [split [read $file] \n] {
-        if {[lindex $line 0] eq "clock" && [lindex $line 1] eq $clock} {
-          lassign $line - - rise_early rise_late fall_early fall_late mean
-          set found 1
+      set insertion [read_insertion $mode $corner [lindex $grades 0] $clock]
+      foreach grade [lrange $grades 1 end] {
+        foreach value $insertion other [read_insertion $mode $corner $grade $clock] {
+          if {abs($value - $other) > 0.0005} {
+            error "views_table: $clock insertion in $mode mode at $corner differs between the grades ($insertion, $other)"
+          }
         }
       }
-      close $file
-      if {!$found} {
-        error "views_table: latency_${mode}_$corner.txt has no line for $clock"
+      set row [list "``$clock``" $mode $corner {*}[lmap value $insertion {ns $value}]]
+      foreach grade $grades {
+        lappend row [ns [figure $grade clock_arrival_${clock}_${mode}_[dict get $corner_names $corner]_ns]]
       }
-      set signoff_mean [figure clock_arrival_${clock}_${mode}_[dict get $corner_names $corner]_ns]
-      lappend rows [list "``$clock``" $mode $corner [ns $rise_early] [ns $rise_late] \
-        [ns $fall_early] [ns $fall_late] [ns $mean] [ns $signoff_mean]]
+      lappend rows $row
     }
   }
 }
@@ -222,40 +260,48 @@ say {*}[rst_table "Clock insertion delay (ns)" $rows]
 # Power and static drop by rail
 # ---------------------------------------------------------------------------
 
-set total [figure power_mw]
-if {![regexp {run \+test=(\w+), mode (\w+), corner (\w+)} [item power total] -> power_run power_mode power_corner] ||
-    ![regexp {_(\d+)p(\d+)V_} $power_corner -> volts_int volts_frac]} {
-  error "views_table: no corner in the sign-off power line '[item power total]'"
-}
-set volts "$volts_int.$volts_frac"
-set rows [list {rail supply power current "static drop" "drop %" limit "worst point"}]
-foreach rail {VDD VSS} {
-  set line [item ir drop/$rail]
-  if {![regexp {^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)} $line -> percent limit millivolts point]} {
-    error "views_table: unreadable sign-off drop line '$line'"
+set rows [list {grade rail supply power current "static drop" "drop %" limit "worst point"}]
+set power_runs {}
+foreach grade $grades {
+  set total [figure $grade power_mw]
+  if {![regexp {on the run (.+), mode (\w+), corner (\w+)$} [item $grade power total] -> power_run power_mode power_corner] ||
+      ![regexp {_(\d+)p(\d+)V_} $power_corner -> volts_int volts_frac]} {
+    error "views_table: no corner in the $grade MHz sign-off power line '[item $grade power total]'"
   }
-  set supply [expr {$rail eq "VDD" ? "$volts V" : "0 V"}]
-  lappend rows [list $rail $supply [format "%.2f mW" $total] [format "%.2f mA" [expr {$total / $volts}]] \
-    [format "%.3f mV" $millivolts] [format %.4f%% $percent] "$limit%" "``$point``"]
+  dict set power_runs $grade [list $power_run $power_mode $power_corner]
+  set volts "$volts_int.$volts_frac"
+  foreach rail {VDD VSS} {
+    set line [item $grade ir drop/$rail]
+    if {![regexp {^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)} $line -> percent limit millivolts point]} {
+      error "views_table: unreadable $grade MHz sign-off drop line '$line'"
+    }
+    set supply [expr {$rail eq "VDD" ? "$volts V" : "0 V"}]
+    lappend rows [list "$grade MHz" $rail $supply [format "%.2f mW" $total] [format "%.2f mA" [expr {$total / $volts}]] \
+      [format "%.3f mV" $millivolts] [format %.4f%% $percent] "$limit%" "``$point``"]
+  }
 }
-say {*}[rst_table "Power and static drop by rail, corner $power_corner" $rows]
+say {*}[rst_table "Power and static drop by rail and grade, workload run, slow corner" $rows]
 
-set macro [figure macro_power_mw]
-set rows [list {group mW}]
-foreach {name value} [list \
-    "standard cells" [expr {$total - $macro}] \
-    "of them clock network" [figure clock_power_mw] \
-    "of them registers" [figure sequential_power_mw] \
-    "of them combinational" [figure combinational_power_mw] \
-    SRAMs $macro \
-    internal [figure internal_power_mw] \
-    switching [figure switching_power_mw] \
-    leakage [figure leakage_power_mw] \
-    total $total] {
-  lappend rows [list $name [format %.2f $value]]
+foreach grade $grades {
+  lassign [dict get $power_runs $grade] power_run power_mode power_corner
+  set total [figure $grade power_mw]
+  set macro [figure $grade macro_power_mw]
+  set rows [list {group mW}]
+  foreach {name value} [list \
+      "standard cells" [expr {$total - $macro}] \
+      "of them clock network" [figure $grade clock_power_mw] \
+      "of them registers" [figure $grade sequential_power_mw] \
+      "of them combinational" [figure $grade combinational_power_mw] \
+      SRAMs $macro \
+      internal [figure $grade internal_power_mw] \
+      switching [figure $grade switching_power_mw] \
+      leakage [figure $grade leakage_power_mw] \
+      total $total] {
+    lappend rows [list $name [format %.2f $value]]
+  }
+  set window "[format %.0f [figure $grade bench_workload_start_ns]] to [format %.0f [figure $grade bench_workload_end_ns]] ns"
+  say {*}[rst_table "Power by group, $grade MHz grade, run $power_run from $window, mode $power_mode, corner $power_corner (mW)" $rows]
 }
-set window "[format %.0f [figure bench_workload_start_ns]] to [format %.0f [figure bench_workload_end_ns]] ns"
-say {*}[rst_table "Power by group, $power_run run from $window, mode $power_mode, corner $power_corner (mW)" $rows]
 
 # ---------------------------------------------------------------------------
 # Port timing of the views
@@ -299,54 +345,58 @@ proc group_of {port} {
 # latest output, the smallest earliest output
 set worst {}
 set clocks {}
-foreach corner $view_corners {
-  dict for {port kinds} [read_figures $build/views_log/${top}_${corner}_figures.txt] {
-    set label [group_of $port]
-    dict for {kind edges} $kinds {
-      dict for {edge entry} $edges {
-        lassign $entry clock value
-        # Reset assertion has no arc in the view
-        if {$clock eq "-"} {
-          continue
-        }
-        dict lappend clocks $label $clock
-        set key [list $label $kind $corner]
-        if {![dict exists $worst $key]} {
-          dict set worst $key $value
-        } elseif {$kind eq "early"} {
-          dict set worst $key [expr {min([dict get $worst $key], $value)}]
-        } else {
-          dict set worst $key [expr {max([dict get $worst $key], $value)}]
+foreach grade $grades {
+  foreach corner $view_corners {
+    dict for {port kinds} [read_figures $build/views_log/${top}_${corner}_${grade}_figures.txt] {
+      set label [group_of $port]
+      dict for {kind edges} $kinds {
+        dict for {edge entry} $edges {
+          lassign $entry clock value
+          # Reset assertion has no arc in the view
+          if {$clock eq "-"} {
+            continue
+          }
+          dict lappend clocks $label $clock
+          set key [list $label $kind $corner $grade]
+          if {![dict exists $worst $key]} {
+            dict set worst $key $value
+          } elseif {$kind eq "early"} {
+            dict set worst $key [expr {min([dict get $worst $key], $value)}]
+          } else {
+            dict set worst $key [expr {max([dict get $worst $key], $value)}]
+          }
         }
       }
     }
   }
 }
 
-proc worst_of {label kind corner} {
-  set key [list $label $kind $corner]
+proc worst_of {label kind corner grade} {
+  set key [list $label $kind $corner $grade]
   return [expr {[dict exists $::worst $key] ? [dict get $::worst $key] : ""}]
 }
 
-# Budgets by group and mode, from the slow session of each mode
+# Budgets by group, mode and grade, from the slow session of each
 set budgets {}
-foreach mode $modes {
-  set file [open $build/views_log/latency_${mode}_slow.txt]
-  foreach line [split [read $file] \n] {
-    if {[lindex $line 0] ne "budget"} {
-      continue
+foreach grade $grades {
+  foreach mode $modes {
+    set file [open $build/views_log/latency_${mode}_slow_$grade.txt]
+    foreach line [split [read $file] \n] {
+      if {[lindex $line 0] ne "budget"} {
+        continue
+      }
+      lassign $line - direction side clock port value
+      if {$side eq "min"} {
+        continue
+      }
+      dict lappend budgets [list [group_of $port] $mode $grade] $value
     }
-    lassign $line - direction side clock port value
-    if {$side eq "min"} {
-      continue
-    }
-    dict lappend budgets [list [group_of $port] $mode] $value
+    close $file
   }
-  close $file
 }
 
-proc budget_of {label mode} {
-  set key [list $label $mode]
+proc budget_of {label mode grade} {
+  set key [list $label $mode $grade]
   if {![dict exists $::budgets $key]} {
     return "-"
   }
@@ -364,24 +414,26 @@ proc clock_of {label} {
   return [join [lsort -unique [dict get $::clocks $label]] ", "]
 }
 
-set inputs  [list {ports clock "budget func" "budget shift" "setup slow" "hold slow" "setup fast" "hold fast"}]
-set outputs [list {ports clock "budget func" "budget shift" "latest slow" "earliest slow" "latest fast" "earliest fast"}]
-foreach {direction label patterns} $groups {
-  set row [list "``$label``" [clock_of $label] [budget_of $label func] [budget_of $label shift]]
-  if {$direction eq "in"} {
-    foreach corner $view_corners {
-      lappend row [ns [worst_of $label setup $corner]] [ns [worst_of $label hold $corner]]
+foreach grade $grades {
+  set inputs  [list {ports clock "budget func" "budget shift" "setup slow" "hold slow" "setup fast" "hold fast"}]
+  set outputs [list {ports clock "budget func" "budget shift" "latest slow" "earliest slow" "latest fast" "earliest fast"}]
+  foreach {direction label patterns} $groups {
+    set row [list "``$label``" [clock_of $label] [budget_of $label func $grade] [budget_of $label shift $grade]]
+    if {$direction eq "in"} {
+      foreach corner $view_corners {
+        lappend row [ns [worst_of $label setup $corner $grade]] [ns [worst_of $label hold $corner $grade]]
+      }
+      lappend inputs $row
+    } else {
+      foreach corner $view_corners {
+        lappend row [ns [worst_of $label late $corner $grade]] [ns [worst_of $label early $corner $grade]]
+      }
+      lappend outputs $row
     }
-    lappend inputs $row
-  } else {
-    foreach corner $view_corners {
-      lappend row [ns [worst_of $label late $corner]] [ns [worst_of $label early $corner]]
-    }
-    lappend outputs $row
   }
+  say {*}[rst_table "Input timing of the views, $grade MHz grade, function mode (ns)" $inputs]
+  say {*}[rst_table "Clock-to-output of the views, $grade MHz grade, function mode (ns)" $outputs]
 }
-say {*}[rst_table "Input timing of the views, function mode (ns)" $inputs]
-say {*}[rst_table "Clock-to-output of the views, function mode (ns)" $outputs]
 
 # ---------------------------------------------------------------------------
 # Output

@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# run.sh    ecc run of the testbench on its case and a wrong one
+# run.sh    ecc run of the testbench on its case and wrong ones
 # ---------------------------------------------------------------------------
 
 set -u
 
 work=${1:-build/kuban_isp/checks/ecc_guard}
-here=$(cd "$(dirname "$0")" && pwd)
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -31,40 +30,68 @@ models=(
   "$srams/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-stamp=$(cat "${rtl[@]}" "${models[@]}" tb/*.sv tb/*.svh | sha256sum | cut -d' ' -f1)
+options=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps
+         --output-split 20000 --output-split-cfuncs 1000 -j 2)
+
+stamp=$( { echo "${options[*]}"; cat "${rtl[@]}" "${models[@]}" tb/*.sv tb/*.svh; } | sha256sum | cut -d' ' -f1)
 if [ ! -x "$work/obj/kuban_isp_tb" ] || [ "$(cat "$work/model.sha" 2>/dev/null)" != "$stamp" ]; then
   rm -f "$work/model.sha"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 2 \
-    --top-module kuban_isp_tb --Mdir "$work/obj" -o kuban_isp_tb \
+  verilator "${options[@]}" --top-module kuban_isp_tb --Mdir "$work/obj" -o kuban_isp_tb \
     "${models[@]}" "${rtl[@]}" tb/kuban_isp_tb.sv > "$work/build.log" 2>&1 ||
     fail "the testbench did not build, see $work/build.log"
   echo "$stamp" > "$work/model.sha"
 fi
 
 # ---------------------------------------------------------------------------
-# Wrong case
-# ---------------------------------------------------------------------------
-
-# The ecc run is given the smallest frame (size_min, 16 x 8) with an empty
-# list in place of its own case. Its DL_COUNT reads all expect 0, so they
-# pass at whatever time they are answered, and a ring access takes longer
-# than the rows between the middle and the last of a frame this small.
-# Only the guards of the run can stop it.
-cases=$work/cases
-rm -rf "$cases"
-mkdir -p "$cases"
-cp -r tests/cases/size_min "$cases/ecc" || fail "tests/cases/size_min could not be copied"
-
-# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
+# run NAME CASE_ROOT: the ecc run on the case ecc under CASE_ROOT
 run() {
-  local name=$1
-  shift
-  timeout 600 "$work/obj/kuban_isp_tb" +test=ecc "$@" > "$work/$name.log" 2>&1
-  echo "$name: exit $?, $(grep -c 'BENCH FAIL\|^ERROR\|error' "$work/$name.log") error lines, last line '$(tail -n 1 "$work/$name.log")'"
+  timeout 600 "$work/obj/kuban_isp_tb" +test=ecc "+cases=$2" > "$work/$1.log" 2>&1
+  echo "$?" > "$work/$1.status"
 }
 
-run proper
-run wrong "+cases=$cases"
+# The ecc run on its own case must pass
+run proper tests/cases
+status=$(cat "$work/proper.status")
+grep -q '^BENCH PASS' "$work/proper.log" && [ "$status" -eq 0 ] ||
+  fail "the ecc run on tests/cases/ecc did not pass (exit $status), see $work/proper.log"
+echo "proper:  $(grep '^checks ' "$work/proper.log"), BENCH PASS"
+
+# Wrong cases are locked cases of the bench put in place of the ecc case.
+# size_min has 16 x 8 frames, too short for a DL_COUNT read and the CTRL
+# write after it between the middle and the last row, and an empty list,
+# so its DL_COUNT reads expect 0 and pass at whatever time they are
+# answered. frame_err cuts frame 1 short before its middle row.
+failures=0
+for trial in "size_min:answered after the list" "frame_err:middle row missed"; do
+  name=${trial%%:*}
+  guard=${trial#*:}
+  cases=$work/cases_$name
+  rm -rf "$cases"
+  mkdir -p "$cases"
+  cp -r "tests/cases/$name" "$cases/ecc" || fail "tests/cases/$name could not be copied"
+  run "wrong_$name" "$cases"
+
+  # Only the guard may stop the run, or the trial shows nothing of it
+  log=$work/wrong_$name.log
+  mismatches=$(grep -c '^MISMATCH' "$log")
+  guarded=$(grep -c "^MISMATCH .*: ecc frame [0-9]*: .*$guard" "$log")
+  grep '^MISMATCH' "$log" | head -5
+  if grep -q '^BENCH PASS' "$log"; then
+    echo "wrong $name: the ecc run passed"
+    failures=$((failures + 1))
+  elif ! grep -q '^BENCH FAIL' "$log"; then
+    echo "wrong $name: the ecc run stopped without a verdict (exit $(cat "$work/wrong_$name.status")), see $log"
+    failures=$((failures + 1))
+  elif [ "$guarded" -eq 0 ] || [ "$guarded" -ne "$mismatches" ]; then
+    echo "wrong $name: $mismatches mismatches, $guarded of them '$guard'"
+    failures=$((failures + 1))
+  else
+    echo "wrong $name: BENCH FAIL on '$guard' alone, $guarded mismatches"
+  fi
+done
+
+[ "$failures" -eq 0 ] || fail "$failures wrong cases were not stopped by their guard"
+echo "ECC_GUARD PASS"
