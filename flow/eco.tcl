@@ -134,6 +134,40 @@ if {[sta::worst_slack -max] < 0} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Hold leftovers
+# On trial build H1, repair_timing -hold stopped with RSZ-0064 and left a
+# scan link between two units at -0.047 ns, inserting and removing buffers
+# on it in every pass. Each endpoint still under zero gets a delay cell
+# ahead of its pin, where its setup slack can take it.
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    break
+  }
+  foreach name $pins {
+    set setup [find_timing_paths -path_delay max -to [get_pins $name] -corner slow]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_HOLD_SETUP_GUARD)} {
+      puts "eco: hold endpoint $name left, setup slack under $::env(ECO_HOLD_SETUP_GUARD) ns"
+      continue
+    }
+    incr hold_cells
+    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+  }
+}
+report_figure $file "hold delay cells" $hold_cells
+
 report_timing_figures $file "repaired"
 report_electrical $file "repaired"
 

@@ -118,10 +118,10 @@ CTS_CLUSTER_SIZE     =  8
 CTS_CLUSTER_DIAMETER =  60
 CTS_BUF_DISTANCE     =  200
 ADVANCE_MIN          =  0.55
-ADVANCE_MAX          =  1.40
+ADVANCE_MAX          =  1.60
 SRAM_ADVANCE         =  u_histogram.u_hist.u_macro 1.20 1.10 \
-                        u_defect.u_dl.u_macro     1.00 1.40 \
-                        u_tonemap.u_tt.u_macro    0.70 1.40
+                        u_defect.u_dl.u_macro     1.00 1.60 \
+                        u_tonemap.u_tt.u_macro    0.70 1.60
 CAPTURE_BRANCH       =  u_histogram.u_hist.u_macro
 BALANCE_STEP         =  0.12
 BANK_SKEW_WINDOW     =  -0.10 0.02
@@ -149,6 +149,8 @@ ECO_AIM_GUARD        =  0.03
 ECO_HOLD_MARGIN      =  0.10
 ECO_LOAD_BUFFER      =  sg13g2_buf_8
 ECO_MARGIN_BUFFER    =  sg13g2_buf_4
+ECO_HOLD_CELL        =  sg13g2_dlygate4sd1_1
+ECO_HOLD_SETUP_GUARD =  1.0
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -14,9 +14,10 @@ if {$stage in {cts global_route detail_route eco final}} {
   set ::clock_tree_built 1
 }
 read_constraints
-if {$stage in {detail_route eco final}} {
-  estimate_parasitics -placement
-} elseif {$stage in {global_route}} {
+if {$stage eq "final"} {
+  read_spef -corner slow $build/final/${top}_slow.spef
+  read_spef -corner fast $build/final/${top}_fast.spef
+} elseif {$stage in {global_route detail_route eco}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
