@@ -612,7 +612,17 @@ for {set round 0} {$round < 12} {incr round} {
 # bring every unit's mean register latency within BALANCE_STEP of the
 # slowest. They go below the gate, not on the trunk, because the router
 # wires a net between two abutting buffers on Metal2 and Metal3 whatever
-# its layer range.
+# its layer range. They stand BALANCE_OFFSET from the gate towards the
+# middle of the core: ten of them packed round the sensor gate of trial C5
+# pushed the trunk's pin access there 8.2 um along Metal3.
+proc balance_location {inst} {
+  global core dbu
+  lassign [$inst getLocation] x y
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set offset [expr {round($::env(BALANCE_OFFSET) * $dbu)}]
+  return [list $x [expr {$y < $middle ? $y + $offset : $y - $offset}]]
+}
+
 proc branch_latencies {} {
   global unit_gates block
   set latencies {}
@@ -636,11 +646,11 @@ for {set round 0} {$round < 16} {incr round} {
     if {$name eq "clock_free"} {
       set buffer [$block findInst clock_free_buffer]
       buffer_ahead [list [$buffer findITerm A]] $::env(DELAY_BUFFER) clock_delay_$delay_count \
-        [$buffer getLocation]
+        [balance_location $buffer]
     } else {
       set gate [$block findInst $name]
       buffer_ahead [other_loads [[$gate findITerm GCLK] getNet] {}] $::env(DELAY_BUFFER) \
-        clock_delay_$delay_count [$gate getLocation]
+        clock_delay_$delay_count [balance_location $gate]
     }
     set changed 1
   }

@@ -125,6 +125,7 @@ SRAM_ADVANCE         =  u_histogram.u_hist.u_macro 1.20 1.10 \
 CAPTURE_BRANCH       =  u_histogram.u_hist.u_macro
 BALANCE_STEP         =  0.12
 BANK_SKEW_WINDOW     =  -0.10 0.02
+BALANCE_OFFSET       =  20
 SINK_SLEW_MAX        =  0.20
 CLOCK_TRIM_SLEW      =  0.15
 CLOCK_TRIM_LEVELS    =  2

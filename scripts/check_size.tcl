@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
         incr resized
       }
     }
-  } elseif {[string match hold* $name]} {
+  } elseif {[string match hold* $name] || [string match eco_hold_* $name]} {
     set kind hold
   } elseif {[string match scan_hop_* $name]} {
     set kind hop
