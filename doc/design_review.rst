@@ -535,3 +535,113 @@ release run R6 (``runs/r6_release.rst``) show each fix.
        (``runs/t2_polarity_trial.rst`` section 7).
      - the goals of the release run R6: 75, 32 and 224 (candidate C4
        the same)
+
+8. Findings on the 125 MHz speed grade
+======================================
+
+The plan for release 2.0, one layout closed with ``pix_clk`` at 125 MHz and
+signed off both as the 125 MHz grade and as the 100 MHz grade, was reviewed
+before its design work, with the released specification, constraints and
+run records and the kit's SRAM Liberty at hand. The frame timing, the port
+budget shares, the crossing bound, the histogram loop, IR drop and the idle
+ratio held. Four faults were found, and the plan was fixed. They are
+numbered S1 to S4, which here name findings and not the sign-off runs of
+section 1. Trial H1 (``runs/h1_trial.rst``) and candidate C5, the first
+build with the advance bounds of specification section 9, show the fixes
+made so far, and the release run of release 2.0 covers the rest.
+
+.. list-table:: Findings on the 125 MHz speed grade
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - HIST's clock-to-DOUT at the slow corner is 7.46 ns, 8.14 ns with the
+       late derate, and DL's 7.30 ns. With the read data register's setup
+       and 0.3 ns of uncertainty, and with the share of the advance that
+       the clock network derates take, HIST's read needs 1.11 ns of advance
+       over its read data registers and DL's 0.87 ns, against the 0.55 to
+       0.95 ns of release 1.3. On H1 with that window, HIST read at
+       -0.327 ns and DL at -0.218 ns at global route, while HIST's port B
+       write data from ``forward_newer`` had only +0.397 ns, so HIST cannot
+       be clocked earlier by the 0.33 ns that its read lacks.
+     - high
+     - Each macro has a least advance against its own read data
+       registers, from its read path, and a most advance against its
+       unit's registers, from its input paths and the hold of its read
+       data at the fast corner (specification section 9). HIST's read data
+       registers hang on a capture branch of their own, delayed to the
+       least advance of 1.20 ns while HIST stays within 1.10 ns of its
+       unit, and the histogram increment is timed from that branch. The
+       clock trim and the final report fail a macro outside its bounds.
+     - H1 after the change, on extracted wires: HIST read +0.471 ns, DL
+       read +0.226 ns, HIST write data +0.837 ns, histogram increment
+       +0.934 ns. The SRAM clock table of C5's final report: HIST's read
+       data registers 1.451 ns behind the macro (least 1.20 ns) with HIST
+       1.058 ns ahead of its unit (most 1.10 ns), DL 1.034 ns (least
+       1.00 ns), every macro within its bounds, and the reads of HIST, DL
+       and TT at +0.457, +0.226 and +0.277 ns. The setup of the 125 MHz
+       grade in the release run
+   * - S2
+     - The floorplan sizes the core from the synthesised area at 45%, so
+       every register added for timing grows the die and moves the pins.
+       Keeping release 1.3's core instead raises the starting utilization
+       by 0.1 point per 3,480 um2 (about 70 flops), so the floorplan and
+       size checks fail. A pipeline register on the spatial weight select,
+       about 430 flops, is about 21,000 um2.
+     - high
+     - The core stays sized from the synthesised area at 45%, 1.5:1, long
+       side east-west. The die may grow with the netlist only within the
+       die-area goal of 3,703,000 um2, which leaves about 25,000 um2 of
+       synthesised area over release 1.3. The pin order and the edge of
+       every pin stay, and the size band is derived again from the 2.0
+       synthesis (specification section 10.5).
+     - H1 needed no RTL change. ``scripts/check_floorplan.tcl`` passes on
+       its stitched database, and ``scripts/check_size.tcl`` on its final
+       database: 38,970 cells in the band of 38,220 to 39,780, starting
+       utilization 44.99%, die 3,647,416 um2 against the goal of
+       3,703,000 um2. C5 has the same die and 38,951 cells. The die-area
+       goal of both grades and the comparison of the 2.0 LEF's pins with
+       release 1.3's belong to the release run
+   * - S3
+     - Release 1.2.2 draws 17.84 mW in the standard cells, 1.56 mW under
+       the goal of 19.4 mW at 100 MHz and about 1.95 mW under the scaled
+       goal at 125 MHz. A register loaded with every pixel costs about
+       3 uW (``u_spatial.product_mid``: 227 flops, 0.672 mW), so a
+       430-flop stage takes most of the headroom before any upsizing. The
+       scaled total goal, 25.1 x 1.25 = 31.375 mW, had been rounded up to
+       31.4 mW.
+     - high
+     - The goals of the 125 MHz grade are 24.25 mW in the standard cells
+       and 31.37 mW in all, and the 100 MHz grade keeps 19.4 and 25.1 mW
+       on the 2.0 layout. Each timing change is charged with its cells and
+       power against the headroom of both grades on the trial layout, and
+       fixes that add no register clocked with every pixel come first.
+     - H1 closed without an RTL change, so no register was added, and the
+       store FIFO fix tried on it (163 placed cells, no flop) was not
+       taken. The power of both grades against their goals comes from the
+       record of the release run of release 2.0
+   * - S4
+     - ``make equiv-release`` proved ``temporal``, ``defect``,
+       ``histogram`` and ``spatial`` against release 1.1 and fails on a
+       changed unit that it does not list. POLARITY in the mainline
+       changes ``tonemap``, ``regs`` and the top, and a pipeline register
+       would move the spatial outputs by a cycle, so the check would fail
+       or be dropped, and with it the cover for an enable held open (R22).
+     - medium
+     - The run is based on release 1.3, the commit of release 1.2.2
+       (cff71d2) with the polarity patch of 2559bf4, and lists every unit
+       that release 2.0 changes in ``formal/release_units.txt`` (the top's
+       wiring, ``temporal``, ``defect``, ``histogram``, ``spatial``,
+       ``tonemap`` and ``regs``). A unit that gains cycles is compared with
+       its reference outputs delayed by those cycles, and both failing
+       trials with an enable held open are kept.
+     - ``make equiv-release`` on the RTL of release 2.0: seven units
+       proved against release 1.3, the longest ``spatial`` in 252 s.
+       ``make equiv-release-fail``: the FIFO entry gate held open fails
+       ``temporal`` after 97 s and the weight gate held open fails
+       ``spatial`` after 130 s. The release run repeats both

@@ -840,12 +840,11 @@ routed.
 
 The slow corner (1.08 V, 125 C) carries 5% OCV, a 4% aging derate on cell
 delays, macros included (late cell derate 1.092), 0.3 ns setup and 0.05 ns
-hold uncertainty, in both speed grades. The SRAMs bind. Their
-clock-to-output at the slow corner is 6.4 ns (512x32), 7.25 ns (1024x32)
-and 7.4 to 7.6 ns (two-port), up to 8.3 ns with derates, which is more than
-the 8.0 ns period of the 125 MHz grade. Every SRAM output therefore enters
-a flop beside its pin with no logic between, and each macro is clocked
-ahead of its capture registers (below).
+hold uncertainty, in both speed grades. The SRAMs bind. With the late
+derate, HIST's clock-to-output at the slow corner is longer than the
+8.0 ns period of the 125 MHz grade. Every SRAM output therefore enters a
+flop beside its pin with no logic between, and each macro is clocked ahead
+of those read data registers (below).
 
 The pipeline stages were planned for the 10 ns period with about 6.5 ns of
 derated cell delay each, which keeps 1.5 ns for wire and skew after
@@ -861,14 +860,75 @@ stage. The histogram increment, from the registered read data through the
 forwarding mux and incrementer to the write port, is one cycle and carries
 the aging derate in both grades. No multicycle path is set on it.
 
-The SRAM inputs need up to 1.0 ns of hold at the slow corner, so in the
-releases up to 1.3 each macro's clock pin is clocked 0.5 to 1.0 ns ahead of
-the mean of its unit's flops. At 8.0 ns the read paths of HIST and DL need a
-larger advance over their own capture registers than release 1.3 gives them.
-For release 2.0 each macro's least advance is derived from its read path
-against the arrival of its own capture registers, and the upper edge from
-its input paths and from the hold of its read data at the fast corner. That
-derivation will be given here from the figures of the 8.0 ns layout.
+The SRAM inputs need up to 1.0 ns of hold at the slow corner, so every
+macro is clocked at least 0.55 ns ahead of the mean of its unit's registers.
+Release 1.3 kept every macro between 0.55 and 0.95 ns. At 8.0 ns the reads
+of HIST, DL and TT need more, so each macro has a least advance, counted
+against the mean clock arrival of its own read data registers, and a most
+advance, counted against the mean of its unit's registers. Both are read on
+late arrivals at the slow corner, as the final report reads them.
+
+The read path sets the least advance. A read closes when the advance that
+the check sees is at least 1.092 times the clock-to-DOUT, plus the
+register's setup (about 0.31 ns) and the 0.3 ns uncertainty, less the
+8.0 ns period. For HIST that is 8.14 + 0.31 + 0.3 - 8.0 = 0.76 ns. The
+check sees less than the tree gives, because the macro's branch is timed
+late (x 1.092) and the registers' branch early (x 0.95) below the point
+where the two part, which costs about 13% of the registers' clock delay
+below that point. On trial H1, HIST clocked 0.779 ns ahead of its unit
+gained only 0.43 ns of read slack over ideal clocks. On candidate C5 its
+read data registers are 1.451 ns behind the macro, of which the check sees
+1.216 ns. The advance that each read needs is therefore taken from the
+layouts, as the larger of two figures: the tree's advance less the read
+slack at global route on H1's first pass, where the read data registers
+still sat at their unit's mean, and the read data register advance less
+the read slack on C5's extracted wires. The least advance keeps about
+0.1 ns above it, for the move from the tree stage's estimate to the
+extracted wires. Where a read needs less than 0.55 ns, the least advance
+is 0.55 ns.
+
+An advance is taken from the macro's input paths, which carry its setup of
+up to 0.85 ns on MEN and WEN at the slow corner, and from the hold of its
+read data at the fast corner, where the clock-to-DOUT is only 1.86 ns (PAL)
+to 2.70 ns (HIST). The input edge is the macro's advance on the tree plus
+its worst input slack at global route on H1, where the flow last repairs
+on estimated wires. The hold edge is the fast corner's read data register
+advance plus the read data hold slack on C5, scaled by the ratio of the
+fast corner's advance to the slow corner's (0.48 to 0.61 on C5). The lower
+of the two edges is given in the following table with the bounds that
+``flow/flow.mk`` sets (``SRAM_ADVANCE``, ``ADVANCE_MIN``, ``ADVANCE_MAX``,
+``CAPTURE_BRANCH``). Times are in ns, at the slow corner.
+
+.. table:: SRAM clock advance at 8.0 ns
+
+   ========= ============ ======= ======= ===== ============================ ======= =======
+   macro     clock-to-    read    least   upper upper edge set by            most    capture
+             DOUT         needs                                                      branch
+   ========= ============ ======= ======= ===== ============================ ======= =======
+   HIST      7.46         1.11    1.20    1.2   port B write data from       1.10    yes
+                                                ``forward_newer``
+   DL        7.30         0.87    1.00    3.8   MEN from ``regs``            1.60    no
+   TT        7.17         0.60    0.70    3.0   REN from ``histogram``       1.60    no
+   LB0-LB5   6.43         < 0.15  0.55    4.4   read data hold, fast (LB0)   1.60    no
+   PAL       5.18         < 0     0.55    3.1   read data hold, fast         1.60    no
+   ========= ============ ======= ======= ===== ============================ ======= =======
+
+HIST's read needs 1.11 ns and its input edge is 1.2 ns, so moving the
+macro alone would leave neither path its 0.1 ns. Its most advance is
+therefore 1.10 ns, below its least advance, and its read data registers
+hang from the unit gate on a capture branch of their own. The clock tree
+stage delays that branch until the registers are at least 1.20 ns behind
+the macro, while the macro stays within 1.10 ns of its unit. The histogram
+increment starts at those registers and pays for the delay (+0.463 ns at
+global route on H1, +0.927 ns on C5's extracted wires), so the branch is
+delayed no further than the least advance asks. Every other macro has an
+upper edge of 3.0 ns or more, far above what its read needs, and one most
+advance of 1.60 ns applies. That value leaves 1.4 ns on the closest input
+path (TT), and it is 0.2 ns above the 1.40 ns that three spatial line
+buffers met on the tree stage's estimate and exceeded by up to 0.114 ns on
+H1's extracted wires. DL needs no capture branch. On C5 every macro is
+within its bounds, and the final report fails a macro below its least
+advance or outside 0.55 ns to its most.
 
 The limits are 1.0 ns of transition on data nets and 0.5 ns on clock nets
 in both modes at every corner, and hold with the 0.05 ns uncertainty. The
@@ -1009,7 +1069,7 @@ yet. The band allows the hold buffers to double, another 458 cells or
    ============================ ==================
 
 ``scripts/check_size.tcl`` holds the placed count of a layout to the band
-of section 10.4, together with the starting utilization of 45% within 0.5
+of section 10.5, together with the starting utilization of 45% within 0.5
 points and the ten macros, and prints the cells by kind in the form of the
 table in section 10.2.
 
@@ -1078,12 +1138,95 @@ and die, 2,324.64 x 1,568.70 um against 2,343.36 x 1,580.04 um in release
 10.5 Release 2.0
 ----------------
 
-The timing changes of release 2.0 can add cells, and the core is sized from
-the synthesised area at 45%, so the estimate and the band are derived again
-from the 2.0 synthesis with the cells of each change. SPATIAL_SIZE stays 5,
-and nothing is added or left out to reach the band. The count, the band and
-the cells of each change will be given here from the 2.0 synthesis and its
-layout.
+Release 2.0 keeps the RTL of release 1.3, with POLARITY synthesised with the
+rest of the block instead of patched into the layout, and SPATIAL_SIZE
+stays 5. It synthesises to 31,059 standard cells, 82 more than release
+1.2.2. The logic and flops rise by 55: 17 in ``regs`` and ``tonemap`` for
+POLARITY (three of them flops), and 38 because ABC maps the flattened
+netlist afresh (``u_spatial`` +94, ``u_temporal`` -46, ``u_defect`` -10).
+The buffers left by mapping rise by 27. The growth of each kind was read on
+the trial layout H1 at 8.0 ns (``runs/h1_trial.rst``) and is compared with
+the layout of release 1.3 (release run R6, release 1.2.2's netlist with the
+ECO) in the following table.
+
+.. table:: Cells by kind, release 2.0 (H1) against release 1.3 (R6)
+
+   =========================== ========= ========= ======== ======== ======== ============================
+   kind                        synthesis synthesis placed   placed   growth   reason of the change
+                               1.2.2     2.0       R6       H1       H1
+   =========================== ========= ========= ======== ======== ======== ============================
+   logic and flops             29,671    29,726    29,702   29,726   0        POLARITY synthesised, not
+                                                                              patched
+   buffers left by mapping     1,168     1,195     0        0        -1,195
+   tie cells                   24        24        1,267    1,267    +1,243
+   repair and port buffers     0         0         4,771    5,041    +5,041   repair at 8.0 ns
+   hold buffers                0         0         1,131    968      +968     earlier macros, new tree
+   clock buffers, gates, loads 114       114       1,746    1,761    +1,647   SRAM advance, capture
+                                                                              branch
+   scan hop buffers            0         0         106      108      +108
+   antenna diodes              0         0         93       99       +99
+   total                       30,977    31,059    38,816   38,970   +7,911
+   =========================== ========= ========= ======== ======== ======== ============================
+
+Each change of release 2.0 moves the placed count against release 1.3 as
+given in the following table, on H1 and on candidate C5. C5 has the same
+netlist and the later flow, with the most advance of 1.60 ns, the balance
+buffers set off from their gates and the eco stage's hold delay cells.
+
+.. table:: Placed cells of each change against release 1.3
+
+   ================================== =========================== ======== ========
+   change                             kind                        H1       C5
+   ================================== =========================== ======== ========
+   POLARITY synthesised               logic and flops             +24      +24
+   repair at 8.0 ns                   repair and port buffers     +270     +268
+   SRAM clock advance, capture branch clock buffers, gates, loads +15      +14
+   hold repair                        hold buffers                -163     -177
+   hold delay cells of the eco stage  hold buffers                0        +1
+   placement and routing              scan hop, antenna diodes    +8       +5
+   total                                                          +154     +135
+   ================================== =========================== ======== ========
+
+The ECO of release 1.3 added 31 logic cells and flops to the netlist of
+release 1.2.2, and the 2.0 synthesis holds 24 more of them than that
+layout. Repair at the 8.0 ns period adds 270 buffers. The capture branch of
+HIST holds 11 cells (its branch buffer, five delay buffers and five tree
+buffers). The macros now lead their registers by more, so the 15 delay
+buffers that held macros back in release 1.3 are gone, but for one that the
+clock trim placed on H1. The trees gain 16 delay buffers on their register
+side and six buffers that keep the clock fanout within eight, the tree
+builder places one cell fewer, and the three clock leaf cells of the ECO
+are no longer needed. The earlier macros also clear the hold of their
+inputs, so the hold buffers on SRAM inputs fall from 47 to 5, and 121 fewer
+are needed elsewhere on the new tree. The eco stage put one hold delay cell
+on C5.
+
+The estimate adds each kind's growth on H1 to the 2.0 synthesis.
+
+   31,059 - 1,195 + 1,243 + 5,041 + 968 + 1,647 + 108 + 99 = 38,970
+
+The block therefore holds about 39,000 standard cells as placed, which
+replaces the estimate of 38,700 of release 1.2. The netlist is fixed, and
+the largest move of one kind, the 270 repair buffers that the new period
+adds, is 0.7% of the estimate. Between H1 and C5, with the flow changes
+above, the kinds moved by 19 cells in all. The reasons of section 10.3
+still hold, so the band stays at 2% either side.
+
+.. table:: Cell count, release 2.0
+
+   ============================ ==================
+   figure                       value
+   ============================ ==================
+   estimate                     39,000 cells
+   band                         38,220 to 39,780
+   trial layout H1              38,970 cells
+   candidate C5                 38,951 cells
+   ============================ ==================
+
+The core is sized at the floorplan from the synthesised area at 45%, so
+the 2.0 netlist gives a die of 2,325.12 x 1,568.70 um (3,647,416 um2),
+0.48 um wider than release 1.3's and within the die-area goal of
+3,703,000 um2.
 
 11. Power
 =========

@@ -2,10 +2,10 @@
 # check_size.tcl    Placed cell count by kind and utilization
 # ---------------------------------------------------------------------------
 
-# The placed count is held to the estimate and band of the specification,
-# section 10. The floorplan rounds the core to whole sites and rows, which
-# moves the starting utilization by well under half a point.
-set estimate_cells   38700
+# The placed count is held to the estimate and band of release 2.0 in the
+# specification, section 10.5. The floorplan rounds the core to whole sites
+# and rows, which moves the starting utilization by well under half a point.
+set estimate_cells   39000
 set cell_tolerance   0.02
 set start_target     45.0
 set start_tolerance  0.5
