@@ -42,6 +42,9 @@ column give the cause and fix of each run that decided something.
    T2    on R5        ECO trial      +0.930    0        +0.103    0          n/a    38,816        718,974      t2_polarity_trial
    C4    on C3        ECO record     +0.930    0        +0.103    0          0      38,816        718,974      t2_polarity_trial
    R6    b47ed8a      release, ECO   +0.930    0        +0.103    0          0      38,816        718,974      r6_release
+   H1    03b9c0e      final, 8.0 ns  +0.226    0        -0.002    0          n/a    38,970        719,335      h1_trial
+   C5    da33197      record, 8.0 ns +0.241    0        +0.129    0          0      38,951        719,079      c6_candidate
+   C6    a0566e2      record, 8.0 ns +0.221    0        +0.117    0          0      39,034        720,253      c6_candidate
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
