@@ -80,4 +80,11 @@ LVS, goals bound from T2 at 75, 32 and 227 against 75, 32 and 224) passed
 release run of release 1.3 from a clean checkout of the commit that holds
 that record. It rebuilt release 1.2.2 (R5's database again), ran the ECO on
 it (C4's layout again) and signed off both; its row gives the ECO's
-figures.
+figures. H1 is the trial netlist of release 2.0 at 8.0 ns (the
+125 MHz grade), taken to its final stage; its WNS and hold are the flow's
+own extracted figures, and its report failed on three spatial line
+buffers over their most SRAM advance. C5 and C6 are the candidates of
+release 2.0, each judged by both grades' configurations with ``--record``.
+Their figures in the table are the 125 MHz grade's; the 100 MHz grade
+reads +1.221 ns on C6. C5 failed the trunk and size checks, and C6's
+record is the committed one.
