@@ -116,13 +116,31 @@ extracted tree (R5: +0.185 ns), and the other banks within 0.02 ns.
 =============================
 
 The eco stage repairs hold with the slow and fast corners loaded. On R5 the
-fast corner's mean register arrival read 1.009 ns that way and 0.991 ns
-alone. ``flow/hold_probe.tcl`` read C6's eco stage inputs (the routed
-database and its extracted SPEF) both ways. The mean was 1.1217 ns in both
-sessions, the same six port paths lay under the hold margin of 0.10 ns
-(``scan_in[0]``, ``[1]``, ``[2]``, ``[4]``, ``[5]`` and ``[6]``), and their
-slacks differed by at most 1.2 ps, so the second corner moves no endpoint
-across the margin on this layout. On C5 the same probe gave 1.1115 ns both
-ways, eight ports under the margin in both, within 5.4 ps. The R5 difference
-was not reproduced by the probe, which reads the extracted SPEF for every
-net, where the eco stage estimates the nets that it changes.
+fast corner's mean register arrival, from which the port budgets count,
+read 1.009 ns there and 0.991 ns in a session of the fast corner alone.
+``flow/hold_probe.tcl`` found the cause on C6. The difference does not come
+from the second corner but from the corner role: constraints/grade.sdc
+applies the aging derate of 1.092 to late cell delays unless the session
+names its role, and a flow session names none, so its fast corner is timed
+with the slow corner's aging. The probe, fast corner alone, reads:
+
+.. table:: Fast-corner mean and port hold under the margin of 0.10 ns, C6
+
+   ================================ ============ ============ ===========================
+   database, role                   mean (ns)    ports under  ports
+   ================================ ============ ============ ===========================
+   final, fast role (sign-off)      1.1000       0            -
+   final, slow role (flow)          1.1203       0            -
+   eco input, fast role             1.1013       5            ``scan_in[0,1,2,5,6]``
+   eco input, slow role             1.1217       6            the same and ``scan_in[4]``
+   ================================ ============ ============ ===========================
+
+With both corners loaded the eco input reads the same as the slow-role
+session (1.1217 ns, the same six ports, slacks within 1.2 ps). The aging
+derate lengthens the capture clock in every hold check, so the eco stage's
+fast hold reading is pessimistic: on C6 it takes ``scan_in[4]`` into the
+repair, which sign-off's reading leaves at +0.105 ns, and it misses no
+endpoint. The mean alone, 20 ps late, makes input hold read optimistic,
+and on C6 the longer capture clock outweighs it at every port. The eco
+stage still does not time the fast corner as sign-off does, so this stays
+open.
