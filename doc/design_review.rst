@@ -547,8 +547,8 @@ budget shares, the crossing bound, the histogram loop, IR drop and the idle
 ratio held. Four faults were found, and the plan was fixed. They are
 numbered S1 to S4, which here name findings and not the sign-off runs of
 section 1. Trial H1 (``runs/h1_trial.rst``) and candidate C5, the first
-build with the advance bounds of specification section 9, show the fixes
-made so far, and the release run of release 2.0 covers the rest.
+build with the advance bounds of specification section 9, show the fixes,
+and release run R7 (``runs/r7_release.rst``) confirms them.
 
 .. list-table:: Findings on the 125 MHz speed grade
    :header-rows: 1
@@ -584,8 +584,10 @@ made so far, and the release run of release 2.0 covers the rest.
        data registers 1.451 ns behind the macro (least 1.20 ns) with HIST
        1.058 ns ahead of its unit (most 1.10 ns), DL 1.034 ns (least
        1.00 ns), every macro within its bounds, and the reads of HIST, DL
-       and TT at +0.457, +0.226 and +0.277 ns. The setup of the 125 MHz
-       grade in the release run
+       and TT at +0.457, +0.226 and +0.277 ns. Release run R7: the 125 MHz
+       grade passes with +0.221 ns of setup at the slow corner, and the
+       same SRAM table holds (HIST's read data registers 1.480 ns behind
+       the macro, HIST 1.048 ns ahead of its unit, DL 1.047 ns)
    * - S2
      - The floorplan sizes the core from the synthesised area at 45%, so
        every register added for timing grows the die and moves the pins.
@@ -604,9 +606,11 @@ made so far, and the release run of release 2.0 covers the rest.
        its stitched database, and ``scripts/check_size.tcl`` on its final
        database: 38,970 cells in the band of 38,220 to 39,780, starting
        utilization 44.99%, die 3,647,416 um2 against the goal of
-       3,703,000 um2. C5 has the same die and 38,951 cells. The die-area
-       goal of both grades and the comparison of the 2.0 LEF's pins with
-       release 1.3's belong to the release run
+       3,703,000 um2. C5 has the same die and 38,951 cells. R7: 39,034
+       cells, the die-area goal passes in both grades, and its LEF holds
+       release 1.3's 132 pins in the same order and on the same edges, the
+       north pins and east edge 0.48 um further east
+       (``runs/r7_release.rst`` section 5)
    * - S3
      - Release 1.2.2 draws 17.84 mW in the standard cells, 1.56 mW under
        the goal of 19.4 mW at 100 MHz and about 1.95 mW under the scaled
@@ -623,8 +627,10 @@ made so far, and the release run of release 2.0 covers the rest.
        fixes that add no register clocked with every pixel come first.
      - H1 closed without an RTL change, so no register was added, and the
        store FIFO fix tried on it (163 placed cells, no flop) was not
-       taken. The power of both grades against their goals comes from the
-       record of the release run of release 2.0
+       taken. R7: 22.30 and 29.44 mW at 125 MHz against 24.25 and
+       31.37 mW, 17.89 and 23.61 mW at 100 MHz against 19.4 and 25.1 mW,
+       0.04 mW over release 1.3 at 100 MHz (``runs/r7_release.rst``
+       sections 3 and 6)
    * - S4
      - ``make equiv-release`` proved ``temporal``, ``defect``,
        ``histogram`` and ``spatial`` against release 1.1 and fails on a
@@ -644,4 +650,5 @@ made so far, and the release run of release 2.0 covers the rest.
        proved against release 1.3, the longest ``spatial`` in 252 s.
        ``make equiv-release-fail``: the FIFO entry gate held open fails
        ``temporal`` after 97 s and the weight gate held open fails
-       ``spatial`` after 130 s. The release run repeats both
+       ``spatial`` after 130 s. R7 repeats both: seven units proved
+       (``spatial`` in 180 s), the trials fail after 59 and 100 s

@@ -23,6 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
+   2.0     this commit    R7          a45ba7e    ``runs/r7_release.rst``
    1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
    1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
    1.2.1   198028f        R4          ef98bd4    ``runs/r4_release.rst``
@@ -60,18 +61,25 @@ configurations.
 2. Release 2.0
 ==============
 
-Release 2.0 is in preparation on the mainline and has no release run yet,
-so this section lists its changes and no figures. Its function is that of
-release 1.3.
+Release 2.0 closes the block with ``pix_clk`` at 125 MHz (8.0 ns) for a
+120 Hz readout of the sensor, and the one layout is signed off as the
+125 MHz grade and as the 100 MHz grade, so a camera at 60 Hz uses the same
+GDS (specification section 5.6). Its function is that of release 1.3. The
+RTL is release 1.3's with POLARITY synthesised with the rest of the block,
+and no path needed an RTL change at 8.0 ns. The block is implemented
+afresh, and the closure at 125 MHz was made in the clock tree. Trial H1
+(``runs/h1_trial.rst``) and candidates C5 and C6
+(``runs/c6_candidate.rst``) preceded the release run. R7 is built from
+commit a45ba7e, which holds C6's record in ``runs/signoff.csv``, and
+repeats C6's layout.
+
+2.1 Mainline and constraints
+----------------------------
 
 - CTRL.POLARITY (doc/interface.rst) is part of the mainline's RTL,
   reference model, testbench and bench cases from commit 03b9c0e, which
   applies the patches that release 1.3 kept in ``eco/``. The locked
   testbench and cases are those with which release 1.3 was signed off.
-- The block is implemented afresh and closed with ``pix_clk`` at 125 MHz
-  (8.0 ns) for a 120 Hz readout of the sensor. The one layout is signed off
-  as the 125 MHz grade and as the 100 MHz grade, so a camera at 60 Hz uses
-  the same GDS (specification section 5.6).
 - ``constraints/speed_grade.sdc`` takes the grade from ``SPEED_GRADE`` (125
   or 100, a Tcl or environment variable), and the SDCs of the two grades
   differ only in the ``pix_clk`` period, the ``pix_clk`` port budgets and
@@ -79,8 +87,8 @@ release 1.3.
 - ``signoff/kuban_isp_125.toml`` with the limits
   ``signoff/kuban_isp_125.limits.toml`` signs off the 125 MHz grade, and
   ``signoff/kuban_isp.toml`` the 100 MHz grade with its limits unchanged.
-  Both include ``signoff/kuban_isp_block.toml``, which holds what they share.
-  The power goals of the 125 MHz grade are release 1.2's times 1.25,
+  Both include ``signoff/kuban_isp_block.toml``, which holds what they
+  share. The power goals of the 125 MHz grade are release 1.2's times 1.25,
   rounded down (specification section 11). ``make signoff``, ``make
   release`` and ``make handoff`` run both grades, and ``make ci`` runs the
   early sign-off of both.
@@ -93,8 +101,141 @@ release 1.3.
   stays buildable from its release commit 2559bf4, as release 1.2.2 does
   from cff71d2 (section 9).
 
-The figures of the release 2.0 layout, the timing changes made for 125 MHz
-and the verdicts of both grades will be added here from its release run.
+2.2 Clock tree and eco stage
+----------------------------
+
+With release 1.3's SRAM advance window of 0.55 to 0.95 ns, trial H1 read
+HIST at -0.327 ns and DL at -0.218 ns at global route. HIST could not be
+advanced further, because its port B write data from ``forward_newer``
+kept only 0.397 ns. The flow changed as follows.
+
+- Each SRAM has a least advance against its own read data registers and a
+  most advance against its unit's registers (``SRAM_ADVANCE``,
+  ``ADVANCE_MIN`` and ``ADVANCE_MAX`` in ``flow/flow.mk``, specification
+  section 9). HIST's read data registers hang from the unit gate on a
+  capture branch of their own (``CAPTURE_BRANCH``), which the tree stage
+  delays until they are 1.20 ns behind the macro, while the macro stays
+  within 1.10 ns of its unit. ``flow/clock_trim.tcl`` and the final report
+  fail a macro outside its bounds.
+- The default most advance is 1.60 ns, because three spatial line buffers
+  met 1.40 ns on the tree stage's estimate and exceeded it by up to
+  0.114 ns on H1's extracted wires, with over 3.2 ns left on their inputs.
+- The bank balance aims into ``BANK_SKEW_WINDOW`` (-0.10 to +0.02 ns),
+  because the spatial bank registers ended 0.125 ns later on R5's
+  extracted wires than on the tree stage's estimate, 0.185 ns after the
+  rest of their unit.
+- The unit balance buffers stand ``BALANCE_OFFSET`` (20 um) from their gate
+  towards the middle of the core. On C5 the tree stage packed ten of them
+  round the sensor interface gate, which pushed the pin access of
+  ``clock_trunk_west`` 8.2 um along Metal3 and failed the trunk check.
+- The eco stage puts a delay cell (``ECO_HOLD_CELL``,
+  ``sg13g2_dlygate4sd1_1``) ahead of each hold endpoint still under zero
+  after ``repair_timing``, where the setup slack is at least 1.0 ns. On H1
+  ``repair_timing -hold`` stopped with RSZ-0064 and left a scan link at
+  -0.047 ns. C6 holds one such cell, and the size check counts these
+  cells as hold buffers.
+
+The timing changes add no register and no RTL. The cells and power that
+they cost are compared with release 1.3 in the table below, against the
+standard-cell headroom of 1.56 mW at 100 MHz and 1.95 mW at 125 MHz
+(specification section 11).
+
+.. table:: Cost of the 2.0 layout against release 1.3
+
+   ============================================ ============ ================
+   figure                                       R6 (1.3)     R7 (2.0)
+   ============================================ ============ ================
+   cells as placed                              38,816       39,034
+   clock buffers, gates and loads               1,746        1,759
+   hold buffers                                 1,131        1,022
+   repair and port buffers                      4,771        5,044
+   standard-cell power, 100 MHz                 17.85 mW     17.89 mW
+   standard-cell power, 125 MHz                 not signed   22.30 mW
+   ============================================ ============ ================
+
+2.3 Checks and views
+--------------------
+
+- ``make equiv-release`` is based on release 1.3, commit cff71d2 with the
+  polarity patch of 2559bf4. It proves the top-level wiring, ``temporal``,
+  ``defect``, ``histogram``, ``spatial``, ``tonemap`` and ``regs``, fails
+  on a changed unit that it does not list, and can compare a unit with its
+  reference outputs delayed by whole cycles. No output is delayed in 2.0.
+  Both failing trials still fail.
+- ``scripts/idle_power.tcl`` runs the bench and the power session at the
+  ``pix_clk`` period of each grade (8.0 and 10.0 ns) and fails if either
+  ratio is over 15%, missing or unparsed, or if the bench or the
+  constraints ran at another period.
+- ``make ecc-guard-fail`` runs the ``ecc`` run of the bench with the locked
+  cases ``size_min`` and ``frame_err`` in place of its own case and passes
+  only if each fails on its expected guard alone. The guards were added in
+  release 1.2.2 and had not been seen to fail before.
+- ``make views`` writes an SDC for each mode and grade
+  (``kuban_isp_func_125.sdc``, ``kuban_isp_func_100.sdc``,
+  ``kuban_isp_shift_125.sdc``, ``kuban_isp_shift_100.sdc``) and a Liberty
+  pair for each corner and grade, and ``make views-check`` times them in
+  both grades. The integration table reads the sign-off reports of both
+  grades and fails on a report of another configuration or database
+  (doc/integration.rst).
+- The specification derives the cell estimate again from the 2.0
+  synthesis (31,059 cells) and H1's growth by kind: about 39,000 cells as
+  placed, with a band of 38,220 to 39,780 (section 10.5).
+
+2.4 Verdicts and figures
+------------------------
+
+The verdicts of release run R7 on commit a45ba7e are given below.
+
+.. table:: Verdicts of R7
+
+   =================================== =====================================
+   check                               verdict
+   =================================== =====================================
+   ``signoff/kuban_isp_125.toml``      SIGNOFF PASS, 30 checks
+   ``signoff/kuban_isp.toml``          SIGNOFF PASS, 30 checks
+   release bars of both grades         PASS
+   own checks on the one database      11 of 11 passed
+   =================================== =====================================
+
+The sign-off command's figures of both grades are compared with those of
+release 1.3 below. Slack is the worst of every mode and corner with the
+sign-off derates. The outline is 0.48 um wider than release 1.3's, because
+the core is sized from the 2.0 synthesis at the same starting utilization.
+
+.. table:: Figures of release 2.0 and release 1.3
+
+   ========================================= ================ ================ ============
+   figure                                    R7, 125 MHz      R7, 100 MHz      R6 (1.3)
+   ========================================= ================ ================ ============
+   setup slack, function mode, slow          +0.221 ns        +1.221 ns        +0.930 ns
+   setup slack, function mode, typical       +1.742 ns        +2.742 ns        +2.532 ns
+   setup slack, function mode, fast          +2.469 ns        +3.469 ns        +3.326 ns
+   setup slack, shift mode, slow             +3.453 ns        +5.453 ns        +5.392 ns
+   hold slack, slow                          +0.263 ns        +0.263 ns        +0.283 ns
+   hold slack, typical                       +0.191 ns        +0.191 ns        +0.198 ns
+   hold slack, fast                          +0.117 ns        +0.117 ns        +0.103 ns
+   standard-cell power (goal)                22.30 mW         17.89 mW         17.85 mW
+                                             (24.25 mW)       (19.4 mW)        (19.4 mW)
+   power (goal)                              29.44 mW         23.61 mW         23.56 mW
+                                             (31.37 mW)       (25.1 mW)        (25.1 mW)
+   idle power, standard cells (idle_power)   3.9%             4.2%             4.3%
+   static drop, VDD                          0.064%           0.052%           0.058%
+   static drop, VSS                          0.078%           0.062%           0.049%
+   worst clock pin, slow (check_clock_slew)  0.310 ns         0.310 ns         0.283 ns
+   cells as placed                           39,034           39,034           38,816
+   die area                                  3,647,416 um2    3,647,416 um2    3,646,663 um2
+                                                        
+   ========================================= ================ ================ ============
+
+The shift mode's worst setup path is the crossing from the ring node into
+the settings of ``regs``, whose bound is one ``pix_clk`` period, so its
+slack moves with the grade. Every macro lies inside its advance bounds on
+the extracted tree (DL's read data registers 1.047 ns behind it against a
+least of 1.00 ns, HIST 1.052 ns ahead of its unit against a most of
+1.10 ns), and the spatial bank registers lie +0.014 ns from the rest
+of their unit. The ``rtl`` check proves every one of its 19,749
+compare points, where release 1.3 left 13 of them on random cycles.
+What remains open is listed in the README.
 
 3. Release 1.3
 ==============
@@ -356,6 +497,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
+   2.0     a45ba7e    this commit    none
    1.3     b47ed8a    2559bf4        none
    1.2.2   f95c110    cff71d2        none
    1.2.1   ef98bd4    198028f        none

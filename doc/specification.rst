@@ -831,9 +831,21 @@ sizes are derived in doc/floorplan.rst.
 
 Release 2.0 keeps these rules, the pin order and the edge of every pin of
 release 1.3. Its core is sized from its own synthesis, so the outline can
-grow with the netlist, within the die-area goal of 3,703,000 um2. The core,
-die and pin figures of the release 2.0 layout will be given here once it is
-routed.
+grow with the netlist, within the die-area goal of 3,703,000 um2. The 2.0
+synthesis is 24 cells larger than release 1.3's, so the core is one site
+(0.48 um) wider. The outlines are compared below.
+
+.. table:: Outline of release 2.0 against release 1.3
+
+   ============ ====================== ====================== ==============
+   release      core (um)              die (um)               die area (um2)
+   ============ ====================== ====================== ==============
+   1.3          2,284.32 x 1,523.34    2,324.64 x 1,568.70    3,646,663
+   2.0          2,284.80 x 1,523.34    2,325.12 x 1,568.70    3,647,416
+   ============ ====================== ====================== ==============
+
+The west and south pins keep their places, and the north pins and the east
+edge move 0.48 um east (doc/integration.rst section 2).
 
 9. Timing budget
 ================

@@ -565,7 +565,13 @@ gate enables by the sign-off timing checks.
 
 The sign-off command's ``rtl`` check compares the netlist with the RTL. In
 release run R2, 14 of its 19,758 compare points rested on 20,000 random
-cycles and not on a proof. This remains a listed weakness for 13 of them.
+cycles and not on a proof, and 13 of them did so up to release 1.3. On the
+2.0 netlist of candidate C6 the check proves every point (63 outputs,
+6,088 register next states, 5,970 clocks and resets, 1,658 macro inputs),
+and its leftover list is empty. The RTL of those bits did not change, so
+the difference lies in how ABC mapped this synthesis, and a later netlist
+may again leave points undecided. The rest of this section describes the
+releases up to 1.3.
 
 Those 13 points are ``u_temporal.out_data[1]`` to ``out_data[13]``, the
 next states of ``out_word[3]`` to ``out_word[15]``. ``out_word`` is bits

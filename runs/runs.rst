@@ -45,6 +45,7 @@ column give the cause and fix of each run that decided something.
    H1    03b9c0e      final, 8.0 ns  +0.226    0        -0.002    0          n/a    38,970        719,335      h1_trial
    C5    da33197      record, 8.0 ns +0.241    0        +0.129    0          0      38,951        719,079      c6_candidate
    C6    a0566e2      record, 8.0 ns +0.221    0        +0.117    0          0      39,034        720,253      c6_candidate
+   R7    a45ba7e      release 2.0    +0.221    0        +0.117    0          0      39,034        720,253      r7_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -87,4 +88,6 @@ buffers over their most SRAM advance. C5 and C6 are the candidates of
 release 2.0, each judged by both grades' configurations with ``--record``.
 Their figures in the table are the 125 MHz grade's; the 100 MHz grade
 reads +1.221 ns on C6. C5 failed the trunk and size checks, and C6's
-record is the committed one.
+record is the committed one. R7 is the release run of release 2.0 from a clean
+checkout of the commit that holds C6's record; its database is C6's byte
+for byte, and both grades pass whole on it.
