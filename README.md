@@ -15,7 +15,7 @@ camera that reads the sensor at 60 Hz uses the same GDS.
 
 ![Layout of kuban_isp, release run R7](runs/layout.png)
 
-The mainline is release 2.0, the commit whose message begins with
+The mainline is release 2.0, commit c21b6a7, whose message begins with
 "Release 2.0". Its function is that of release 1.3, with the display
 polarity (CTRL.POLARITY, doc/interface.rst) in the RTL from the start, and
 the block is implemented afresh at 8.0 ns. Release 2.0 is signed off on its
