@@ -37,26 +37,27 @@ sign-off command's at the slow corner (1.08 V, 125 C, 5% OCV, 4% aging
 derate) unless the row names the fast corner or one of the project's own
 checks. Power is read over the sustained frames of the workload run. R6's
 figures are the ECO's, and its verdicts and own checks count both
-configurations.
+configurations. R7's are those of the 125 MHz grade, and its verdicts
+count both grades.
 
 .. table:: Release runs compared
 
-   ========================================= ========= ========= ========= ========== ========== ==========
-   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)
-   ========================================= ========= ========= ========= ========== ========== ==========
-   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns
-   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns
-   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns
-   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW
-   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW
-   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%
-   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%
-   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%
-   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns
-   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816
-   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS
-   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21
-   ========================================= ========= ========= ========= ========== ========== ==========
+   ========================================= ========= ========= ========= ========== ========== ========== ===========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)   R7 (2.0)
+   ========================================= ========= ========= ========= ========== ========== ========== ===========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns  +0.221 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns  +3.453 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns  +0.117 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW   29.44 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW   22.30 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%       3.9%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%     0.064%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%     0.078%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns   0.310 ns
+   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816     39,034
+   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS PASS, PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21   11 of 11
+   ========================================= ========= ========= ========= ========== ========== ========== ===========
 
 2. Release 2.0
 ==============
