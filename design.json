@@ -22,6 +22,8 @@
     "rtl/spatial_divide.sv",
     "rtl/spatial.sv",
     "rtl/temporal_fifo.sv",
+    "rtl/temporal_ready_select.sv",
+    "rtl/temporal_store_fifo.sv",
     "rtl/temporal.sv",
     "rtl/histogram_divider.sv",
     "rtl/histogram.sv",

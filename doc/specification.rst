@@ -339,7 +339,12 @@ blanking, the 40-word FIFO then never runs empty.
 **Store stream.** Every pixel of every frame gives one store word, the first
 with ``dma_wr_sof``. ``dma_wr_ready`` feeds the store FIFO's pop and the
 output register's load directly, so a word moves in every cycle in which
-``dma_wr_valid`` and ``dma_wr_ready`` are both high. The store FIFO holds 40
+``dma_wr_valid`` and ``dma_wr_ready`` are both high. Every register that a
+pop changes (the head, which is the port register, ``dma_wr_valid``, the
+fill count and both indexes, 36 flops) takes one of two next states, both
+worked out from registers, and ``dma_wr_ready`` selects between them at the
+register inputs. The state for ready high pops only a valid head, so an
+empty FIFO keeps its count under a held ready. The store FIFO holds 40
 words. A word that finds it full is dropped (STORE_OVERFLOW), and the next
 frame is not filtered. The DMA may hold ``dma_wr_ready`` low for at most 32
 cycles in each row period.

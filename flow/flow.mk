@@ -45,6 +45,7 @@ ABC_LOAD          =  6.0
 DONT_USE          =  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
                      sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 \
                      sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+MAP_APART         =  temporal_ready_select*
 TIE_HI            =  sg13g2_tiehi L_HI
 TIE_LO            =  sg13g2_tielo L_LO
 TIE_FANOUT        =  8

@@ -42,6 +42,25 @@ set units [tee -q -s result.string select -list-mod $top/c:* %M A:blackbox %d]
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+
+# Modules of MAP_APART are mapped on their own and flattened into their
+# unit afterwards, so that ABC cannot merge them with the logic around
+# them. The store FIFO's ready select is one: merged, the late ready is
+# folded back into the FIFO's decode.
+set apart {}
+foreach module [tee -q -s result.string select -list-mod *] {
+  foreach pattern $::env(MAP_APART) {
+    if {[string match $pattern $module]} {
+      lappend apart $module
+    }
+  }
+}
+if {[llength $apart] != [llength $::env(MAP_APART)]} {
+  error "MAP_APART ($::env(MAP_APART)) matched the modules {$apart}"
+}
+foreach module $apart {
+  setattr -mod -set keep_hierarchy 1 $module
+}
 flatten
 
 # Registers that drive a (* keep *) signal keep their own cell, or
@@ -106,7 +125,7 @@ hilomap -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO) $top
 # placement.
 sort
 yosys rename -enumerate
-setattr -mod -unset keep_hierarchy {*}$units
+setattr -mod -unset keep_hierarchy {*}$units {*}$apart
 flatten
 splitnets
 opt_clean -purge

@@ -122,7 +122,6 @@ module temporal (
 
   logic                  store_full;
   logic                  store_push;
-  logic                  store_pop;
   logic [LEVEL_BITS-1:0] store_count;
 
   // ---------------------------------------------------------------------------
@@ -497,12 +496,10 @@ module temporal (
   assign store_full = (store_count == LEVEL_BITS'(DEPTH));
   assign store_push = out_valid & !store_full;
 
-  // The FIFO head is the port register. dma_wr_ready drives the pop without
-  // a register, so a word moves in every cycle in which valid and ready are
+  // The FIFO head is the port register. dma_wr_ready acts on it without a
+  // register, so a word moves in every cycle in which valid and ready are
   // both high.
-  assign store_pop = dma_wr_valid & dma_wr_ready;
-
-  temporal_fifo #(
+  temporal_store_fifo #(
     .DEPTH (DEPTH),
     .WIDTH (17)
   ) u_store_fifo (
@@ -512,7 +509,7 @@ module temporal (
     .clear      (!run),
     .push       (store_push),
     .push_data  ({out_sof, out_word}),
-    .pop        (store_pop),
+    .ready      (dma_wr_ready),
     .head_valid (dma_wr_valid),
     .head       ({dma_wr_sof, dma_wr_data}),
     .count      (store_count)
