@@ -947,6 +947,18 @@ H1's extracted wires. DL needs no capture branch. On C5 every macro is
 within its bounds, and the final report fails a macro below its least
 advance or outside 0.55 ns to its most.
 
+``dma_wr_ready`` has 50% of the period outside the block (4.0 ns at
+125 MHz), counted from the mean clock arrival, and a hold budget of 0. Its
+pin stands in the DMA opening of the south row, about 420 to 530 um below
+the store FIFO's registers, so the wire and its buffers take most of what
+is left inside. The ready select of section 3.4 leaves one gate between the
+buffer tree and each register, which also leaves the fast corner's hold
+only 0.10 to 0.30 ns on the tree stage's estimate. A hold delay put on the
+shared tree would be paid by every setup path from the port (0.93 ns on
+the store head on trial H2, for two index bits 0.01 ns short), so hold
+repair is kept off the buffer trees of the inputs in ``HOLD_FREE_INPUTS``
+(``flow/flow.mk``) and a delay lands on its own endpoint's net.
+
 The limits are 1.0 ns of transition on data nets and 0.5 ns on clock nets
 in both modes at every corner, and hold with the 0.05 ns uncertainty. The
 last repairs are made on the routed wires, extracted as sign-off extracts

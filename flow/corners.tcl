@@ -50,6 +50,52 @@ proc routing_model {} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold repair guard
+# ---------------------------------------------------------------------------
+
+# Nets of an input's buffer tree, from the port to its first gates
+proc input_buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets {*}[input_buffer_tree [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Hold repair is kept off the buffer trees of HOLD_FREE_INPUTS. Their paths
+# are one gate long, so a hold delay for a few endpoints, put on the shared
+# tree, is paid by the setup path of every endpoint behind it (H2: 0.93 ns
+# on the store head for read index bits 0.01 ns short). Held off the tree,
+# each delay lands on its own endpoint's net.
+proc hold_guard {state} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port $::env(HOLD_FREE_INPUTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "HOLD_FREE_INPUTS names $port, which is no port"
+    }
+    foreach net [input_buffer_tree [$bterm getNet]] {
+      if {$state eq "on"} {
+        set_dont_touch [get_nets [$net getName]]
+      } else {
+        unset_dont_touch [get_nets [$net getName]]
+      }
+      incr count
+    }
+  }
+  puts "hold guard $state: $count nets of $::env(HOLD_FREE_INPUTS)"
+}
+
+# ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 

@@ -786,7 +786,10 @@ report_timing_figures $file "tree"
 
 repair_clock_nets
 repair_design -slew_margin 10
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0
+hold_guard on
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+hold_guard off
 detailed_placement
 check_placement -verbose
 global_connect

@@ -132,7 +132,9 @@ report_figure $file "buffers sized up at load pins" $upsized
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
+hold_guard on
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_guard off
 
 # Hold leftovers
 # On trial build H1, repair_timing -hold stopped with RSZ-0064 and left a

@@ -131,6 +131,7 @@ SINK_SLEW_MAX        =  0.20
 CLOCK_TRIM_SLEW      =  0.15
 CLOCK_TRIM_LEVELS    =  2
 HOLD_MARGIN          =  0.05
+HOLD_FREE_INPUTS     =  dma_wr_ready
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -48,7 +48,9 @@ if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
 if {[sta::worst_slack -min] < $::env(ROUTE_HOLD_MARGIN)} {
+  hold_guard on
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  hold_guard off
 }
 repair_design -slew_margin 20
 

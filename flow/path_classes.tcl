@@ -70,6 +70,14 @@ worst "histogram increment" -from [get_cells u_histogram.hist_rdata*] \
 worst "spatial weight into product_mid" -to [get_cells u_spatial.product_mid*]
 worst "dma_wr_ready" -from [get_ports dma_wr_ready]
 
+# Store FIFO registers that ready selects into
+set ready [get_ports dma_wr_ready]
+worst "dma_wr_ready to head" -from $ready -to [get_cells {u_temporal.dma_wr_data* u_temporal.dma_wr_sof*}]
+worst "dma_wr_ready to head valid" -from $ready -to [get_cells u_temporal.dma_wr_valid*]
+worst "dma_wr_ready to count" -from $ready -to [get_cells u_temporal.store_count*]
+worst "dma_wr_ready to write index" -from $ready -to [get_cells u_temporal.u_store_fifo.write_index*]
+worst "dma_wr_ready to read index" -from $ready -to [get_cells u_temporal.u_store_fifo.read_index*]
+
 # ---------------------------------------------------------------------------
 # Ports
 # ---------------------------------------------------------------------------
