@@ -336,8 +336,8 @@ idle-power:
 	  NETLIST=$(BUILD)/final/$(DESIGN).v WORK=$(BUILD)/checks/idle_power \
 	  $(OPENROAD) -log $(BUILD)/checks/idle_power.log scripts/idle_power.tcl
 
-# The ecc run must fail on a frame too small for its mid-list reads, where
-# only its guards can see that, and pass on its own case
+# The ecc run must fail on a frame cut in its middle row and on one cut
+# before it, where only its guards can see that, and pass on its own case
 ECC_GUARD_OUT := $(BUILD)/checks/ecc_guard
 
 .PHONY: ecc-guard-fail
@@ -356,10 +356,11 @@ reset-x:
 	scripts/reset_x.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/checks/reset_x \
 	  > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; cat $(BUILD)/checks/reset_x.log; exit $$status
 
-# Every unit in formal/release_units.txt proved against its release 1.3
+# Every unit in formal/release_units.txt proved against its release 2.0
 # RTL, and the proof seen to fail on a unit with a wrong change applied
 EQUIV_OUT           := $(BUILD)/checks/equiv_release
 EQUIV_TRIAL         := tests/cases/equiv/temporal_entry_gate_open.patch
+EQUIV_TRIAL_SELECT  := tests/cases/equiv/temporal_count_wrong_select.patch
 EQUIV_TRIAL_SPATIAL := tests/cases/equiv/spatial_weight_gate_open.patch
 
 .PHONY: equiv-release equiv-release-fail
@@ -371,9 +372,15 @@ equiv-release:
 equiv-release-fail:
 	@mkdir -p $(BUILD)/checks
 	{ formal/equiv_release.sh $(EQUIV_OUT)/trial temporal $(EQUIV_TRIAL) && \
+	  formal/equiv_release.sh $(EQUIV_OUT)/trial_select temporal $(EQUIV_TRIAL_SELECT) && \
 	  formal/equiv_release.sh $(EQUIV_OUT)/trial_spatial spatial $(EQUIV_TRIAL_SPATIAL); } \
 	  > $(BUILD)/checks/equiv_release_fail.log 2>&1; \
 	  status=$$?; cat $(BUILD)/checks/equiv_release_fail.log; exit $$status
+
+# Worst setup path of each timing class on the database of STAGE
+.PHONY: classes
+classes:
+	STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/$(STAGE)/classes.log flow/path_classes.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \

@@ -413,6 +413,23 @@ before the sensor reaches the frame's last row. The list of case ``ecc``
 holds counted entries after its last entry in the frame, so its live
 counts in mid-frame always differ from its final counts.
 
+``make ecc-guard-fail`` shows that both guards fail. It runs the ``ecc``
+run with a wrong case in place of case ``ecc`` and passes only if the run
+fails on the expected guard alone, and if the run on case ``ecc`` passes.
+The case ``cut``, written at run time by
+``tests/cases/ecc_guard/cut_case.py`` from the case writer of
+``model/gen_cases.py``, is case ``ecc`` with an early start word one pixel
+into the middle row of frame 0 and the model's long blanking after it. A
+read started in that row can only be answered after the list of frame 0
+has ended, whatever the speed of the ring, while the value that it expects
+is still read, so only the guard ``answered after the list`` sees it. The
+locked case ``frame_err`` ends frame 1 before its middle row, which only
+the guard ``middle row missed`` sees. Up to release 2.0 the first trial ran
+the locked case ``size_min`` instead. Its 16 x 8 frames leave too little
+time between the middle and the last row for a DL_COUNT read and the CTRL
+write after it, so that trial failed only because of the ring's speed
+against the frame, and it was replaced.
+
 The mutation (``run & active & !list_end``) was applied by hand to a copy of
 the RTL outside the repository, behind a plusarg, so that one build serves
 the design and the mutant. The testbench was built against it with Verilator
@@ -461,11 +478,9 @@ own checks. The target fails on a failed, undecided or timed-out proof, and
 on any RTL file changed since ac27f41 that no listed unit holds.
 
 This section describes the run against release 1.1 as releases 1.2 to 1.3
-used it. For release 2.0 the run is based on release 1.3 instead, the RTL
-of release 1.2.2 with the polarity patches applied, so that the units that
-2.0 changes, ``tonemap`` and ``regs`` among them, are compared with their
-polarity logic in place. The run on that base will be described here when
-it is in place.
+used it. Release 2.0 based the run on release 1.3, the RTL of release 1.2.2
+with the polarity patches applied. Release 2.1 bases it on release 2.0
+(commit c21b6a7), as section 9.1 describes.
 
 For each unit a miter holds the release 1.1 unit and the release 1.2 unit
 with shared inputs, and asserts that every output is equal at every step
@@ -559,6 +574,30 @@ contents of the SRAMs, or start states in which a renamed register without
 reset holds a value other than 0. The netlist is compared with the RTL of
 release 1.2 by the sign-off command (section 10), and the timing of the
 gate enables by the sign-off timing checks.
+
+9.1 Against release 2.0
+-----------------------
+
+Release 2.1 changes only ``temporal``: its store FIFO
+(``rtl/temporal_store_fifo.sv``) works out the next state for each value
+of ``dma_wr_ready`` and selects between them in
+``rtl/temporal_ready_select.sv``. ``formal/equiv_release.sh`` takes the
+RTL of release 2.0 from commit c21b6a7 and proves every unit of
+``formal/release_units.txt`` against it. ``temporal`` must be listed, and
+the target fails on any changed file that no listed unit holds. The units
+that release 2.0 changed stay listed, so the top's wiring, ``defect``,
+``histogram``, ``spatial``, ``tonemap`` and ``regs`` are proved as well,
+and their lines give the settings of the failing trials. The store FIFO
+keeps the register names of release 2.0, so the proof pairs the same 1,767
+register bits of ``temporal``.
+
+``make equiv-release-fail`` runs three trials, each on a copy of the work
+tree, and passes only if each proof fails: one FIFO entry gate held open
+(``temporal_entry_gate_open.patch``, which now reaches the fetch FIFO), bit
+0 of the store count taking the ready-low state when ready is high and the
+ready-high state when it is low (``temporal_count_wrong_select.patch``),
+and the settings gate of ``spatial`` held open
+(``spatial_weight_gate_open.patch``).
 
 10. Netlist against the RTL
 ===========================

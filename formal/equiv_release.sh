@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# equiv_release.sh    Changed units proved against release 1.3
+# equiv_release.sh    Changed units proved against release 2.0
 # ---------------------------------------------------------------------------
 set -uo pipefail
 
-# Release 1.3 is the RTL of release 1.2.2 with the polarity ECO patch
-release=cff71d2
-release_patch=2559bf4:eco/polarity_rtl.patch
+# Release 2.0
+release=c21b6a7
 out=${1:?usage: equiv_release.sh OUT [UNIT PATCH], a unit with PATCH applied must fail}
 trial_unit=${2:-}
 trial_patch=${3:-}
@@ -36,9 +35,6 @@ for file in $gold_files; do
   mkdir -p "$gold/$(dirname "$file")"
   git show "$release:$file" > "$gold/$file" || fail "no $file at $release"
 done
-git show "$release_patch" > "$out/release.patch" || fail "no $release_patch"
-patch -d "$gold" -p1 --batch --no-backup-if-mismatch --forward < "$out/release.patch" > "$out/release_patch.log" 2>&1 \
-  || fail "$release_patch does not apply to $release, see $out/release_patch.log"
 
 gate=$PWD
 top=$(jq -r '.top' design.json) || fail "unreadable design.json"
@@ -151,12 +147,12 @@ if [ -z "$trial_unit" ]; then
       module=$(basename "$file" .sv)
       owners=$(awk -v module="$module" '$2 == module {print $1}' "$out/unit_modules.txt" | sort -u)
       if [ -z "$owners" ]; then
-        summary+=("$file changed since release 1.3 and is instanced nowhere below $top")
+        summary+=("$file changed since release 2.0 and is instanced nowhere below $top")
         status=1
       fi
       for owner in $owners; do
         if [[ "$listed" != *" $owner "* ]]; then
-          summary+=("$file changed since release 1.3, so unit $owner must be listed")
+          summary+=("$file changed since release 2.0, so unit $owner must be listed")
           status=1
         fi
       done

@@ -59,19 +59,24 @@ grep -q '^BENCH PASS' "$work/proper.log" && [ "$status" -eq 0 ] ||
   fail "the ecc run on tests/cases/ecc did not pass (exit $status), see $work/proper.log"
 echo "proper:  $(grep '^checks ' "$work/proper.log"), BENCH PASS"
 
-# Wrong cases are locked cases of the bench put in place of the ecc case.
-# size_min has 16 x 8 frames, too short for a DL_COUNT read and the CTRL
-# write after it between the middle and the last row, and an empty list,
-# so its DL_COUNT reads expect 0 and pass at whatever time they are
-# answered. frame_err cuts frame 1 short before its middle row.
+# Wrong cases replace the ecc case. In cut, written by cut_case.py, frame 0
+# ends one pixel into its middle row, so the DL_COUNT read started there is
+# answered after the list however fast the ring is, while the value read
+# still matches, so that only the guard sees it. frame_err, a locked case of
+# the bench, cuts frame 1 short before its middle row.
 failures=0
-for trial in "size_min:answered after the list" "frame_err:middle row missed"; do
+for trial in "cut:answered after the list" "frame_err:middle row missed"; do
   name=${trial%%:*}
   guard=${trial#*:}
   cases=$work/cases_$name
   rm -rf "$cases"
   mkdir -p "$cases"
-  cp -r "tests/cases/$name" "$cases/ecc" || fail "tests/cases/$name could not be copied"
+  if [ "$name" = cut ]; then
+    python3 tests/cases/ecc_guard/cut_case.py "$cases" > "$work/cut_case.log" 2>&1 ||
+      fail "tests/cases/ecc_guard/cut_case.py failed, see $work/cut_case.log"
+  else
+    cp -r "tests/cases/$name" "$cases/ecc" || fail "tests/cases/$name could not be copied"
+  fi
   run "wrong_$name" "$cases"
 
   # Only the guard may stop the run, or the trial shows nothing of it
