@@ -382,6 +382,11 @@ equiv-release-fail:
 classes:
 	STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/$(STAGE)/classes.log flow/path_classes.tcl
 
+# Store FIFO registers behind the ready select on the database of STAGE
+.PHONY: select-query
+select-query:
+	STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/$(STAGE)/select_query.log flow/select_query.tcl
+
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
 	       $(BUILD)/global_place $(BUILD)/stitch $(BUILD)/detail_place $(BUILD)/cts \
