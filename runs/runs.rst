@@ -46,6 +46,8 @@ column give the cause and fix of each run that decided something.
    C5    da33197      record, 8.0 ns +0.241    0        +0.129    0          0      38,951        719,079      c6_candidate
    C6    a0566e2      record, 8.0 ns +0.221    0        +0.117    0          0      39,034        720,253      c6_candidate
    R7    a45ba7e      release 2.0    +0.221    0        +0.117    0          0      39,034        720,253      r7_release
+   H2    7820581      detail route   +0.018    0        n/a       0          n/a    n/a           n/a          c7_candidate
+   C7    43086d4      record, 8.0 ns +0.277    0        +0.120    0          0      38,895        717,550      c7_candidate
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -90,4 +92,9 @@ Their figures in the table are the 125 MHz grade's; the 100 MHz grade
 reads +1.221 ns on C6. C5 failed the trunk and size checks, and C6's
 record is the committed one. R7 is the release run of release 2.0 from a clean
 checkout of the commit that holds C6's record; its database is C6's byte
-for byte, and both grades pass whole on it.
+for byte, and both grades pass whole on it. H2 is the first build of
+release 2.1's store FIFO select, stopped in detailed routing because the
+tree stage's hold repair had put a delay cell on the ``dma_wr_ready`` tree;
+its WNS is the flow's at global route. C7 is the candidate of release 2.1
+with hold repair kept off that tree, recorded in both grades; its row gives
+the 125 MHz grade, and the 100 MHz grade reads +2.277 ns.
