@@ -652,3 +652,111 @@ and release run R7 (``runs/r7_release.rst``) confirms them.
        ``temporal`` after 97 s and the weight gate held open fails
        ``spatial`` after 130 s. R7 repeats both: seven units proved
        (``spatial`` in 180 s), the trials fail after 59 and 100 s
+
+9. Findings on release 2.1
+==========================
+
+The plan for release 2.1 moves every store FIFO register that a pop
+reaches behind a select driven by ``dma_wr_ready``, so that the port's
+path no longer runs through the pop decode, and closes the checks that
+release 2.0 left unrun. It was reviewed before its design work with the
+released temporal unit, runs H1, C5, C6, R3 and R7, the equivalence and
+ecc guard targets, the size check, the synthesis script and both locked
+limits at hand. The depth and drop rule under the change, reset, clear,
+scan, hold on the shortened path, idle power and the proof's run time
+held. Five faults were found, and the plan was fixed. Trial H2 and
+candidate C7 (``runs/c7_candidate.rst``) show the fixes, and release run
+R8 (``runs/r8_release.rst``) confirms them.
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The class runs from ``dma_wr_ready`` to every register that a pop
+       reaches. Besides the 17 head bits, the pop feeds ``dma_wr_valid``,
+       the fill count and both indexes, 19 flops, which would keep the
+       old decode if only the head moved behind the select. A state for
+       ready high that assumes a pop wraps the count from 0 to 63 whenever
+       the FIFO is empty and ready is high, which is every blanking.
+     - high
+     - All 36 registers take one of two next states, both worked out from
+       registers, and ``dma_wr_ready`` selects between them at their
+       inputs. The state for ready high is the next state with the pop
+       equal to ``dma_wr_valid`` (``rtl/temporal_store_fifo.sv``,
+       specification section 3.4).
+     - The class by register group (``flow/path_classes.tcl``): on C7's
+       extracted wires head +1.211, head valid +1.259, count +1.220,
+       write index +1.266 and read index +1.515 ns, against +0.012 ns for
+       the head on C6. The locked stream case passes on the RTL and the
+       netlists. ``make equiv-release`` proves ``temporal`` against release
+       2.0, and the trial in which bit 0 of the count takes the wrong
+       state fails (``runs/c7_candidate.rst``). Release run R8 builds
+       the same database again and repeats every figure
+       (``runs/r8_release.rst`` section 3)
+   * - F2
+     - A registered ready as fallback: with ready low every third cycle,
+       as in the stream case's first pass, a port register that acts on
+       the last cycle's ready moves on after a 0 although its word was not
+       taken, and stays after the next 1, so one word is lost and another
+       repeated. The locked bench compares store words exactly. Any form
+       that keeps the protocol loads the port register from the live
+       ready, which is the first fix's path.
+     - high
+     - No registered ready. The fallback is physical (the state registers
+       and the ready buffer tree at the DMA opening of the south row, the
+       port buffer sized), and after three well-founded attempts a miss
+       would be listed.
+     - The stream case passes on the RTL (``bench``) and on the
+       netlists (``gatesim``) of C7. No fallback was needed: the class met
+       its target of +0.40 ns on the first build with the hold repair kept
+       off the ready tree (H2 had missed it through that repair)
+   * - F3
+     - On C5 the worst setup of the 125 MHz grade by sign-off was
+       +0.241 ns on an internal path while the DMA path read about
+       +0.60 ns. Once the DMA path is fixed that class binds, and builds
+       have moved single paths by 0.376 ns, so a target of "not below
+       +0.221 ns" would be decided by chance.
+     - medium
+     - Both grades must pass whole. The class that binds after the fix is
+       named with its figures on C5, C6 and R7, and a fall below
+       +0.221 ns is explained in the run record.
+     - C7 passes both grades whole. Its worst setup by sign-off at
+       125 MHz is +0.277 ns on the TT read, which the flow reads at
+       +0.267 ns on C7, +0.275 ns on C6 and R7 and +0.277 ns on C5. The
+       flow's worst class is the spatial weight select at +0.138 ns
+       (C6 and R7 +0.200, C5 +0.193 ns). R8 passes both grades whole
+       with the same figures
+   * - F4
+     - ``runs/signoff.csv`` holds +1.221 ns for the 100 MHz grade, set by
+       this path, and the record's tolerance is 2% of the period (0.2 ns).
+       A fix that meets the target moves it to at least +1.61 ns, so a
+       release run without a new record fails its ``record`` check.
+     - medium
+     - A candidate is recorded with ``--record`` in both grades and the
+       record is committed before the release run.
+     - C7 recorded with ``--record`` in both grades (100 MHz setup
+       +2.277 ns against +1.221 ns), committed in 21de33c before release
+       run R8, whose ``record`` check passes in both grades (22 of 22
+       items)
+   * - F5
+     - Synthesis clears the keep attribute only on the top's own
+       instances, so a select module kept below ``temporal`` would stay a
+       module of its own in the final netlist. The size check matches the
+       placed ``u_temporal.*`` names to the synthesised netlist and finds
+       none for it (C5 failed on one unmatched cell), and a FIFO module
+       shared by both FIFOs is counted once but placed twice.
+     - medium
+     - The select module is mapped apart from its unit (``MAP_APART``)
+       and flattened before the netlist is written, so no hierarchy
+       reaches the final netlist. Only the store FIFO changes: the fetch
+       FIFO keeps ``temporal_fifo``. A netlist query shows the structure.
+     - ``make select-query STAGE=final`` on C7: all 36 registers
+       behind a ``sg13g2_mux2`` selected from the port through one to
+       three buffers, and the same query fails on C6. ``check_size``
+       passes on C7 and R8 (38,895 cells)

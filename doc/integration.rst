@@ -75,12 +75,12 @@ They are not typed in. ``make views`` writes them, with
 that it runs on and from the sign-off reports of both grades, and fails
 when a report is missing or is of another configuration or database.
 Section 13 holds a copy of that file. The other figures of this document
-are those of release run R7 on commit a45ba7e and name it.
+are those of release run R8 on commit 21de33c and name it.
 
-Release 2.0 is a new layout. Its netlist, clock tree, power grid and
-outline differ from release 1.3's, so the top must take every view of
-release 2.0 together and none of an earlier release. Against release 1.3
-the outline is 0.48 um wider, and the pins keep their names, order, edges
+Release 2.1 is a new layout. Its netlist, clock tree, power grid and
+outline differ from release 2.0's, so the top must take every view of
+release 2.1 together and none of an earlier release. Against release 2.0
+the outline is 0.96 um wider, and the pins keep their names, order, edges
 and layers (section 2). ``make handoff`` copies the sign-off and release
 reports of both grades and the outputs of the project's own checks into
 ``views/reports/``. What each earlier release changed at the hand-off is
@@ -91,11 +91,11 @@ given in doc/release_notes.rst.
 
 Every signal pin sits on the die edge. The pin map by bus is given below,
 as ``flow/views_abstract.tcl`` wrote it from the final database of release
-run R7 into ``kuban_isp_pins.txt``, which is the file to read.
+run R8 into ``kuban_isp_pins.txt``, which is the file to read.
 Positions are the pin centres along the edge in um, x on the north and
 south edges and y on the west and east edges.
 
-.. table:: Pin map, release run R7
+.. table:: Pin map, release run R8
 
    ================== === ===== ========= ==== ========== ========== =====
    port               dir edge  layer     pins from       to         pitch
@@ -104,58 +104,59 @@ south edges and y on the west and east edges.
    ``sen_valid``      in  west  Metal3    1    883.68
    ``sen_sof``        in  west  Metal3    1    888.30
    ``sen_eol``        in  west  Metal3    1    892.92
-   ``dma_rd_data``    in  south Metal2    16   1,391.04   1,463.04   4.80
-   ``dma_rd_valid``   in  south Metal2    1    1,467.84
-   ``dma_rd_sof``     in  south Metal2    1    1,472.64
-   ``dma_rd_ready``   out south Metal2    1    1,477.44
-   ``pix_clk``        in  south Metal4    1    1,482.24
-   ``pix_rst_n``      in  south Metal2    1    1,487.04
-   ``dma_wr_ready``   in  south Metal2    1    1,491.84
-   ``dma_wr_valid``   out south Metal2    1    1,496.64
-   ``dma_wr_sof``     out south Metal2    1    1,501.44
-   ``dma_wr_data``    out south Metal2    16   1,506.24   1,578.24   4.80
+   ``dma_rd_data``    in  south Metal2    16   1,391.52   1,463.52   4.80
+   ``dma_rd_valid``   in  south Metal2    1    1,468.32
+   ``dma_rd_sof``     in  south Metal2    1    1,473.12
+   ``dma_rd_ready``   out south Metal2    1    1,477.92
+   ``pix_clk``        in  south Metal4    1    1,482.72
+   ``pix_rst_n``      in  south Metal2    1    1,487.52
+   ``dma_wr_ready``   in  south Metal2    1    1,492.32
+   ``dma_wr_valid``   out south Metal2    1    1,497.12
+   ``dma_wr_sof``     out south Metal2    1    1,501.92
+   ``dma_wr_data``    out south Metal2    16   1,506.72   1,578.72   4.80
    ``out_rgb``        out east  Metal3    24   497.70     603.96     4.62
    ``out_luma``       out east  Metal3    8    608.58     640.92     4.62
    ``out_valid``      out east  Metal3    1    645.54
    ``out_sof``        out east  Metal3    1    650.16
    ``out_eol``        out east  Metal3    1    654.78
-   ``scan_in``        in  north Metal2    8    1,848.96   1,882.56   4.80
-   ``scan_en``        in  north Metal2    1    1,887.36
-   ``scan_mode``      in  north Metal2    1    1,892.16
-   ``ring_in_data``   in  north Metal2    8    1,896.96   1,930.56   4.80
-   ``ring_in_valid``  in  north Metal2    1    1,935.36
-   ``ring_clk``       in  north Metal2    1    1,940.16
-   ``ring_rst_n``     in  north Metal2    1    1,944.96
-   ``ring_out_valid`` out north Metal2    1    1,949.76
-   ``ring_out_data``  out north Metal2    8    1,954.56   1,988.16   4.80
-   ``scan_out``       out north Metal2    8    1,992.96   2,026.56   4.80
+   ``scan_in``        in  north Metal2    8    1,849.44   1,883.04   4.80
+   ``scan_en``        in  north Metal2    1    1,887.84
+   ``scan_mode``      in  north Metal2    1    1,892.64
+   ``ring_in_data``   in  north Metal2    8    1,897.44   1,931.04   4.80
+   ``ring_in_valid``  in  north Metal2    1    1,935.84
+   ``ring_clk``       in  north Metal2    1    1,940.64
+   ``ring_rst_n``     in  north Metal2    1    1,945.44
+   ``ring_out_valid`` out north Metal2    1    1,950.24
+   ``ring_out_data``  out north Metal2    8    1,955.04   1,988.64   4.80
+   ``scan_out``       out north Metal2    8    1,993.44   2,027.04   4.80
    ================== === ===== ========= ==== ========== ========== =====
 
 Bit 0 of each bus is at the lower coordinate. Every signal pin is a
 0.2 x 0.8 um shape at the edge, except ``pix_clk``, which is 0.4 um wide.
 
-The LEF abstract of release 2.0 was compared with that of release 1.3
-(release run R6) pin by pin. Both hold the same 130 signal pins and
+The LEF abstract of release 2.1 was compared with that of release 2.0
+(release run R7) pin by pin. Both hold the same 130 signal pins and
 two supply pins, in the same order, each on the same edge and layer with
-the same shape. The die is 0.48 um wider (2,325.12 against 2,324.64 um)
+the same shape. The die is 0.96 um wider (2,326.08 against 2,325.12 um)
 and as high, and the pins moved as the table below gives.
 
-.. table:: Pins of release 2.0 against release 1.3
+.. table:: Pins of release 2.1 against release 2.0
 
    ============ ========= ===== =================================================
-   edge         layer     pins  offset against release 1.3
+   edge         layer     pins  offset against release 2.0
    ============ ========= ===== =================================================
    west         Metal3    17    none
-   south        Metal2    39    none
-   south        Metal4    1     none (``pix_clk``)
-   east         Metal3    35    x +0.48 um with the edge, y unchanged
+   south        Metal2    39    x +0.48 um
+   south        Metal4    1     x +0.48 um (``pix_clk``)
+   east         Metal3    35    x +0.96 um with the edge, y unchanged
    north        Metal2    38    x +0.48 um
-   supply       TopMetal2 2     east ends of the 44 shapes +0.48 um, the rest
+   supply       TopMetal2 2     east ends of the 44 shapes +0.96 um, the rest
                                 unchanged
    ============ ========= ===== =================================================
 
-A top laid out for release 1.3 must therefore move its nets at the north
-and east edges by 0.48 um, or be connected again from the new pin map. The
+A top laid out for release 2.0 must therefore move its nets at the south
+and north edges by 0.48 um and at the east edge by 0.96 um, or be
+connected again from the new pin map. The
 obstructions grow with the outline.
 
 3. Abstract, keep-outs and routing over the block
@@ -181,11 +182,11 @@ from a top line over 5 um wide.
 
 The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
 pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
-2,319.96 um (the VSS ring lines from 12.36 um to 2,312.76 um), which the
-top connects to from its own TopMetal2. The lines of release run R7, read
+2,320.92 um (the VSS ring lines from 12.36 um to 2,313.72 um), which the
+top connects to from its own TopMetal2. The lines of release run R8, read
 from its LEF abstract, are listed below.
 
-.. table:: Supply pins, release run R7
+.. table:: Supply pins, release run R8
 
    ====== ============ ========== ======================== ============
    net    core straps  ring lines strap width and pitch    ring width
@@ -223,60 +224,60 @@ command's own mean arrival is given beside it.
 At the slow corner every SRAM is clocked ahead of its own read data
 registers by at least its least advance and ahead of its unit's registers
 by at most its most advance (specification section 9). On the extracted
-wires of R7 the SRAM clock pins arrive 0.663 (PAL) to 1.522 ns (LB2) ahead
+wires of R8 the SRAM clock pins arrive 0.690 (PAL) to 1.477 ns (LB2) ahead
 of their unit, HIST's read data registers sit on a capture branch of
-their own 1.480 ns behind the macro, and no SRAM clock pin has a slew
-over 0.103 ns (``flow/report.tcl``).
+their own 1.440 ns behind the macro, and no SRAM clock pin has a slew
+over 0.138 ns (``flow/report.tcl``).
 
 The Liberty views were written with the clock pins switching at the
-transition that an ``sg13g2_buf_4`` gives them (0.060 ns at ``pix_clk`` and
-0.201 ns at ``ring_clk``, slow corner). A slower clock edge at the
+transition that an ``sg13g2_buf_4`` gives them (0.061 ns at ``pix_clk`` and
+0.194 ns at ``ring_clk``, slow corner). A slower clock edge at the
 pins lengthens the insertion delay. The slow views give ``ring_clk`` a pin
-capacitance of 0.1185 pF, most of it the wire to its root buffer,
-against 0.0228 pF at ``pix_clk``.
+capacitance of 0.1134 pF, most of it the wire to its root buffer,
+against 0.0234 pF at ``pix_clk``.
 
 The sign-off command reads the clock figures below on the final database
-of R7 (ns, function and shift mode and both grades alike). The port
+of R8 (ns, function and shift mode and both grades alike). The port
 registers are those on the paths to and from the ports, whose spread from
 the mean the command holds to 0.5 ns for ``pix_clk`` in function mode and
 to 1.5 ns otherwise.
 
-.. table:: Clock figures of the sign-off command, release run R7 (ns)
+.. table:: Clock figures of the sign-off command, release run R8 (ns)
 
    ================================== ============= ============= =============
    figure                             slow          typical       fast
    ================================== ============= ============= =============
-   ``pix_clk`` mean arrival           2.675         1.653         1.101
-   ``ring_clk`` mean arrival          0.995         0.607         0.399
-   ``pix_clk`` port registers, skew   0.447         0.267         0.145
-   ``ring_clk`` port registers, skew  0.067         0.032         0.014
+   ``pix_clk`` mean arrival           2.682         1.656         1.105
+   ``ring_clk`` mean arrival          0.983         0.600         0.397
+   ``pix_clk`` port registers, skew   0.383         0.230         0.126
+   ``ring_clk`` port registers, skew  0.077         0.041         0.023
    ================================== ============= ============= =============
 
 The latest port register of ``pix_clk`` is
-``u_spatial.g_unit[0].u_weight.difference[6]`` at every corner. The
-command also reports a clock skew (``clock_skew_ns``) of 0.914 ns and
-a worst clock pin slew of 118.9 ps at the typical corner, against its
+``u_spatial.g_unit[17].u_weight.difference[7]`` at every corner. The
+command also reports a clock skew (``clock_skew_ns``) of 1.118 ns and
+a worst clock pin slew of 102.1 ps at the typical corner, against its
 limit of 150 ps. The views' own mean arrivals, each corner timed alone,
-are 2.675, 1.651 and 1.100 ns for ``pix_clk`` and 0.994, 0.606 and
-0.399 ns for ``ring_clk``, within 2 ps of the command's. The flow's
+are 2.681, 1.655 and 1.103 ns for ``pix_clk`` and 0.983, 0.599 and
+0.397 ns for ``ring_clk``, within 2 ps of the command's. The flow's
 final report, which times the slow and fast corners in one session, reads
-the fast ``pix_clk`` mean at 1.120 ns, about 20 ps later, as it did
-on release 1.2.2.
+the fast ``pix_clk`` mean at 1.124 ns, about 20 ps later, as it did
+on release 2.0.
 
 ``flow/views_sdc.tcl`` chooses the register from which the hand-off
 constraints count the port budgets at each corner in a session of its own,
 with that corner's Liberty and SPEF alone, as the sign-off command does,
-and the hand-off SDC holds the three registers. On R7 they are the ones
+and the hand-off SDC holds the three registers. On R8 they are the ones
 below, in both modes and both grades.
 
-.. table:: Reference registers of the hand-off SDC, release run R7 (ns)
+.. table:: Reference registers of the hand-off SDC, release run R8 (ns)
 
    ====== ================================================ ======== ==================================== ========
    corner ``pix_clk`` register                             arrival  ``ring_clk`` register                arrival
    ====== ================================================ ======== ==================================== ========
-   slow   ``u_spatial.g_hold[1].hold[2]``                  2.674    ``u_ring_node.in_data_last[5]``      0.995
-   typ    ``u_temporal.u_fetch_fifo.entry[293]``           1.651    ``u_ring_node.pkt_body[12]``         0.606
-   fast   ``u_temporal.u_fetch_fifo.entry[485]``           1.100    ``u_ring_node.ring_out_data[5]``     0.399
+   slow   ``u_temporal.u_fetch_fifo.write_index[4]``       2.681    ``u_ring_node.pkt_body[10]``         0.984
+   typ    ``u_tonemap.s2_data[1]``                         1.655    ``u_ring_node.pkt_body[36]``         0.599
+   fast   ``u_temporal.u_store_fifo.entry[435]``           1.103    ``u_ring_node.req_wdata[28]``        0.397
    ====== ================================================ ======== ==================================== ========
 
 Each lies within 1 ps of its clock's mean in the same session.
@@ -319,9 +320,10 @@ constraints' maximum input and output delays in each mode, which count
 from the clock arrival at the reference register (section 6.2). The reset
 pins show their release (recovery) figure only.
 
-``dma_wr_ready`` loads the store output register directly, which gives it
-the largest setup of the ``pix_clk`` inputs. It is also the block's worst
-setup path in both grades (section 6.2). A hold delay cell (``sg13g2_dlygate4sd3_1``) sits behind
+``dma_wr_ready`` selects the next state of the store FIFO's registers, the
+store output register among them, which gives it the largest setup of the
+``pix_clk`` inputs. It is the block's worst setup path at the typical and
+fast corners (section 6.2). A hold delay cell (``sg13g2_dlygate4sd3_1``) sits behind
 ``ring_in_valid``, which gives the ring inputs their setup, small against
 the 20 ns budget of the ring ports. ``scan_en`` and ``scan_mode`` have no
 arcs because each mode holds them constant.
@@ -341,27 +343,28 @@ of the ``pix_clk`` ports and the crossing bound of one ``pix_clk`` period.
 The slow corner is timed unless ``SIGNOFF_ROLE`` is set to ``typ`` or
 ``fast``, which also selects that corner's reference register.
 
-The sign-off command reads the worst slacks below on the database of R7.
+The sign-off command reads the worst slacks below on the database of R8.
 Setup includes recovery, and hold includes removal. The worst setup path
-of function mode runs from ``dma_wr_ready`` to
-``u_temporal.dma_wr_data[12]`` in both grades. The worst setup path
+of function mode at the slow corner is the TT read into
+``u_tonemap.tt_rdata[5]`` in both grades, and at the typical and fast
+corners ``dma_wr_ready`` into ``u_temporal.store_count[1]``. The worst setup path
 of shift mode is the crossing from the ring node into the settings of
 ``regs`` under its bound of one ``pix_clk`` period, so its slack also
 moves with the grade. Hold does not depend on the grade.
 
-.. table:: Worst slack by mode and corner, sign-off command, release run R7 (ns)
+.. table:: Worst slack by mode and corner, sign-off command, release run R8 (ns)
 
    ===== ====== ============== ============== ============== ============== ============== ==============
    grade mode   setup slow     setup typ      setup fast     hold slow      hold typ       hold fast
    ===== ====== ============== ============== ============== ============== ============== ==============
-   125   func   +0.221         +1.742         +2.469         +0.263         +0.191         +0.117
-   125   shift  +3.453         +5.310         +6.298         +0.263         +0.191         +0.117
-   100   func   +1.221         +2.742         +3.469         +0.263         +0.191         +0.117
-   100   shift  +5.453         +7.310         +8.298         +0.263         +0.191         +0.117
+   125   func   +0.277         +2.349         +2.843         +0.288         +0.210         +0.120
+   125   shift  +3.491         +5.330         +6.309         +0.288         +0.210         +0.120
+   100   func   +2.277         +3.349         +3.843         +0.288         +0.210         +0.120
+   100   shift  +5.491         +7.330         +8.309         +0.288         +0.210         +0.120
    ===== ====== ============== ============== ============== ============== ============== ==============
 
-The flow's final report reads +0.084 ns of setup at the slow corner at
-125 MHz, 0.137 ns less than the sign-off command. On release 1.2.2
+The flow's final report reads +0.138 ns of setup at the slow corner at
+125 MHz, 0.139 ns less than the sign-off command. On release 1.2.2
 most of such a difference came from the two Liberty revisions described
 in the README, and the flow's figures are the more cautious.
 
@@ -392,9 +395,9 @@ constraints of the same grade with a zero delay at every port, and
 compares each port figure of section 6.1, by edge, with the flat block of
 the same grade timed on the same parasitics. Each mode is checked at each
 corner in both grades. A difference over 2% fails unless its cause is
-listed below. On release run R7 all eight checks of release 2.0 (two
-modes, two corners, two grades) passed, with 499 or 500 port figures each,
-36 (slow) or 66 (fast) of them explained and none beyond 2%. Those of
+listed below. On release run R8 all eight checks of release 2.1 (two
+modes, two corners, two grades) passed, with 498 or 500 port figures each,
+39 or 40 (slow) and 51 or 52 (fast) of them explained and none beyond 2%. Those of
 release run R5 (release 1.2.2, one grade at 100 MHz) are given in the
 table below.
 
@@ -422,9 +425,9 @@ The explained differences have three causes.
   moves by the data pin's lag less the clock pin's lag, a hold figure by
   the reverse, and a clock-to-output figure by the clock pin's lag. A
   difference is explained when it matches this sum to 2% or 5 ps. The
-  long pin wires of ``ring_clk`` and of ``ring_in_data[6]`` and ``[1]``
-  give the largest differences (on R7, 0.1185, 0.1516 and 0.1669 pF in
-  the slow views). On R5 the largest, +24.5 ps on the rising hold of
+  long pin wires of ``ring_clk``, ``ring_in_valid`` and
+  ``ring_in_data[4]`` give the largest differences (on R8, 0.1134, 0.1058
+  and 0.0871 pF in the slow views). On R5 the largest, +24.5 ps on the rising hold of
   ``scan_in[7]`` at the slow corner, is almost all the lag of the ``ring_clk`` pin, since
   ``scan_in[7]`` itself has 0.009 pF. The measured sums match the
   differences to 1.1 ps. The views are therefore pessimistic in setup and
@@ -515,13 +518,13 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for release run R7 as its scan shift
+``scan_out[i]``, listed below for release run R8 as its scan shift
 check traced them. ``scan_mode`` and ``scan_en`` are held at 1 in shift
 mode and at 0 in function mode. In scan mode the reset synchronisers are
 bypassed and the reset pins act directly. Both clocks shift at 20 MHz
 (50 ns) in both grades. The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, release run R7
+.. table:: Scan chains, release run R8
 
    ============= ============ ============ ================
    chain         shift clock  registers    shift at 20 MHz
@@ -561,14 +564,14 @@ The tables below are the content of ``kuban_isp_integration.rst`` as
 ``make views`` wrote it, copied in unchanged. A release replaces them with
 the file of its own release run and names that run and its commit here.
 
-The file of release run R7 is copied here. For each grade it gives
+The file of release run R8 is copied here. For each grade it gives
 the clock insertion delay by mode and corner with the sign-off command's
 mean beside it, the power and static drop by rail, the power by group over
 the workload run, and the input and clock-to-output timing of the views
 against the grade's port budgets in function mode.
 
 .. Generated by flow/views_table.tcl (make views), do not edit. Final database
-.. kuban_isp.odb sha256 bd14ec817e9ce88c, checkout a45ba7e,
+.. kuban_isp.odb sha256 4f3dea7e273ff809, checkout 21de33c,
 .. sign-off verdicts 125 MHz PASS, 100 MHz PASS.
 
 .. table:: Clock insertion delay (ns)
@@ -576,45 +579,45 @@ against the grade's port budgets in function mode.
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
    clock        mode  corner rise earliest rise latest fall earliest fall latest mean  sign-off mean 125 MHz sign-off mean 100 MHz
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
-   ``pix_clk``  func  slow   1.226         3.422       1.134         3.153       2.675 2.675                 2.675
-   ``pix_clk``  func  typ    0.790         2.075       0.735         1.905       1.651 1.653                 1.653
-   ``pix_clk``  func  fast   0.530         1.375       0.500         1.264       1.100 1.101                 1.101
-   ``pix_clk``  shift slow   1.226         3.422       1.134         3.153       2.675 2.675                 2.675
-   ``pix_clk``  shift typ    0.790         2.075       0.735         1.905       1.651 1.653                 1.653
-   ``pix_clk``  shift fast   0.530         1.375       0.500         1.264       1.100 1.101                 1.101
-   ``ring_clk`` func  slow   0.889         1.419       0.875         1.353       0.994 0.995                 0.995
-   ``ring_clk`` func  typ    0.550         0.857       0.545         0.820       0.606 0.607                 0.607
-   ``ring_clk`` func  fast   0.360         0.566       0.359         0.546       0.399 0.399                 0.399
-   ``ring_clk`` shift slow   0.889         1.419       0.875         1.353       0.994 0.995                 0.995
-   ``ring_clk`` shift typ    0.550         0.857       0.545         0.820       0.606 0.607                 0.607
-   ``ring_clk`` shift fast   0.360         0.566       0.359         0.546       0.399 0.399                 0.399
+   ``pix_clk``  func  slow   1.244         3.634       1.156         3.120       2.681 2.682                 2.682
+   ``pix_clk``  func  typ    0.799         2.194       0.749         1.923       1.655 1.656                 1.656
+   ``pix_clk``  func  fast   0.535         1.477       0.508         1.292       1.103 1.105                 1.105
+   ``pix_clk``  shift slow   1.244         3.634       1.156         3.120       2.681 2.682                 2.682
+   ``pix_clk``  shift typ    0.799         2.194       0.749         1.923       1.655 1.656                 1.656
+   ``pix_clk``  shift fast   0.535         1.477       0.508         1.292       1.103 1.105                 1.105
+   ``ring_clk`` func  slow   0.873         1.439       0.861         1.368       0.983 0.983                 0.983
+   ``ring_clk`` func  typ    0.541         0.870       0.537         0.830       0.599 0.600                 0.600
+   ``ring_clk`` func  fast   0.358         0.581       0.358         0.561       0.397 0.397                 0.397
+   ``ring_clk`` shift slow   0.873         1.439       0.861         1.368       0.983 0.983                 0.983
+   ``ring_clk`` shift typ    0.541         0.870       0.537         0.830       0.599 0.600                 0.600
+   ``ring_clk`` shift fast   0.358         0.581       0.358         0.561       0.397 0.397                 0.397
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
 
 .. table:: Power and static drop by rail and grade, workload run, slow corner
 
-   ======= ==== ====== ======== ======== =========== ======= ===== =================
+   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
    grade   rail supply power    current  static drop drop %  limit worst point
-   ======= ==== ====== ======== ======== =========== ======= ===== =================
-   125 MHz VDD  1.08 V 29.44 mW 27.26 mA 0.696 mV    0.0644% 2%    ``trunk_diode_2``
-   125 MHz VSS  0 V    29.44 mW 27.26 mA 0.838 mV    0.0776% 2%    ``clock_west``
-   100 MHz VDD  1.08 V 23.61 mW 21.86 mA 0.557 mV    0.0516% 2%    ``trunk_diode_2``
-   100 MHz VSS  0 V    23.61 mW 21.86 mA 0.672 mV    0.0622% 2%    ``clock_west``
-   ======= ==== ====== ======== ======== =========== ======= ===== =================
+   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
+   125 MHz VDD  1.08 V 29.52 mW 27.33 mA 0.749 mV    0.0694% 2%    ``clkbuf_4_3__f_u_tonemap.gated_clk``
+   125 MHz VSS  0 V    29.52 mW 27.33 mA 0.717 mV    0.0664% 2%    ``clkbuf_4_15__f_u_histogram.gated_clk``
+   100 MHz VDD  1.08 V 23.67 mW 21.92 mA 0.599 mV    0.0555% 2%    ``clkbuf_4_3__f_u_tonemap.gated_clk``
+   100 MHz VSS  0 V    23.67 mW 21.92 mA 0.574 mV    0.0531% 2%    ``clkbuf_4_15__f_u_histogram.gated_clk``
+   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
 
 .. table:: Power by group, 125 MHz grade, run +test=workload +period_ns=8 from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
 
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        22.30
-   of them clock network 5.25
-   of them registers     12.88
-   of them combinational 4.17
+   standard cells        22.38
+   of them clock network 5.37
+   of them registers     12.87
+   of them combinational 4.14
    SRAMs                 7.14
-   internal              22.77
-   switching             6.61
+   internal              22.76
+   switching             6.70
    leakage               0.06
-   total                 29.44
+   total                 29.52
    ===================== =====
 
 .. table:: Power by group, 100 MHz grade, run +test=workload from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
@@ -622,15 +625,15 @@ against the grade's port budgets in function mode.
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        17.89
-   of them clock network 4.22
-   of them registers     10.33
-   of them combinational 3.34
+   standard cells        17.96
+   of them clock network 4.32
+   of them registers     10.32
+   of them combinational 3.32
    SRAMs                 5.71
-   internal              18.25
-   switching             5.30
+   internal              18.24
+   switching             5.37
    leakage               0.06
-   total                 23.61
+   total                 23.67
    ===================== =====
 
 .. table:: Input timing of the views, 125 MHz grade, function mode (ns)
@@ -638,14 +641,14 @@ against the grade's port budgets in function mode.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  3.2         3.2          -0.737     1.973     -0.345     0.788
-   ``dma_rd_*``     pix_clk  4.0         4.0          -0.809     1.997     -0.366     0.790
-   ``dma_wr_ready`` pix_clk  4.0         4.0          0.727      1.982     0.136      0.821
-   ``ring_in_*``    ring_clk 20.0        20.0         -0.079     0.461     -0.048     0.186
-   ``scan_in[6:0]`` pix_clk  3.2         20.0         -0.784     1.874     -0.322     0.745
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.076      0.262     0.003      0.116
-   ``pix_rst_n``    pix_clk  -           -            -2.132     -         -0.909     -
-   ``ring_rst_n``   ring_clk -           -            -0.734     -         -0.321     -
+   ``sen_*``        pix_clk  3.2         3.2          -0.742     1.958     -0.346     0.783
+   ``dma_rd_*``     pix_clk  4.0         4.0          -0.768     1.692     -0.354     0.677
+   ``dma_wr_ready`` pix_clk  4.0         4.0          -0.508     1.965     -0.286     0.825
+   ``ring_in_*``    ring_clk 20.0        20.0         0.016      0.449     -0.030     0.187
+   ``scan_in[6:0]`` pix_clk  3.2         20.0         -0.901     1.912     -0.426     0.779
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.065      0.268     -0.003     0.119
+   ``pix_rst_n``    pix_clk  -           -            -2.138     -         -0.906     -
+   ``ring_rst_n``   ring_clk -           -            -0.710     -         -0.337     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, 125 MHz grade, function mode (ns)
@@ -653,12 +656,12 @@ against the grade's port budgets in function mode.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  4.0         4.0          4.209       3.133         1.655       1.294
-   ``dma_rd_ready``  pix_clk  4.0         4.0          4.207       3.502         1.658       1.429
-   ``out_*``         pix_clk  3.6         3.6          3.848       2.836         1.529       1.196
-   ``ring_out_*``    ring_clk 20.0        20.0         2.544       1.939         0.961       0.778
-   ``scan_out[6:0]`` pix_clk  3.2         20.0         4.520       3.288         1.778       1.337
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.225       1.863         0.855       0.741
+   ``dma_wr_*``      pix_clk  4.0         4.0          4.075       3.225         1.626       1.335
+   ``dma_rd_ready``  pix_clk  4.0         4.0          4.066       3.388         1.624       1.398
+   ``out_*``         pix_clk  3.6         3.6          3.813       2.868         1.522       1.207
+   ``ring_out_*``    ring_clk 20.0        20.0         2.550       1.665         0.971       0.669
+   ``scan_out[6:0]`` pix_clk  3.2         20.0         4.489       3.234         1.772       1.314
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.094       1.750         0.821       0.711
    ================= ======== =========== ============ =========== ============= =========== =============
 
 .. table:: Input timing of the views, 100 MHz grade, function mode (ns)
@@ -666,14 +669,14 @@ against the grade's port budgets in function mode.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  4.0         4.0          -0.737     1.973     -0.345     0.788
-   ``dma_rd_*``     pix_clk  5.0         5.0          -0.809     1.997     -0.366     0.790
-   ``dma_wr_ready`` pix_clk  5.0         5.0          0.727      1.982     0.136      0.821
-   ``ring_in_*``    ring_clk 20.0        20.0         -0.079     0.461     -0.048     0.186
-   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.784     1.874     -0.322     0.745
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.076      0.262     0.003      0.116
-   ``pix_rst_n``    pix_clk  -           -            -2.132     -         -0.909     -
-   ``ring_rst_n``   ring_clk -           -            -0.734     -         -0.321     -
+   ``sen_*``        pix_clk  4.0         4.0          -0.742     1.958     -0.346     0.783
+   ``dma_rd_*``     pix_clk  5.0         5.0          -0.768     1.692     -0.354     0.677
+   ``dma_wr_ready`` pix_clk  5.0         5.0          -0.508     1.965     -0.286     0.825
+   ``ring_in_*``    ring_clk 20.0        20.0         0.016      0.449     -0.030     0.187
+   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.901     1.912     -0.426     0.779
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.065      0.268     -0.003     0.119
+   ``pix_rst_n``    pix_clk  -           -            -2.138     -         -0.906     -
+   ``ring_rst_n``   ring_clk -           -            -0.710     -         -0.337     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, 100 MHz grade, function mode (ns)
@@ -681,10 +684,10 @@ against the grade's port budgets in function mode.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  5.0         5.0          4.209       3.133         1.655       1.294
-   ``dma_rd_ready``  pix_clk  5.0         5.0          4.207       3.502         1.658       1.429
-   ``out_*``         pix_clk  4.5         4.5          3.848       2.836         1.529       1.196
-   ``ring_out_*``    ring_clk 20.0        20.0         2.544       1.939         0.961       0.778
-   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.520       3.288         1.778       1.337
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.225       1.863         0.855       0.741
+   ``dma_wr_*``      pix_clk  5.0         5.0          4.075       3.225         1.626       1.335
+   ``dma_rd_ready``  pix_clk  5.0         5.0          4.066       3.388         1.624       1.398
+   ``out_*``         pix_clk  4.5         4.5          3.813       2.868         1.522       1.207
+   ``ring_out_*``    ring_clk 20.0        20.0         2.550       1.665         0.971       0.669
+   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.489       3.234         1.772       1.314
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.094       1.750         0.821       0.711
    ================= ======== =========== ============ =========== ============= =========== =============

@@ -23,6 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
+   2.1     see below      R8          21de33c    ``runs/r8_release.rst``
    2.0     c21b6a7        R7          a45ba7e    ``runs/r7_release.rst``
    1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
    1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
@@ -37,29 +38,151 @@ sign-off command's at the slow corner (1.08 V, 125 C, 5% OCV, 4% aging
 derate) unless the row names the fast corner or one of the project's own
 checks. Power is read over the sustained frames of the workload run. R6's
 figures are the ECO's, and its verdicts and own checks count both
-configurations. R7's are those of the 125 MHz grade, and its verdicts
-count both grades.
+configurations. R7's and R8's are those of the 125 MHz grade, and their
+verdicts count both grades.
 
 .. table:: Release runs compared
 
-   ========================================= ========= ========= ========= ========== ========== ========== ===========
-   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)   R7 (2.0)
-   ========================================= ========= ========= ========= ========== ========== ========== ===========
-   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns  +0.221 ns
-   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns  +3.453 ns
-   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns  +0.117 ns
-   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW   29.44 mW
-   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW   22.30 mW
-   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%       3.9%
-   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%     0.064%
-   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%     0.078%
-   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns   0.310 ns
-   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816     39,034
-   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS PASS, PASS
-   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21   11 of 11
-   ========================================= ========= ========= ========= ========== ========== ========== ===========
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)   R7 (2.0)    R8 (2.1)
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns  +0.221 ns   +0.277 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns  +3.453 ns   +3.491 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns  +0.117 ns   +0.120 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW   29.44 mW    29.52 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW   22.30 mW    22.38 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%       3.9%        4.0%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%     0.064%      0.069%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%     0.078%      0.066%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns   0.310 ns    0.318 ns
+   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816     39,034      38,895
+   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS PASS, PASS  PASS, PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21   11 of 11    11 of 11
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
 
-2. Release 2.0
+2. Release 2.1
+==============
+
+Release 2.1 widens the margin of the store stream's ready path at 125 MHz
+and closes the checks that release 2.0 left unrun. Its function, pin order
+and edges, macro places, clock structure and both grades' limits are those
+of release 2.0, which is built from its release commit c21b6a7. Trial H2
+and candidate C7 (``runs/c7_candidate.rst``) preceded the release run. R8
+is built from commit 21de33c, which holds C7's record in
+``runs/signoff.csv``.
+
+2.1 Store FIFO
+--------------
+
+Since release 1.2 the worst setup path of the block ran from
+``dma_wr_ready`` through the store FIFO's pop decode into the port
+register, and in release 2.0 it read +0.012 ns in the flow at 125 MHz and
+moved by 0.376 ns between two candidates.
+
+- Every register that a pop reaches (the head, ``dma_wr_valid``, the fill
+  count and both indexes, 36 flops) takes one of two next states, both
+  worked out from registers, and ``dma_wr_ready`` selects between them at
+  the register inputs (``rtl/temporal_store_fifo.sv``,
+  ``rtl/temporal_ready_select.sv``, specification section 3.4). The state
+  for ready high pops only a valid head. The fetch FIFO keeps
+  ``rtl/temporal_fifo.sv``.
+- Synthesis maps the select module apart from its unit (``MAP_APART``) and
+  flattens it afterwards, so that ABC cannot fold ready back into the
+  decode and the final netlist keeps no hierarchy. ``make select-query``
+  lists the 36 registers with the mux in front of each and the buffers
+  between its select and the port, and fails otherwise.
+- Hold repair is kept off the buffer tree of ``dma_wr_ready``
+  (``HOLD_FREE_INPUTS``, specification section 9), because on H2 one delay
+  cell on that tree, for two index bits, cost the head 0.93 ns.
+- ``flow/path_classes.tcl`` reports the class by register group, and
+  ``make classes STAGE=...`` runs it on a stage's database.
+
+The class reads +1.211 ns on C7's extracted wires (target +0.40 ns). The
+change adds no register. Its cells and power against release 2.0 are given
+below, against the standard-cell headroom of 1.95 mW at 125 MHz and
+1.51 mW at 100 MHz that release 2.0 left.
+
+.. table:: Cost of the store FIFO change against release 2.0
+
+   ============================================ ============ ================
+   figure                                       R7 (2.0)     R8 (2.1)
+   ============================================ ============ ================
+   cells from synthesis, without the SRAMs      31,059       31,221
+   cells as placed                              39,034       38,895
+   hold buffers                                 1,022        839
+   repair and port buffers                      5,044        4,933
+   standard-cell power, 125 MHz                 22.30 mW     22.38 mW
+   standard-cell power, 100 MHz                 17.89 mW     17.96 mW
+   ============================================ ============ ================
+
+The change takes 0.08 mW of the 1.95 mW of headroom at 125 MHz and
+0.07 mW of the 1.51 mW at 100 MHz. Fewer hold and repair buffers than
+release 2.0 placed offset the 162 cells that synthesis adds.
+
+2.2 Checks
+----------
+
+- ``make equiv-release`` is based on release 2.0 (commit c21b6a7). It
+  proves ``temporal``, the only changed unit, and keeps the units that 2.0
+  changed. ``make equiv-release-fail`` adds a trial in which bit 0 of the
+  store count takes the wrong state, beside the entry gate and spatial
+  weight gate trials (doc/verification.rst section 9.1).
+- The failing trial of the ecc guards uses case ``cut``, written at run
+  time by ``tests/cases/ecc_guard/cut_case.py``, in place of ``size_min``,
+  whose failure rested on the ring's speed against a 16 x 8 frame
+  (doc/verification.rst section 8).
+- The stricter antenna deck of the kit's notes was run on the 2.1 GDS. No
+  gate is over 220, and two lie between 200 and 220 (section 2.3).
+
+2.3 Verdicts and figures
+------------------------
+
+The verdicts of release run R8 on commit 21de33c are given below.
+
+.. table:: Verdicts of R8
+
+   =================================== =====================================
+   check                               verdict
+   =================================== =====================================
+   ``signoff/kuban_isp_125.toml``      SIGNOFF PASS, 30 checks
+   ``signoff/kuban_isp.toml``          SIGNOFF PASS, 30 checks
+   release bars of both grades         PASS
+   own checks on the one database      11 of 11 passed
+   ``make views-check``                8 of 8 passed
+   =================================== =====================================
+
+The sign-off command's figures of both grades are compared with those of
+release 2.0 below. Slack is the worst of every mode and corner with the
+sign-off derates.
+
+.. table:: Figures of release 2.1 and release 2.0
+
+   ========================================= ================ ================ ================
+   figure                                    R8, 125 MHz      R8, 100 MHz      R7, 125 MHz
+   ========================================= ================ ================ ================
+   setup slack, function mode, slow          +0.277 ns        +2.277 ns        +0.221 ns
+   setup slack, function mode, typical       +2.349 ns        +3.349 ns        +1.742 ns
+   setup slack, function mode, fast          +2.843 ns        +3.843 ns        +2.469 ns
+   setup slack, shift mode, slow             +3.491 ns        +5.491 ns        +3.453 ns
+   hold slack, fast                          +0.120 ns        +0.120 ns        +0.117 ns
+   ``dma_wr_ready`` class, flow, extracted   +1.211 ns        +2.211 ns        +0.012 ns
+   standard-cell power (goal)                22.38 mW         17.96 mW         22.30 mW
+                                             (24.25 mW)       (19.4 mW)        (24.25 mW)
+   power (goal)                              29.52 mW         23.67 mW         29.44 mW
+                                             (31.37 mW)       (25.1 mW)        (31.37 mW)
+   idle power, standard cells (idle_power)   4.0%             4.3%             3.9%
+   cells as placed                           38,895           38,895           39,034
+   die area                                  3,648,922 um2    3,648,922 um2    3,647,416 um2
+   ========================================= ================ ================ ================
+
+The worst setup path at the slow corner is now the TT read in both grades.
+The stricter antenna deck finds two gates of the 2.1 GDS over a
+cumulative ratio of 200 and none over 220: 205.9 at LB2's pin
+A_BIST_DIN[1] (net ``u_spatial._15228__1161``) and 200.7 at the input of
+``fanout11856`` (net ``u_histogram._1210_``), ``runs/r8_release.rst``
+section 6. What remains open is listed in the README.
+
+3. Release 2.0
 ==============
 
 Release 2.0 closes the block with ``pix_clk`` at 125 MHz (8.0 ns) for a
@@ -74,7 +197,7 @@ afresh, and the closure at 125 MHz was made in the clock tree. Trial H1
 commit a45ba7e, which holds C6's record in ``runs/signoff.csv``, and
 repeats C6's layout.
 
-2.1 Mainline and constraints
+3.1 Mainline and constraints
 ----------------------------
 
 - CTRL.POLARITY (doc/interface.rst) is part of the mainline's RTL,
@@ -100,9 +223,9 @@ repeats C6's layout.
   rest of ``polarity-own-checks``) left the mainline, because the frozen
   release 1.2.2 that they start from is no longer built there. Release 1.3
   stays buildable from its release commit 2559bf4, as release 1.2.2 does
-  from cff71d2 (section 9).
+  from cff71d2 (section 10).
 
-2.2 Clock tree and eco stage
+3.2 Clock tree and eco stage
 ----------------------------
 
 With release 1.3's SRAM advance window of 0.55 to 0.95 ns, trial H1 read
@@ -154,7 +277,7 @@ standard-cell headroom of 1.56 mW at 100 MHz and 1.95 mW at 125 MHz
    standard-cell power, 125 MHz                 not signed   22.30 mW
    ============================================ ============ ================
 
-2.3 Checks and views
+3.3 Checks and views
 --------------------
 
 - ``make equiv-release`` is based on release 1.3, commit cff71d2 with the
@@ -182,7 +305,7 @@ standard-cell headroom of 1.56 mW at 100 MHz and 1.95 mW at 125 MHz
   synthesis (31,059 cells) and H1's growth by kind: about 39,000 cells as
   placed, with a band of 38,220 to 39,780 (section 10.5).
 
-2.4 Verdicts and figures
+3.4 Verdicts and figures
 ------------------------
 
 The verdicts of release run R7 on commit a45ba7e are given below.
@@ -238,7 +361,7 @@ of their unit. The ``rtl`` check proves every one of its 19,749
 compare points, where release 1.3 left 13 of them on random cycles.
 What remains open is listed in the README.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 adds CTRL bit 2, POLARITY, as an engineering change on the
@@ -287,7 +410,7 @@ release 1.3 together.
    ``pix_clk`` mean arrival, slow corner          2.418 ns     2.421 ns
    ============================================== ============ ============
 
-4. Release 1.2.2
+5. Release 1.2.2
 ================
 
 Release 1.2.2 keeps the RTL of release 1.2.1 and corrects how the flow
@@ -334,7 +457,7 @@ top must take the views of release 1.2.2.
    mutants caught, control logic                  18 of 20     19 of 20
    ============================================== ============ ============
 
-5. Release 1.2.1
+6. Release 1.2.1
 ================
 
 Release 1.2.1 corrects the fast corner's parasitics. The flow had written
@@ -378,7 +501,7 @@ The release commit 198028f holds the records of R4 and closes design
 review findings R27 and R28 (doc/design_review.rst section 5). The strict
 antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 lowers the sustained power without changing the function. The
@@ -454,7 +577,7 @@ bank gate (doc/verification.rst section 8). The review findings of the
 power change and of release 1.1 are given in doc/design_review.rst
 sections 3 and 4.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
@@ -470,7 +593,7 @@ removes ``signoff/pending``, whose only row no longer failed, and of the
 files that the flow reads it changes only one comment line in
 ``flow/cts.tcl``.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
@@ -486,8 +609,8 @@ The planning estimate of about 32,000 cells had already been corrected to
 about 40,200 cells as placed (specification section 10.3, commit
 df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
 
-9. Building a release
-=====================
+10. Building a release
+======================
 
 Each release was built by its release run from the run commit of section 1.
 The release commits change no RTL, constraint, flow script or sign-off
@@ -498,6 +621,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
+   2.1     21de33c    see below      none
    2.0     a45ba7e    c21b6a7        none
    1.3     b47ed8a    2559bf4        none
    1.2.2   f95c110    cff71d2        none
@@ -508,8 +632,10 @@ configuration against their run commits, except as the table below notes.
    1.0     42d609a    9f3b828        ``signoff/pending`` added
    ======= ========== ============== ===============================================
 
-Release 1.3 is built from b47ed8a and stays buildable from its release
-commit 2559bf4. The mainline from commit 03b9c0e on holds the polarity in
+Release 2.0 is built from a45ba7e and stays buildable from its release
+commit c21b6a7, whose RTL ``make equiv-release`` of release 2.1 reads as
+its base. Release 1.3 is built from b47ed8a and stays buildable from its
+release commit 2559bf4. The mainline from commit 03b9c0e on holds the polarity in
 its RTL and no longer the ECO's targets, so neither release 1.3 nor its
 frozen release 1.2.2 is built from later commits. Release 1.2.2 stays
 buildable from f95c110 and from its release commit cff71d2, whose frozen

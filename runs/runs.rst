@@ -48,6 +48,7 @@ column give the cause and fix of each run that decided something.
    R7    a45ba7e      release 2.0    +0.221    0        +0.117    0          0      39,034        720,253      r7_release
    H2    7820581      detail route   +0.018    0        n/a       0          n/a    n/a           n/a          c7_candidate
    C7    43086d4      record, 8.0 ns +0.277    0        +0.120    0          0      38,895        717,550      c7_candidate
+   R8    21de33c      release 2.1    +0.277    0        +0.120    0          0      38,895        717,550      r8_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -97,4 +98,7 @@ release 2.1's store FIFO select, stopped in detailed routing because the
 tree stage's hold repair had put a delay cell on the ``dma_wr_ready`` tree;
 its WNS is the flow's at global route. C7 is the candidate of release 2.1
 with hold repair kept off that tree, recorded in both grades; its row gives
-the 125 MHz grade, and the 100 MHz grade reads +2.277 ns.
+the 125 MHz grade, and the 100 MHz grade reads +2.277 ns. R8 is the release
+run of release 2.1 from a clean checkout of the commit that holds C7's
+record; its database is C7's byte for byte, and both grades pass whole on
+it.

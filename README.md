@@ -13,139 +13,141 @@ The layout is closed with `pix_clk` at 125 MHz (8.0 ns) for a 120 Hz
 readout and is signed off both as a 125 MHz and as a 100 MHz grade, so a
 camera that reads the sensor at 60 Hz uses the same GDS.
 
-![Layout of kuban_isp, release run R7](runs/layout.png)
+![Layout of kuban_isp, release run R8](runs/layout.png)
 
-The mainline is release 2.0, commit c21b6a7, whose message begins with
-"Release 2.0". Its function is that of release 1.3, with the display
-polarity (CTRL.POLARITY, doc/interface.rst) in the RTL from the start, and
-the block is implemented afresh at 8.0 ns. Release 2.0 is signed off on its
-release run R7, a clean checkout of commit a45ba7e built into an empty
-folder. The sign-off command passes both configurations whole
-(**SIGNOFF PASS**, `signoff/kuban_isp_125.toml` and
-`signoff/kuban_isp.toml`, DRC and LVS included), the release bars of both
-pass (`make release`), and every one of the project's own checks
-passes on the one database, so `make signoff` ends without an error
-.
+The mainline is release 2.1, the commit whose message begins with
+"Release 2.1". Its function is that of release 2.0. The store FIFO now
+works out its next state for both values of `dma_wr_ready` from registers
+and lets the port select between them at its 36 registers, which takes the
+block's worst path of releases 1.2 to 2.0 from +0.012 to +1.211 ns at
+125 MHz in the flow's reading. Release 2.1 is signed off on its release
+run R8, a clean checkout of commit 21de33c built into an empty folder. The
+sign-off command passes both configurations whole (**SIGNOFF PASS**,
+`signoff/kuban_isp_125.toml` and `signoff/kuban_isp.toml`, DRC and LVS
+included), the release bars of both pass (`make release`), and every one of
+the project's own checks passes on the one database, so `make signoff`
+ends without an error.
 
-Release 1.3 is commit 2559bf4 (run R6 on b47ed8a). It added the display
-polarity as an engineering change on the routed database of release 1.2.2,
-whose make targets, configuration and scripts are not in the mainline, so
-release 1.3 is built from its own commit. Release 1.2.2 is commit cff71d2
-(run R5 on f95c110) and stays buildable from it. The earlier releases are
-1.2.1 (commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9),
-1.1 (ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
+Release 2.0 is commit c21b6a7 (run R7 on a45ba7e), the first release
+closed at 125 MHz, and stays buildable from it. Release 1.3 is commit
+2559bf4 (run R6 on b47ed8a). It added the display polarity as an
+engineering change on the routed database of release 1.2.2, whose make
+targets, configuration and scripts are not in the mainline, so release 1.3
+is built from its own commit. Release 1.2.2 is commit cff71d2 (run R5 on
+f95c110) and stays buildable from it. The earlier releases are 1.2.1
+(commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1
+(ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
 doc/release_notes.rst gives what each release changed and the commit from
 which each is built.
 
 ## Targets and measured results
 
-The figures of release 2.0 are those of its release run R7 on commit
-a45ba7e, which builds the layout of candidate C6 (`runs/c6_candidate.rst`)
-again. Both grades are read on the one database. The figures of
-release 1.3 are those of R6 on commit b47ed8a (`runs/r6_release.rst`), the
-polarity ECO on release 1.2.2's layout, signed off at 100 MHz only. Each
-figure is read by the sign-off command unless the table names one of the
-project's own checks. Slack is with 5% OCV, the 4% aging derate at the
-slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold uncertainty
-in both grades. Where a figure does not depend on the clock, the 100 MHz
-column says "the same".
+The figures of release 2.1 are those of its release run R8 on commit
+21de33c, which builds the layout of candidate C7 (`runs/c7_candidate.rst`)
+again. Both grades are read on the one database. The figures of release
+2.0 are those of R7 on commit a45ba7e (`runs/r7_release.rst`), given for
+the 125 MHz grade with the 100 MHz figure in brackets where it differs.
+Each figure is read by the sign-off command unless the table names one of
+the project's own checks or the flow. Slack is with 5% OCV, the 4% aging
+derate at the slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold
+uncertainty in both grades. Where a figure does not depend on the clock,
+the 100 MHz column says "the same".
 
-| target | specification | 1.3, R6 | 2.0, 125 MHz | 2.0, 100 MHz | source | state |
+| target | specification | 2.0, R7 | 2.1, 125 MHz | 2.1, 100 MHz | source | state |
 |---|---|---|---|---|---|---|
-| pix_clk, function mode | 8.0 ns (125 MHz) or 10 ns (100 MHz) at the slow corner | setup slack +0.930 ns, TNS 0 | +0.221 ns, TNS 0 | +1.221 ns, TNS 0 | sign-off | met |
-| scan shift mode | 50 ns | setup slack +5.392 ns | +3.453 ns | +5.453 ns | sign-off | met |
-| hold, every mode and corner | 0.05 ns uncertainty | +0.103 ns (fast corner) | +0.117 ns (fast corner) | +0.117 ns | sign-off | met |
+| pix_clk, function mode | 8.0 ns (125 MHz) or 10 ns (100 MHz) at the slow corner | setup slack +0.221 ns (+1.221 ns), TNS 0, on `dma_wr_ready` | +0.277 ns, TNS 0, on the TT read | +2.277 ns, TNS 0 | sign-off | met |
+| store stream ready class | every endpoint from `dma_wr_ready` at least +0.40 ns at 125 MHz on the flow's extracted wires | +0.012 ns (head) | +1.211 ns (head), +1.259 (head valid), +1.220 (count), +1.266 (write index), +1.515 ns (read index) | +2.211 ns (head), each group 1.0 ns more than at 125 MHz | path_classes | met |
+| store FIFO structure | each of the 36 registers behind a select fed from `dma_wr_ready` through buffers only | not so | 36 of 36 behind a `sg13g2_mux2`, one to three `sg13g2_buf_1` to the port | the same | select_query | met |
+| scan shift mode | 50 ns | setup slack +3.453 ns (+5.453 ns) | +3.491 ns | +5.491 ns | sign-off | met |
+| hold, every mode and corner | 0.05 ns uncertainty | +0.117 ns (fast corner) | +0.120 ns (fast corner) | +0.120 ns | sign-off | met |
 | throughput | one output pixel per cycle in each row | 100% | 100% | 100% | sign-off bench | met |
-| standard-cell power, sustained frames | at most 24.25 mW at 125 MHz and 19.4 mW at 100 MHz, slow corner (specification section 11) | 17.85 mW | 22.30 mW | 17.89 mW | sign-off goal | met |
-| power, sustained frames | at most 31.37 mW at 125 MHz and 25.1 mW at 100 MHz | 23.56 mW, 5.71 mW in the SRAMs | 29.44 mW, 7.14 mW of it in the SRAMs | 23.61 mW, 5.71 mW in the SRAMs | sign-off goal | met |
-| idle power, standard cells | at most 15% of the sustained workload at the same pix_clk | 4.3% (0.770 of 17.97 mW) | 3.9% (0.874 of 22.46 mW) | 4.2% (0.753 of 18.02 mW) | idle_power | met |
-| static IR drop | at most 2% per rail | VDD 0.058%, VSS 0.049% | VDD 0.064%, VSS 0.078%, fed at the TopMetal2 pins | VDD 0.052%, VSS 0.062% | sign-off | met |
+| standard-cell power, sustained frames | at most 24.25 mW at 125 MHz and 19.4 mW at 100 MHz, slow corner (specification section 11) | 22.30 mW (17.89 mW) | 22.38 mW | 17.96 mW | sign-off goal | met |
+| power, sustained frames | at most 31.37 mW at 125 MHz and 25.1 mW at 100 MHz | 29.44 mW (23.61 mW), 7.14 mW (5.71 mW) in the SRAMs | 29.52 mW, 7.14 mW of it in the SRAMs | 23.67 mW, 5.71 mW in the SRAMs | sign-off goal | met |
+| idle power, standard cells | at most 15% of the sustained workload at the same pix_clk | 3.9% (4.2%) | 4.0% (0.892 of 22.53 mW) | 4.3% (0.769 of 18.08 mW) | idle_power | met |
+| static IR drop | at most 2% per rail | VDD 0.064%, VSS 0.078% (0.052%, 0.062%) | VDD 0.069%, VSS 0.066%, fed at the TopMetal2 pins | VDD 0.055%, VSS 0.053% | sign-off | met |
 | data transition | at most 1.0 ns | no pin over at any corner | no pin over at any corner | the same | sign-off | met |
-| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | worst 0.578 ns, an SRAM input within its own 0.595 ns | no pin over 0.8 ns or its own limit (flow report), worst 0.586 ns at LB4's A_REN within its own 0.595 ns | the same | flow report, sign-off | met |
-| clock transition | at most 0.5 ns at every clock pin | 0.283 ns, 9,472 pins | 0.310 ns (slow), 9,497 pins in each mode and corner | the same | check_clock_slew | met |
-| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 123.4 ps | 118.9 ps | 118.9 ps | sign-off | met |
-| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.104 ns worst (LB3) | 0.103 ns worst (LB3) | the same | flow report | met |
-| clock trunks | Metal4 and Metal5, double width, unit gates only | 8 unit gates on 4 trunk nets, 0.40 um on Metal4 and Metal5, and none of 106 bank and stage gates on a trunk net | the same, and the failing trial finds a bank gate put on `clock_trunk_east` | the same | check_trunk, check_trunk_fail | met |
+| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over, worst 0.586 ns at LB4's A_REN within its own 0.595 ns | no pin over 0.8 ns or its own limit (flow report), worst 0.580 ns at DL's A_DIN[6] within its own 0.595 ns | the same | flow report, sign-off | met |
+| clock transition | at most 0.5 ns at every clock pin | 0.310 ns (slow), 9,497 pins | 0.318 ns (slow), 9,526 pins in each mode and corner | the same | check_clock_slew | met |
+| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 118.9 ps | 102.1 ps | 102.1 ps | sign-off | met |
+| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.103 ns worst (LB3) | 0.138 ns worst (LB5) | the same | flow report | met |
+| clock trunks | Metal4 and Metal5, double width, unit gates only | 8 unit gates on 4 trunk nets, 0.40 um, none of 106 bank and stage gates on a trunk net, and the failing trial finds a bank gate put on `clock_trunk_east` | the same | the same | check_trunk, check_trunk_fail | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um | the same | the same | check_tm2_spacing | met |
-| starting utilization | 45% | 44.99% | 44.99% | the same | check_size | met |
-| SRAM read, least advance per macro | read data registers at least 1.20 (HIST), 1.00 (DL), 0.70 (TT) or 0.55 ns (others) behind their macro (specification section 9) | 0.654 to 0.955 ns ahead of the unit, in one window for every macro | every macro above its least, the closest DL at 1.047 ns and HIST at 1.480 ns | the same | flow report | met |
-| SRAM inputs, most advance per macro | at most 1.10 (HIST) or 1.60 ns (others) ahead of the unit's registers | as above | every macro below its most, the closest HIST at 1.052 ns and LB2 at 1.522 ns | the same | flow report | met |
-| spatial bank skew | within the 0.12 ns balance step on extracted wires | +0.185 ns (R5's tree, which R6 keeps) | +0.014 ns, the other banks within 0.02 ns | the same | flow report | met |
-| cells as placed | about 39,000 (specification section 10.5) | 38,816 (band 37,926 to 39,474 of release 1.2.2) | 39,034, band 38,220 to 39,780 | the same | check_size | met |
-| die outline | at most 3,703,000 um2 | 3,646,663 um2 (2,324.64 x 1,568.70 um) | 3,647,416 um2 (2,325.12 x 1,568.70 um) | the same | sign-off goal | met |
+| starting utilization | 45% | 44.99% | 45.01% | the same | check_size | met |
+| SRAM read, least advance per macro | read data registers at least 1.20 (HIST), 1.00 (DL), 0.70 (TT) or 0.55 ns (others) behind their macro (specification section 9) | every macro above its least, the closest DL at 1.047 ns and HIST at 1.480 ns | every macro above its least, the closest DL at 1.119 ns, TT at 0.860 ns and HIST at 1.440 ns | the same | flow report | met |
+| SRAM inputs, most advance per macro | at most 1.10 (HIST) or 1.60 ns (others) ahead of the unit's registers | every macro below its most, HIST at 1.052 ns, LB2 at 1.522 ns | every macro below its most, HIST at 0.801 ns, LB2 at 1.477 ns | the same | flow report | met |
+| spatial bank skew | within the 0.12 ns balance step on extracted wires | +0.014 ns | -0.051 ns | the same | flow report | met |
+| cells as placed | about 39,000 (specification section 10.5) | 39,034, band 38,220 to 39,780 | 38,895 | the same | check_size | met |
+| die outline | at most 3,703,000 um2 | 3,647,416 um2 (2,325.12 x 1,568.70 um) | 3,648,922 um2 (2,326.08 x 1,568.70 um) | the same | sign-off goal | met |
 | SRAMs | ten | ten | ten | ten | sign-off | met |
 | DRC, LVS | clean, no waiver | pass, pass (density rules not run) | pass, pass (density rules not run) | pass, pass | sign-off | met |
-| antennas | none | none by the sign-off command, but the stricter deck finds one gate at 208.6 and none over 220 | none by the sign-off command, the stricter deck not run | none | sign-off | met |
+| antennas | none | none by the sign-off command; the stricter deck, run in release 2.1 on R7's GDS, finds 214.4 and 201.2 and none over 220 | none by the sign-off command; the stricter deck finds two gates at 205.9 and 200.7 and none over 220 | the same | sign-off, strict deck | met |
 | netlist against synthesis | proved | `equiv` passes | `equiv` passes | `equiv` passes | sign-off | met |
-| netlist against RTL | proved | `rtl` passes, but 13 of its 19,749 compare points rest on 20,000 random cycles | `rtl` passes, all 19,749 compare points proved | the same | sign-off | met |
-| each changed unit against the previous base | proved at its outputs | temporal, defect, histogram and spatial against release 1.1 (35, 10, 4 and 243 s) | top-level wiring, temporal, defect, histogram, spatial, tonemap and regs against release 1.3 (0, 38, 10, 4, 233, 1 and 2 s) | the same | equiv_release | met |
-| equivalence, failing trials | a unit with a gate held open fails | both wrong changes found (33 s, 105 s) | temporal and spatial trials fail (110 s, 149 s) | the same | equiv_release_fail | met |
-| ecc guards, failing trial | each guard of the ecc run fails on its wrong case | not run | `size_min` and `frame_err` in place of the ecc case each fail on their own guard alone | the same | ecc_guard_fail | met |
+| netlist against RTL | proved | `rtl` passes, all compare points proved | the same | the same | sign-off | met |
+| each changed unit against the previous base | proved at its outputs | seven units against release 1.3 | temporal (43 s) against release 2.0, with the top's wiring, defect, histogram, spatial (233 s), tonemap and regs | the same | equiv_release | met |
+| equivalence, failing trials | a wrong change is found | temporal and spatial gate trials fail | entry gate (87 s), count select (117 s) and spatial gate (121 s) trials fail | the same | equiv_release_fail | met |
+| ecc guards, failing trial | each guard of the ecc run fails on its wrong case, by the case and not by the ring's speed | `size_min` and `frame_err` fail on their own guard alone, `size_min` only through the ring's speed | `cut` and `frame_err` fail on their own guard alone | the same | ecc_guard_fail | met |
 | clock-domain crossings | listed schemes | pass | pass | pass | sign-off | met |
 | gate-level runs on each netlist | pass | 24 of 24 | 24 of 24 | 24 of 24 | sign-off | met |
-| scan shift through every chain | every chain shifts | 8 chains, 5,952 registers | 8 chains, 5,952 registers | the same | scan_shift | met |
-| four-state reset | no control output unknown after reset | pass | pass, 402 checks | the same | reset_x | met |
-| RTL coverage | 90% of lines and branches | 99.3%, 98.7% | 99.3%, 98.7% | 99.3%, 98.7% | sign-off | met |
-| mutants | 26 of 30, 14 of 20 | 93%, 95% | 93%, 90% | 93%, 90% | sign-off | met |
+| scan shift through every chain | every chain shifts | 8 chains, 5,952 registers | the same | the same | scan_shift | met |
+| four-state reset | no control output unknown after reset | pass, 402 checks | pass, 402 checks | the same | reset_x | met |
+| RTL coverage | 90% of lines and branches | 99.3%, 98.7% | 99.3%, 98.8% | 99.3%, 98.8% | sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 93%, 90% | 93%, 95% | 93%, 95% | sign-off | met |
 
 The bench runs `pix_clk` at 10 ns in both configurations, and the power
 figures of the 125 MHz grade come from the workload run at 8.0 ns. The
-rows that release 1.3 added for its ECO (frozen design, cells added and
-removed, nets rerouted, the new registers' clock and the proof at
-POLARITY 0) are in the README of its commit 2559bf4.
+store stream ready class is the flow's reading (`make classes
+STAGE=final`), because the sign-off command reports only each mode and
+corner's worst path. The rows that release 1.3 added for its ECO are in
+the README of its commit 2559bf4.
 
 ## What is open
 
 Nothing that the specification or the sign-off command asks for is open on
-R7. These weaknesses and checks not run remain:
+R8. These weaknesses and checks not run remain:
 
-- At 125 MHz the flow reads the path from `dma_wr_ready` into the store
-  output register (`u_temporal.dma_wr_data[12]`) at +0.012 ns on the
-  extracted wires, against +0.388 ns on candidate C5, whose layout
-  differs only in where the unit balance buffers stand. The sign-off
-  command reads the same path as the overall worst at +0.221 ns. The
-  margin moves by a third of a nanosecond with the clock tree, so it is
-  thin, and the store FIFO change tried on trial H1 would widen it
-  (`runs/h1_trial.rst` section 4, `runs/c6_candidate.rst` section 2).
+- At 125 MHz the worst setup path by sign-off is now the TT read
+  (+0.277 ns), and the flow's worst class on the extracted wires is the
+  spatial weight select into `product_mid` (+0.138 ns, +0.200 ns on C6 and
+  R7, +0.193 ns on C5). Neither depends on the store FIFO change, and both
+  move by about 0.06 ns between builds (`runs/c7_candidate.rst` section 4).
 - The flow's stages, the eco stage's hold repair among them, time the
   fast corner with the slow corner's aging derate, because
   `constraints/grade.sdc` applies it unless a session names its corner
   role. The fast mean `pix_clk` arrival then reads about 20 ps late (on
-  R7's layout 1.120 against 1.100 ns, the sign-off reading; on R5 1.009
-  against 0.991 ns). On C6, whose layout R7 builds again, this took one
-  port (`scan_in[4]`, +0.105 ns by sign-off's reading) into the eco stage's
-  repair and missed none (`runs/c6_candidate.rst` section 4), but the
-  stage still does not time the fast corner as sign-off does.
-- The `size_min` trial of the ecc guards fails only because its 16 x 8
-  frames leave too little time for the DL_COUNT read and the CTRL write
-  over the ring between the middle and the last row. It therefore rests on
-  the ring's timing against the frame, and a faster ring or a slower
-  `pix_clk` in the bench could let it pass without any change to the guard
-  (`tests/cases/ecc_guard/run.sh`).
-- The equivalence proof against release 1.3 ties `scan_en` to 0, cuts the
+  R7's layout 1.120 against 1.100 ns). On C6 this took one port into the
+  eco stage's repair and missed none (`runs/c6_candidate.rst` section 4),
+  but the stage still does not time the fast corner as sign-off does.
+- Hold repair is kept off the `dma_wr_ready` buffer tree, so the port's
+  thin hold (0.10 to 0.32 ns at the fast corner on the tree stage's
+  estimate) is repaired only behind each register's mux. On C7, 14 of the
+  36 registers hold a delay cell there.
+- The equivalence proof against release 2.0 ties `scan_en` to 0, cuts the
   SRAMs (their pins are compared, their contents are not) and starts
   renamed registers without reset at 0. A wrong stage enable of `spatial`
   whose effect needs three input rows to reach an output was not found
   within the 900 s time-out in a trial. The target fails on such an
   undecided proof but gives no counterexample (doc/verification.rst
   section 9).
-- The stricter copy of the kit's antenna deck, which credits a diode only
-  where it joins the gate's net on the layer being judged, was not run on
-  the 2.0 layout. On release 1.3 it found one gate over the cumulative
-  ratio of 200 (208.6, inside LB3 near its pin edge) and none over 220
-  (`runs/r6_release.rst` section 7). The sign-off command's antenna check
-  and the kit's deck pass on 2.0.
+- The stricter copy of the kit's antenna deck finds two gates of the 2.1
+  GDS over the cumulative ratio of 200: 205.9 at LB2's pin A_BIST_DIN[1]
+  and 200.7 at a buffer input in `u_histogram`, none over 220
+  (`runs/r8_release.rst` section 6). Their nets were found by the nearest
+  pin, not by extraction.
 - The DRC density rules were not run at the block. Fill and density are
   left to the top (doc/integration.rst).
+- On C7's extracted tree the histogram bank registers lie 0.125 ns before
+  the rest of their unit, just outside the 0.12 ns balance step that only
+  the spatial bank is held to.
 - The flow reads the kit's Liberty (revision 0.1.4, with pin capacitance
   ranges) and sign-off the flow platform's copy (revision 0.1.3). At
-  125 MHz the flow's final report reads +0.084 ns of setup and
-  +0.065 ns of fast hold where sign-off reads +0.221 and +0.117 ns
- . On R5 the same comparison put most of the difference in the data
-  path of the worst path and the rest in the reference register and the
-  capture clock (`runs/r5_release.rst` section 1).
-- Mutant survivors 0, 5 and 90, and the reasons no legal input shows them,
-  are listed in doc/verification.rst section 8.
+  125 MHz the flow's final report reads +0.138 ns of setup and
+  +0.079 ns of fast hold where sign-off reads +0.277 and +0.120 ns. On R5
+  the same comparison put most of the difference in the data path of the
+  worst path and the rest in the reference register and the capture clock
+  (`runs/r5_release.rst` section 1).
+- Mutant survivors 0, 5 and 90 (numbered 0, 4 and 90 in R8's draw), and
+  the reasons no legal input shows them, are listed in doc/verification.rst
+  section 8.
 
 ## Building and testing
 
@@ -206,4 +208,7 @@ corner and grade, the integration table and `MANIFEST.sha256`. `make
 views-check` times the views as a black box against the flat block in both
 grades, and `make handoff` puts the sign-off and release reports of both
 grades and the own checks' logs beside them. doc/integration.rst lists the
-hand-off files for chip integration.
+hand-off files for chip integration. `make classes STAGE=final` gives the
+worst setup path of each timing class on a stage's database, and
+`make select-query STAGE=final` lists the store FIFO registers behind the
+`dma_wr_ready` select.
