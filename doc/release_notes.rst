@@ -23,7 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
-   2.1     see below      R8          21de33c    ``runs/r8_release.rst``
+   2.1     03ddb3a        R8          21de33c    ``runs/r8_release.rst``
    2.0     c21b6a7        R7          a45ba7e    ``runs/r7_release.rst``
    1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
    1.2.2   cff71d2        R5          f95c110    ``runs/r5_release.rst``
@@ -621,7 +621,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
-   2.1     21de33c    see below      none
+   2.1     21de33c    03ddb3a        none
    2.0     a45ba7e    c21b6a7        none
    1.3     b47ed8a    2559bf4        none
    1.2.2   f95c110    cff71d2        none

@@ -15,7 +15,7 @@ camera that reads the sensor at 60 Hz uses the same GDS.
 
 ![Layout of kuban_isp, release run R8](runs/layout.png)
 
-The mainline is release 2.1, the commit whose message begins with
+The mainline is release 2.1, commit 03ddb3a, whose message begins with
 "Release 2.1". Its function is that of release 2.0. The store FIFO now
 works out its next state for both values of `dma_wr_ready` from registers
 and lets the port select between them at its 36 registers, which takes the
