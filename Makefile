@@ -356,12 +356,13 @@ reset-x:
 	scripts/reset_x.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/checks/reset_x \
 	  > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; cat $(BUILD)/checks/reset_x.log; exit $$status
 
-# Every unit in formal/release_units.txt proved against its release 2.0
+# Every unit in formal/release_units.txt proved against its release 2.1
 # RTL, and the proof seen to fail on a unit with a wrong change applied
 EQUIV_OUT           := $(BUILD)/checks/equiv_release
 EQUIV_TRIAL         := tests/cases/equiv/temporal_entry_gate_open.patch
 EQUIV_TRIAL_SELECT  := tests/cases/equiv/temporal_count_wrong_select.patch
 EQUIV_TRIAL_SPATIAL := tests/cases/equiv/spatial_weight_gate_open.patch
+EQUIV_TRIAL_SENSOR  := tests/cases/equiv/sensor_if_line_long_per_pixel.patch
 
 .PHONY: equiv-release equiv-release-fail
 equiv-release:
@@ -373,7 +374,8 @@ equiv-release-fail:
 	@mkdir -p $(BUILD)/checks
 	{ formal/equiv_release.sh $(EQUIV_OUT)/trial temporal $(EQUIV_TRIAL) && \
 	  formal/equiv_release.sh $(EQUIV_OUT)/trial_select temporal $(EQUIV_TRIAL_SELECT) && \
-	  formal/equiv_release.sh $(EQUIV_OUT)/trial_spatial spatial $(EQUIV_TRIAL_SPATIAL); } \
+	  formal/equiv_release.sh $(EQUIV_OUT)/trial_spatial spatial $(EQUIV_TRIAL_SPATIAL) && \
+	  formal/equiv_release.sh $(EQUIV_OUT)/trial_sensor sensor_if $(EQUIV_TRIAL_SENSOR); } \
 	  > $(BUILD)/checks/equiv_release_fail.log 2>&1; \
 	  status=$$?; cat $(BUILD)/checks/equiv_release_fail.log; exit $$status
 

@@ -149,7 +149,8 @@ the cases that it reads and the review findings that it covers.
    ``ring``            register map, reset values, field masks, refused and             none             none
                        unmapped accesses, DL and PAL read back with both DL_RAW
                        settings, refusal while RUN is 1, STATUS write-1-to-clear
-                       (also against an event in every cycle), passed and taken
+                       (also against an event in every cycle), ROW_EXTRA beside
+                       LINE_LONG for a row after a long last row, passed and taken
                        packets, a packet sent while one is held, partial packets,
                        the shadow registers written while frames run
                        (section 6), and the display polarity (section 11)
@@ -479,8 +480,9 @@ on any RTL file changed since ac27f41 that no listed unit holds.
 
 This section describes the run against release 1.1 as releases 1.2 to 1.3
 used it. Release 2.0 based the run on release 1.3, the RTL of release 1.2.2
-with the polarity patches applied. Release 2.1 bases it on release 2.0
-(commit c21b6a7), as section 9.1 describes.
+with the polarity patches applied, and release 2.1 based it on release 2.0
+(commit c21b6a7), as section 9.1 describes. Release 2.2 bases it on
+release 2.1 (commit 03ddb3a), as section 9.2 describes.
 
 For each unit a miter holds the release 1.1 unit and the release 1.2 unit
 with shared inputs, and asserts that every output is equal at every step
@@ -581,23 +583,126 @@ gate enables by the sign-off timing checks.
 Release 2.1 changes only ``temporal``: its store FIFO
 (``rtl/temporal_store_fifo.sv``) works out the next state for each value
 of ``dma_wr_ready`` and selects between them in
-``rtl/temporal_ready_select.sv``. ``formal/equiv_release.sh`` takes the
-RTL of release 2.0 from commit c21b6a7 and proves every unit of
-``formal/release_units.txt`` against it. ``temporal`` must be listed, and
-the target fails on any changed file that no listed unit holds. The units
-that release 2.0 changed stay listed, so the top's wiring, ``defect``,
-``histogram``, ``spatial``, ``tonemap`` and ``regs`` are proved as well,
-and their lines give the settings of the failing trials. The store FIFO
-keeps the register names of release 2.0, so the proof pairs the same 1,767
-register bits of ``temporal``.
+``rtl/temporal_ready_select.sv``. For release 2.1,
+``formal/equiv_release.sh`` took the RTL of release 2.0 from commit c21b6a7
+and proved every unit of ``formal/release_units.txt`` against it.
+``temporal`` had to be listed. The units that release 2.0 changed stayed
+listed, so the top's wiring, ``defect``, ``histogram``, ``spatial``,
+``tonemap`` and ``regs`` were proved as well. The store FIFO keeps the
+register names of release 2.0, so the proof paired the same 1,767 register
+bits of ``temporal``.
 
-``make equiv-release-fail`` runs three trials, each on a copy of the work
-tree, and passes only if each proof fails: one FIFO entry gate held open
+``make equiv-release-fail`` ran three trials, each on a copy of the work
+tree, and passed only if each proof failed: one FIFO entry gate held open
 (``temporal_entry_gate_open.patch``, which now reaches the fetch FIFO), bit
 0 of the store count taking the ready-low state when ready is high and the
 ready-high state when it is low (``temporal_count_wrong_select.patch``),
 and the settings gate of ``spatial`` held open
 (``spatial_weight_gate_open.patch``).
+
+9.2 Against release 2.1
+-----------------------
+
+Release 2.2 changes only ``sensor_if``. The register ``long_row`` holds
+from the cycle after a row's W-th pixel without ``sen_eol`` through the
+row's later pixels, up to its ``sen_eol`` or first idle cycle, and masks
+ROW_EXTRA for those pixels only. ``extra_check`` is cleared by a frame
+start, an ignored frame start and RUN at 0, and ``long_row`` is a term of
+the clock gate enable. ``evt_row_extra`` therefore differs from release 2.1
+for pixels that follow a long last row, and no other output is meant to
+change.
+
+``formal/equiv_release.sh`` takes the RTL of release 2.1 from commit
+03ddb3a and proves every unit of ``formal/release_units.txt`` against it.
+``sensor_if`` must be listed, and the target fails on any changed file that
+no listed unit holds. The other units stay listed, so the top's wiring,
+``temporal``, ``defect``, ``histogram``, ``spatial``, ``tonemap`` and
+``regs`` are proved against unchanged files, and their lines give the
+settings of the failing trials.
+
+The last column of a unit line names the outputs that are left out of the
+comparison, as patterns separated by commas, or ``-`` for none. An output
+that is left out is still built on both sides, so the registers and clock
+gate enables that it feeds stay in the model, and only its own equality is
+not asserted. Each such output needs a written reason in the file.
+``sensor_if`` leaves out ``evt_row_extra``, because its function changed by
+design, and the ``ring`` run of the testbench checks ROW_EXTRA after a long
+last row.
+
+The proof of ``sensor_if`` also needs a rule on its inputs. The unit's
+counters stand behind a clock gate that opens on ``run_toggle``, and the
+free inputs of the miter can let RUN fall while that gate is closed. The
+added enable terms then clock the unit on one side only, where release 2.1
+holds its registers. Without the rule the proof failed at step 8 on
+``out_data`` (a frame start pixel loaded while RUN was 0). With
+``out_data`` also left out it failed at step 108 on ``out_err`` (a
+``frame_err`` cleared on one side only and read by a one-pixel frame). In
+the design ``regs`` writes RUN and ``run_toggle`` at the same ``pix_clk``
+edge, and ``run_toggle`` is 1 in the first cycle with the new RUN.
+``formal/sensor_if_inputs.txt`` states this as input rules. A rule file of
+this name can be given for any unit, and each input that it lists is held
+between rising clock edges and changes only at an edge after which its
+guard input is 1, if it has one. The miter assumes the rules while the
+unit is out of reset. The conditions that ``sensor_if`` adds to those of
+section 9 are listed below.
+
+.. table:: Added conditions of the sensor_if proof
+
+   ========================== ==========================================================
+   item                       condition
+   ========================== ==========================================================
+   ``evt_row_extra``          not compared
+   ``run``, ``run_toggle``    held between rising edges of ``clk``. RUN changes only
+                              at an edge after which ``run_toggle`` is 1. Free while
+                              ``rst_n`` is low
+   ========================== ==========================================================
+
+The proofs against release 2.1 are listed below, with the run times of
+their first run, in which two proofs at most ran at a time beside a layout
+flow.
+
+.. table:: Equivalence with release 2.1
+
+   ================ ============================================== ========= ==========
+   unit             changed                                        verdict   time (s)
+   ================ ============================================== ========= ==========
+   ``sensor_if``    ``long_row``, ``extra_check`` clear, gate      pass      17
+                    enable (``evt_row_extra`` left out)
+   ``kuban_isp``    none                                           pass      1
+   ``temporal``     none                                           pass      22
+   ``defect``       none                                           pass      5
+   ``histogram``    none                                           pass      1
+   ``spatial``      none                                           pass      115
+   ``tonemap``      none                                           pass      1
+   ``regs``         none                                           pass      1
+   ================ ============================================== ========= ==========
+
+``make equiv-release-fail`` runs four trials, each on a copy of the work
+tree, and passes only if each proof fails. The fourth,
+``sensor_if_line_long_per_pixel.patch``, takes ``long_row`` in place of
+``long_pending`` for LINE_LONG in GENERATE, so that every later pixel of a
+long row reports it again. The results are listed below.
+
+.. table:: Failing trials against release 2.1
+
+   ========================================== ============= =================================== ==========
+   patch                                      unit          failed at                           time (s)
+   ========================================== ============= =================================== ==========
+   ``temporal_entry_gate_open.patch``         ``temporal``  step 14, ``evt_fetch_sof_missing``  47
+   ``temporal_count_wrong_select.patch``      ``temporal``  step 18, ``dma_wr_valid``           54
+   ``spatial_weight_gate_open.patch``         ``spatial``   step 2, ``weight_setting``          80
+   ``sensor_if_line_long_per_pixel.patch``    ``sensor_if`` step 8, ``evt_line_long``           1
+   ========================================== ============= =================================== ==========
+
+The proof does not cover the ROW_EXTRA pulse. A change that reaches
+``evt_row_extra`` alone passes it, as a copy without the ``long_row`` mask
+in IDLE did after 26 s in a run that is not kept as a trial. Two further
+such runs showed that the settings are needed and that the rules do not
+hide the RUN path: with
+``evt_row_extra`` compared the proof fails at step 10 on that output, and
+with ``run_toggle`` removed from the gate enable it fails at step 2 on
+``out_data``. The input rules are not proved by this run, because the proof
+of the top cuts ``regs`` and ``sensor_if``.
 
 10. Netlist against the RTL
 ===========================

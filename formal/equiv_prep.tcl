@@ -4,12 +4,13 @@
 
 package require json
 
-set unit   $::env(EQUIV_UNIT)
-set top    $::env(EQUIV_TOP)
-set work   $::env(EQUIV_WORK)
-set sram   $::env(EQUIV_SRAM)
-set clock  $::env(EQUIV_CLOCK)
-set delay  $::env(EQUIV_DELAY)
+set unit    $::env(EQUIV_UNIT)
+set top     $::env(EQUIV_TOP)
+set work    $::env(EQUIV_WORK)
+set sram    $::env(EQUIV_SRAM)
+set clock   $::env(EQUIV_CLOCK)
+set delay   $::env(EQUIV_DELAY)
+set exclude $::env(EQUIV_EXCLUDED)
 if {$sram ni {cut model}} {
   error "unknown SRAM treatment $sram"
 }
@@ -264,6 +265,37 @@ dict for {name size} $outputs {
 }
 
 # ---------------------------------------------------------------------------
+# Outputs left out
+# ---------------------------------------------------------------------------
+
+# A unit whose release changes the function of some outputs by design is
+# compared at the others only. The setting is a list of patterns on the
+# unit's own outputs, separated by commas, or - for none. An output left out
+# is still built on both sides, so every register and clock gate enable that
+# it feeds stays in the model.
+set excluded {}
+if {$exclude ne "-"} {
+  foreach pattern [split $exclude ,] {
+    set matched [lsearch -all -inline -glob $unit_outputs $pattern]
+    if {[llength $matched] == 0} {
+      error "excluded pattern $pattern matches no output of $unit"
+    }
+    foreach name $matched {
+      if {$name ni $excluded} {
+        lappend excluded $name
+      }
+    }
+  }
+}
+foreach name $excluded {
+  dict unset outputs $name
+  set unit_outputs [lsearch -all -inline -exact -not $unit_outputs $name]
+}
+if {[dict size $outputs] == 0} {
+  error "every output of $unit is left out"
+}
+
+# ---------------------------------------------------------------------------
 # Delayed outputs
 # ---------------------------------------------------------------------------
 
@@ -280,7 +312,7 @@ if {$delay ne "-"} {
     }
     set matched [lsearch -all -inline -glob $unit_outputs $pattern]
     if {[llength $matched] == 0} {
-      error "delay pattern $pattern matches no output of $unit"
+      error "delay pattern $pattern matches no compared output of $unit"
     }
     foreach name $matched {
       dict set delays $name [scan $cycles %d]
@@ -431,6 +463,47 @@ if {[file exists $helper_file]} {
       }
       lappend helpers $check
     }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Input rules
+# ---------------------------------------------------------------------------
+
+# formal/<unit>_inputs.txt lists inputs that a register on the unit's clock
+# drives in the design. Each is held between rising clock edges, and one
+# with a guard changes only where its guard is 1 after the same edge. The
+# rules are assumed, never proved, so the file gives a reason for each.
+set rules {}
+set rule_file formal/${unit}_inputs.txt
+if {[file exists $rule_file]} {
+  set channel [open $rule_file r]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "$rule_file: expected input and guard in '$line'"
+    }
+    lassign $line name guard
+    if {![dict exists $inputs $name] || [regexp {^(clk|.*_clk|rst_n|.*_rst_n)$} $name]} {
+      error "$rule_file: $name is no data input of $unit"
+    }
+    dict set rules $name $guard
+  }
+  dict for {name guard} $rules {
+    if {$guard ne "-" && (![dict exists $rules $guard] || [dict get $inputs $guard] != 1)} {
+      error "$rule_file: guard $guard of $name must be a listed one-bit input"
+    }
+  }
+  set rule_clocks [lsearch -all -inline -regexp [dict keys $inputs] {^(clk|.*_clk)$}]
+  set rule_resets [lsearch -all -inline -regexp [dict keys $inputs] {^(rst_n|.*_rst_n)$}]
+  if {[llength $rule_clocks] != 1 || [llength $rule_resets] != 1} {
+    error "input rules need one clock and one reset input, $unit has\
+      [llength $rule_clocks] and [llength $rule_resets]"
   }
 }
 
@@ -611,6 +684,42 @@ if {$longest > 0} {
   lappend lines "  end"
 }
 
+# Input rules compare each input with its value in the step before. With
+# clock=enable every step is an edge.
+if {[dict size $rules] > 0} {
+  if {$clock eq "enable"} {
+    lappend lines "  wire rule_edge = 1'b1;"
+  } else {
+    lappend lines "  reg rule_clock = 1'b0;"
+    lappend lines "  wire rule_edge = !rule_clock && ([drive [lindex $rule_clocks 0]]);"
+  }
+  set updates {}
+  set rule_checks {}
+  dict for {name guard} $rules {
+    set size [dict get $inputs $name]
+    lappend lines "  reg \[[expr {$size - 1}]:0\] [escape before.$name] = 0;"
+    lappend updates "    [escape before.$name] <= [escape $name];"
+    if {$guard eq "-"} {
+      lappend rule_checks "[escape $name] == [escape before.$name] || rule_edge"
+    } else {
+      lappend rule_checks "[escape $name] == [escape before.$name] || (rule_edge && [escape $guard])"
+    }
+  }
+  lappend lines "  always @(\$global_clock) begin"
+  if {$clock ne "enable"} {
+    lappend lines "    rule_clock <= [drive [lindex $rule_clocks 0]];"
+  }
+  lappend lines {*}$updates
+  lappend lines "  end"
+  lappend lines "  always @* begin"
+  lappend lines "    if ([drive [lindex $rule_resets 0]]) begin"
+  foreach check $rule_checks {
+    lappend lines "      assume ($check);"
+  }
+  lappend lines "    end"
+  lappend lines "  end"
+}
+
 set checks {}
 dict for {name size} $outputs {
   if {[dict exists $delays $name]} {
@@ -649,4 +758,5 @@ close $channel
 
 yosys log "equiv_prep: $unit, [dict size $inputs] inputs, [dict size $outputs] outputs compared,\
   $paired register bits paired, $shared bits of registers without reset start shared,\
-  [llength $helpers] helper assertions, [dict size $delays] outputs delayed"
+  [llength $helpers] helper assertions, [dict size $rules] input rules, [dict size $delays] outputs delayed,\
+  [llength $excluded] outputs left out[expr {[llength $excluded] ? " ([join $excluded {, }])" : ""}]"

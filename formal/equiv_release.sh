@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# equiv_release.sh    Changed units proved against release 2.0
+# equiv_release.sh    Changed units proved against release 2.1
 # ---------------------------------------------------------------------------
 set -uo pipefail
 
-# Release 2.0
-release=c21b6a7
+# Release 2.1
+release=03ddb3a
 out=${1:?usage: equiv_release.sh OUT [UNIT PATCH], a unit with PATCH applied must fail}
 trial_unit=${2:-}
 trial_patch=${3:-}
@@ -76,17 +76,18 @@ expected=PASS
 status=0
 summary=()
 for line in "${units[@]}"; do
-  read -r unit timeout sram clock delay <<< "$line"
+  read -r unit timeout sram clock delay excluded <<< "$line"
   timeout=${timeout:-$default_timeout}
   sram=${sram:-cut}
   clock=${clock:-gated}
   delay=${delay:--}
+  excluded=${excluded:--}
   work=$out/$unit
   rm -rf "$work"
   mkdir -p "$work"
 
   EQUIV_UNIT=$unit EQUIV_TOP=$top EQUIV_WORK=$work EQUIV_SRAM=$sram EQUIV_CLOCK=$clock \
-  EQUIV_DELAY=$delay EQUIV_GOLD=$gold EQUIV_GOLD_FILES="$gold_files" \
+  EQUIV_DELAY=$delay EQUIV_EXCLUDED=$excluded EQUIV_GOLD=$gold EQUIV_GOLD_FILES="$gold_files" \
   EQUIV_GATE=$gate EQUIV_GATE_FILES="$gate_files" \
     yosys -q -l "$work/prep.log" -c formal/equiv_prep.tcl > /dev/null 2>&1
   if [ $? -ne 0 ] || [ ! -s "$work/miter.v" ]; then
@@ -147,12 +148,12 @@ if [ -z "$trial_unit" ]; then
       module=$(basename "$file" .sv)
       owners=$(awk -v module="$module" '$2 == module {print $1}' "$out/unit_modules.txt" | sort -u)
       if [ -z "$owners" ]; then
-        summary+=("$file changed since release 2.0 and is instanced nowhere below $top")
+        summary+=("$file changed since release 2.1 and is instanced nowhere below $top")
         status=1
       fi
       for owner in $owners; do
         if [[ "$listed" != *" $owner "* ]]; then
-          summary+=("$file changed since release 2.0, so unit $owner must be listed")
+          summary+=("$file changed since release 2.1, so unit $owner must be listed")
           status=1
         fi
       done

@@ -71,6 +71,7 @@ module sensor_if #(
   logic   gate_enable;
   logic   gated_clk;
   logic   event_pending;
+  logic   long_row;
 
   assign event_pending = evt_line_short | evt_line_long | evt_row_extra
                        | evt_sof_early | evt_sof_ignored;
@@ -82,7 +83,8 @@ module sensor_if #(
                      | (state != IDLE)
                      | out_valid
                      | frame_start
-                     | event_pending;
+                     | event_pending
+                     | long_row;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -153,7 +155,7 @@ module sensor_if #(
           emit        = 1'b1;
           emit_sensor = 1'b1;
           line_short  = cap_eol;
-        end else if (cap_valid & extra_check) begin
+        end else if (cap_valid & extra_check & !long_row) begin
           row_extra = 1'b1;
         end
       end
@@ -180,7 +182,7 @@ module sensor_if #(
           sof_ignored = 1'b1;
         end else if (cap_valid & long_pending) begin
           line_long = 1'b1;
-        end else if (cap_valid & extra_check) begin
+        end else if (cap_valid & extra_check & !long_row) begin
           row_extra = 1'b1;
         end
       end
@@ -206,6 +208,7 @@ module sensor_if #(
       frame_err    <= 1'b0;
       extra_check  <= 1'b0;
       long_pending <= 1'b0;
+      long_row     <= 1'b0;
     end else if (!run) begin
       state        <= IDLE;
       col          <= '0;
@@ -214,8 +217,14 @@ module sensor_if #(
       frame_err    <= 1'b0;
       extra_check  <= 1'b0;
       long_pending <= 1'b0;
+      long_row     <= 1'b0;
     end else begin
+      // long_pending marks the cycle after a W-th pixel without sen_eol;
+      // long_row holds from then through the row's later pixels, up to its
+      // sen_eol or first idle cycle, and keeps them from setting ROW_EXTRA.
       long_pending <= emit_sensor & col_last & !cap_eol;
+      long_row     <= (emit_sensor & col_last & !cap_eol)
+                    | (long_row & cap_valid & !cap_eol & !pixel_sof);
 
       if (emit) begin
         idle_count <= '0;
@@ -234,7 +243,9 @@ module sensor_if #(
         frame_err <= 1'b1;
       end
 
-      if (line_long | sof_ignored) begin
+      // A frame start ignored in completion or flush is ignored with its
+      // frame, so its pixels set no ROW_EXTRA
+      if (sof_ignored) begin
         extra_check <= 1'b0;
       end
 

@@ -767,6 +767,16 @@
     join
     u_ring.write(REG_STATUS, 32'h1 << STATUS_ROW_EXTRA);
     u_ring.expect_read(REG_STATUS, 32'h0, 32'h1F);
+
+    // A row after a long last row sets ROW_EXTRA beside LINE_LONG
+    u_sensor.send_frame(4, 16, 8, {4'd2, 2'd0, 10'd7, 5'd0, 11'd3}, HBLANK_MIN, HBLANK_MIN);
+    for (int x = 0; x < 16; x++) begin
+      u_sensor.drive(1'b1, 1'b0, x == 15, 14'(x));
+    end
+    u_sensor.idle(3000);
+    u_ring.expect_read(REG_STATUS, 32'h6, 32'h1F);
+    u_ring.write(REG_STATUS, 32'h6);
+    u_ring.expect_read(REG_STATUS, 32'h0, 32'h1F);
     u_sensor.synthetic = 1'b0;
     u_ring.write(REG_CTRL, 32'h0);
   endtask
