@@ -44,6 +44,10 @@ report_timing_figures $file "global route"
 # because timing repair can leave a driver with a ninth load. The slew
 # margin of 20% covers the 12% more wire capacitance of sign-off's slow
 # corner, which put eight scan data pins 83 ps over 1.0 ns in run P4.
+# The repairs run in one incremental routing pass that ends after their
+# legalisation, so the nets they touch are routed again before the antenna
+# repair. Without it check_antennas finds no global routes (ANT-0008).
+global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
@@ -53,6 +57,8 @@ if {[sta::worst_slack -min] < $::env(ROUTE_HOLD_MARGIN)} {
   hold_guard off
 }
 repair_design -slew_margin 20
+detailed_placement
+global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Antennas
