@@ -469,9 +469,9 @@ in reset are given below.
 The length lets the other domain's synchroniser see the reset with one
 cycle to spare at its slower clock. After a pix reset RUN is 0 and the
 pipeline stays stopped until the ring sets it. After a ring reset the pixel
-pipeline runs on. The ring master repeats a DL or PAL write that is
-answered with STATUS 2 and treats a missing answer after a ring reset as
-dropped. The release is timed to ``pix_clk`` and ``ring_clk`` by the views.
+pipeline runs on. Table writes are made with RUN 0, so a STATUS 2 on one
+comes from a pix reset and the master repeats it. The master treats a
+missing answer after a ring reset as dropped. The release is timed to ``pix_clk`` and ``ring_clk`` by the views.
 
 9. Register ring
 ================
@@ -501,14 +501,14 @@ that the DMA and the sensor must meet are given below.
    ================================= ==============================================
    rule                              value
    ================================= ==============================================
-   fetch stream empty                at most 32 cycles in each row period
-   ``dma_wr_ready`` low              at most 32 cycles in each row period
+   fetch stream empty                at most 32 cycles in any W + 32 consecutive cycles
+   ``dma_wr_ready`` low              at most 32 cycles in any W + 32 consecutive cycles
    fetch and store FIFOs             40 words each
    horizontal blanking               at least 32 cycles
    vertical blanking                 at least max(3 x (W + 32) + 64, 2240) cycles
    ================================= ==============================================
 
-A row period is a row and its blanking. A store word that finds the store
+A store word that finds the store
 FIFO full is dropped and the next frame passes unfiltered. A late or
 missing start-of-frame word on the fetch stream makes pixels pass
 unfiltered until the stream is back in step, as the specification's

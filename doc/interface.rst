@@ -83,8 +83,8 @@ as 0 and ignore writes.
    0x000A        DL_COUNT     R      0            10:0 corrected, 21:11 uncorrectable,
                                                   31:22 order errors, of the last list read
                                                   to its end
-   0x1000-0x13FF DL           RW\*   undefined    defect list entries
-   0x2000-0x20FF PAL          RW\*   undefined    palette entries, 23:0
+   0x1000-0x13FF DL           RW\*   not reset    defect list entries
+   0x2000-0x20FF PAL          RW\*   not reset    palette entries, 23:0
    ============= ============ ====== ============ =============================================
 
 CTRL is written whole, RUN, DL_RAW and POLARITY together, at any time.
@@ -129,7 +129,9 @@ STATUS bits 10 to 12 are set as each entry is checked, so they can be set
 while DL_COUNT still holds the counts of an earlier list.
 
 Registers marked \* can be written, and DL and PAL read, only while RUN is
-0. An access to them while RUN is 1 is refused. A write to ID or DL_COUNT
+0. Such an access while RUN is 1 is refused, and FRAME and DL_SIZE can be
+read at any time. DL and PAL keep their contents through either reset and
+are undefined only after power-up. A write to ID or DL_COUNT
 and any access to an address not listed are unmapped. Refused and unmapped
 accesses return STATUS 2 in the packet and change nothing.
 
@@ -141,16 +143,17 @@ accesses return STATUS 2 in the packet and change nothing.
    0   LINE_SHORT            sensor_if a row ends before W pixels
    1   LINE_LONG             sensor_if a row runs past W pixels
    2   ROW_EXTRA             sensor_if a pixel arrives after row H - 1
-   3   SOF_EARLY             sensor_if ``sen_sof`` before the frame's last row
+   3   SOF_EARLY             sensor_if ``sen_sof`` before row H - 1 is complete
    4   SOF_IGNORED           sensor_if ``sen_sof`` during completion or flush
    5   FETCH_UNDERRUN        temporal  a pixel finds the fetch FIFO empty
    6   FETCH_SOF_UNEXPECTED  temporal  a start word at a pixel other than (0, 0)
    7   FETCH_SOF_MISSING     temporal  pixel (0, 0) finds a word without the marker
    8   STORE_OVERFLOW        temporal  a store word finds the FIFO full
-   9   HIST_LATE             histogram a frame starts before the build or clear ends
+   9   HIST_LATE             histogram a frame's first pixel reaches the histogram
+                                       before the build or clear ends
    10  DL_CORRECTED          defect    an entry had a single error
    11  DL_UNCORRECTABLE      defect    an entry had an uncorrectable error
-   12  DL_ORDER              defect    an entry was not above its predecessor
+   12  DL_ORDER              defect    an entry was not above the last entry used
    === ===================== ========= ==========================================
 
 Writing 1 to a bit clears it. An event in the same cycle as the clear

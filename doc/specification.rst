@@ -75,12 +75,12 @@ The first term covers the three flush rows that ``sensor_if`` feeds after
 the last row (section 3.1), each of W pixels after 32 idle cycles. The
 second covers the table build. The last pixel of a frame reaches the
 histogram about one pipeline latency after the last flush row. The first
-pixel of the next frame reaches it three rows plus the same latency after
-``sen_sof``, because the windows lag by three rows. The build takes
+pixel of the next frame reaches it F rows (section 3.1) plus the same
+latency after ``sen_sof``, because the windows lag by F rows. The build takes
 2 x 1,024 cycles plus its pipeline, so the next ``sen_sof`` must follow the
 end of the flush by at least 2,048 + 128 - 3 x (W + 32) cycles, which the
 second term gives with 64 cycles to spare at W = 16. At full width the flush
-alone (3,232 cycles) is longer than the build, and V\ :sub:`min` is 3,232
+alone (3,168 cycles, 3 x 1,056) is longer than the build, and V\ :sub:`min` is 3,232
 cycles, well inside the sensor's blanking at either frame rate (section 2.4).
 After a frame error the blanking counts from the end of the completion
 (section 3.1), which ``sensor_if`` feeds at one pixel per cycle with 32 idle
@@ -92,8 +92,8 @@ cycles before each row.
 The block sends one output pixel in every cycle of each output row, W
 consecutive cycles from the pixel marked ``out_sof`` or the first pixel of a
 row to the pixel marked ``out_eol``. Pixels leave in raster order. The
-latency from ``sen_*`` to ``out_*`` is three rows plus a fixed number of
-cycles, and no test depends on that number.
+latency from ``sen_*`` to ``out_*`` is F rows (section 3.1) plus a fixed
+number of cycles, and no test depends on that number.
 
 2.4 Frame rates
 ---------------
@@ -149,7 +149,11 @@ temporal unit.
    LINE_SHORT           ``sen_eol`` before column W - 1, or ``sen_valid`` low       next column
                         within a row
    LINE_LONG            a pixel after column W - 1 without ``sen_eol`` in between   next row
-   SOF_EARLY            ``sen_sof`` before row H - 1 is complete                    current column
+   SOF_EARLY            ``sen_sof`` before row H - 1 is complete                    current column, or in the
+                                                                                    blanking the next row,
+                                                                                    32 idle cycles after the
+                                                                                    row before or at
+                                                                                    ``sen_sof`` if later
    ==================== ========================================================== ===============
 
 After the frame's last row, ``sensor_if`` feeds F = 1 + (SPATIAL_SIZE - 1) / 2
@@ -157,10 +161,13 @@ flush rows (3 for size 5), each of W pixels of value 0 after 32 idle cycles,
 so that the last rows leave the windows. A pixel that arrives after row
 H - 1 and before the next ``sen_sof`` sets ROW_EXTRA, once for each such
 pixel, and is ignored. A long last row sets LINE_LONG without ``err``, since
-every pixel of the frame was received. After a frame error the sensor is
-ignored up to the next ``sen_sof`` without ROW_EXTRA. A
-``sen_sof`` that arrives during completion or flush sets SOF_IGNORED and is
-ignored with its frame.
+every pixel of the frame was received, and its own pixels past column W - 1
+do not set ROW_EXTRA. After a frame error the sensor is ignored up to the
+next ``sen_sof`` without ROW_EXTRA. A ``sen_sof`` that arrives during
+completion or flush sets SOF_IGNORED and is ignored with its frame, without
+ROW_EXTRA. Pixels before the first ``sen_sof`` after RUN rises are ignored
+without ROW_EXTRA. Where a ``sen_sof`` follows a W-th pixel without
+``sen_eol``, the error is SOF_EARLY alone.
 
 The output stream of ``sensor_if`` carries H + F rows. ``eof`` marks the
 last pixel of row H - 1 and ``err`` is valid with it.
@@ -220,11 +227,14 @@ which case all 32 bits are written as given. A ring read returns the stored
 word unchanged.
 
 **List processing.** At each frame start the unit reads entries 0 to
-COUNT - 1 in order, one per cycle as its queue of at least three decoded
-entries has room. Each entry is decoded. A corrected entry is used and
-counted. An uncorrectable entry is skipped and counted. An entry whose ADDR
-is not above the ADDR of the last entry used in the frame is skipped and
-counted as an order error. The entry at the head of the queue is compared in
+COUNT - 1 in order, one per cycle while the queued entries and the reads in
+flight are fewer than five. A skipped entry frees its place when it is
+checked. Each entry is decoded. A corrected entry is used and counted. An
+uncorrectable entry is skipped and counted. An entry whose ADDR is not
+above the ADDR of the last entry used in the frame (the last entry not
+skipped, whether or not it replaced a pixel) is skipped and counted as an
+order error. An entry that is out of order and corrected counts both as
+corrected and as an order error. The entry at the head of the queue is compared in
 every cycle with the raster address of the next centre pixel. An equal
 entry replaces that pixel and is removed. A lower entry (a column at or
 beyond W, for example) is removed without effect, one per cycle, so a list
@@ -297,8 +307,9 @@ RUN rises or after reset, the previous frame ended with ``err``, a store
 word of the previous frame was dropped, or its first pixel did not find a
 start-of-frame word.
 
-**Fetch stream.** The fetch FIFO holds 40 words and ``dma_rd_ready`` is high
-while it has room for every word that can be in flight. At the frame's
+**Fetch stream.** The fetch FIFO holds 40 words. ``dma_rd_ready`` is low
+while RUN is 0. While RUN is 1 it is high while the FIFO has room for every
+word that can be in flight. At the frame's
 first pixel the word at the head must carry ``dma_rd_sof``. If it does, it
 is taken for that pixel.
 
@@ -327,13 +338,14 @@ At any later pixel of an aligned frame:
   passes unfiltered with the debt unchanged, so a row that falls behind
   catches up in its blanking. A word with the marker is never discarded by
   the debt, except the late start word of pixel (0, 0), and the debt clears
-  at each frame start.
+  at each frame start. The debt discards words as they reach the head of
+  the FIFO, so the words behind a held start word are kept.
 
-After reset, and while RUN is 0, the unit is searching, so words without the
-marker are discarded up to the first start word.
+From RUN rising the unit searches, so words without the marker are
+discarded up to the first start word.
 
-The DMA may leave the fetch stream empty for at most 32 cycles in each row
-period (a row and its blanking). With at least 32 cycles of horizontal
+The DMA may leave the fetch stream empty for at most 32 cycles in any
+W + 32 consecutive cycles. With at least 32 cycles of horizontal
 blanking, the 40-word FIFO then never runs empty.
 
 **Store stream.** Every pixel of every frame gives one store word, the first
@@ -347,7 +359,7 @@ register inputs. The state for ready high pops only a valid head, so an
 empty FIFO keeps its count under a held ready. The store FIFO holds 40
 words. A word that finds it full is dropped (STORE_OVERFLOW), and the next
 frame is not filtered. The DMA may hold ``dma_wr_ready`` low for at most 32
-cycles in each row period.
+cycles in any W + 32 consecutive cycles.
 
 3.5 Histogram and table build
 -----------------------------
@@ -376,10 +388,11 @@ TT word b holds e(b) in bits 7:0 and e(b + 1) in bits 15:8. The plateau
 used is the one latched at the frame's first pixel in the histogram.
 
 HIST is cleared through its write port, in 1,024 cycles, when RUN rises and
-after any frame that ends without a build. The build takes 2,061 cycles from
-the frame's last pixel to a valid table. A first ``sen_sof`` less than
-1,024 - 3 x (W + 32) cycles after RUN rises therefore makes that frame late.
-A late frame restarts the clear from bin 0, and a build whose clipped sum T
+from the first pixel of a late frame. No clear follows the end of a late
+frame. The build takes 2,061 cycles from the frame's last pixel to a valid
+table. A first ``sen_sof`` at least 1,024 - F x (W + 32) cycles after RUN
+rises (F flush rows, section 3.1) is in time, and an earlier one can make
+that frame late. A late frame restarts the clear from bin 0, and a build whose clipped sum T
 is 0 still clears every bin but writes no table. The histogram is idle when it is
 neither clearing nor building. A frame whose first pixel arrives while the
 histogram is not idle sets HIST_LATE and is not counted. A build that is
@@ -477,8 +490,8 @@ side sees it.
 
 The node takes part in the ring from the second ``ring_clk`` edge after
 ``ring_rst_n`` rises. A packet for the node whose first byte arrives with
-the release is still taken, but a packet to be passed on that starts in
-those two cycles is dropped, and after a reset in mid-packet the node skips
+the release is still taken, but a packet to be passed on whose first byte
+arrives with the release is dropped, and after a reset in mid-packet the node skips
 bytes up to the next idle cycle. Every packet that arrives while the node
 holds one is discarded, whether it is for the node or not.
 
@@ -536,7 +549,8 @@ with one cycle to spare at its slower clock. After a pix reset RUN is 0, so
 the pipeline stays stopped until the ring sets it, and POLARITY is 0 in
 CTRL, in its shadow and in the tone unit, so the block restarts white-hot.
 After a ring reset the pixel pipeline runs on with its registers as they
-were, POLARITY included.
+were, POLARITY included. DL and PAL keep their contents through either
+reset and are undefined only after power-up.
 
 5.3 Run and stop
 ----------------
@@ -549,7 +563,10 @@ for the tables in DL, PAL and TT. ``out_valid`` is low from the first edge
 after the one at which the write takes effect. The tone unit's copy of
 POLARITY is cleared with its pipeline, while CTRL.POLARITY keeps the value
 written with RUN 0, so the first frame after RUN rises again takes the
-polarity that CTRL holds at its frame start.
+polarity that CTRL holds at its frame start. STATUS and the registers keep
+their values when RUN falls. A DMA that goes on with its fetch frame after
+RUN falls can set FETCH_SOF_MISSING and FETCH_UNDERRUN in the first frame
+after RUN rises.
 
 5.4 Modes
 ---------
