@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------------------
+# wiring.txt    Files whose change only joins proved units
+# ---------------------------------------------------------------------------
+
+# file              signal
+rtl/kuban_isp.sv    cfg_polarity

@@ -31,9 +31,10 @@ ends without an error.
 Release 2.0 is commit c21b6a7 (run R7 on a45ba7e), the first release
 closed at 125 MHz, and stays buildable from it. Release 1.3 is commit
 2559bf4 (run R6 on b47ed8a). It added the display polarity as an
-engineering change on the routed database of release 1.2.2, whose make
-targets, configuration and scripts are not in the mainline, so release 1.3
-is built from its own commit. Release 1.2.2 is commit cff71d2 (run R5 on
+engineering change on the routed database of release 1.2.2. The ECO's
+patches, stage scripts and sign-off configuration are kept in
+`eco/release_1.3/`, outside the build and CI, and run only from commit
+2559bf4, so release 1.3 is built from its own commit. Release 1.2.2 is commit cff71d2 (run R5 on
 f95c110) and stays buildable from it. The earlier releases are 1.2.1
 (commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1
 (ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
