@@ -75,15 +75,14 @@ They are not typed in. ``make views`` writes them, with
 that it runs on and from the sign-off reports of both grades, and fails
 when a report is missing or is of another configuration or database.
 Section 13 holds a copy of that file. The other figures of this document
-are those of release run R8 on commit 21de33c and name it.
+are those of release run R9 on commit 759ba7c and name it.
 
-Release 2.1 is a new layout. Its netlist, clock tree, power grid and
-outline differ from release 2.0's, so the top must take every view of
-release 2.1 together and none of an earlier release. Against release 2.0
-the outline is 0.96 um wider, and the pins keep their names, order, edges
-and layers (section 2). ``make handoff`` copies the sign-off and release
-reports of both grades and the outputs of the project's own checks into
-``views/reports/``. What each earlier release changed at the hand-off is
+Release 2.2 is a new layout. Its netlist, clock tree and routing differ
+from release 2.1's, so the top must take every view of release 2.2
+together and none of an earlier release. The outline, the pins and the
+supply shapes are those of release 2.1 (section 2). ``make handoff``
+copies the sign-off and release reports of both grades and the outputs of
+the project's own checks into ``views/reports/``. What each earlier release changed at the hand-off is
 given in doc/release_notes.rst.
 
 2. Pins
@@ -91,11 +90,11 @@ given in doc/release_notes.rst.
 
 Every signal pin sits on the die edge. The pin map by bus is given below,
 as ``flow/views_abstract.tcl`` wrote it from the final database of release
-run R8 into ``kuban_isp_pins.txt``, which is the file to read.
+run R9 into ``kuban_isp_pins.txt``, which is the file to read.
 Positions are the pin centres along the edge in um, x on the north and
 south edges and y on the west and east edges.
 
-.. table:: Pin map, release run R8
+.. table:: Pin map, release run R9
 
    ================== === ===== ========= ==== ========== ========== =====
    port               dir edge  layer     pins from       to         pitch
@@ -134,30 +133,13 @@ south edges and y on the west and east edges.
 Bit 0 of each bus is at the lower coordinate. Every signal pin is a
 0.2 x 0.8 um shape at the edge, except ``pix_clk``, which is 0.4 um wide.
 
-The LEF abstract of release 2.1 was compared with that of release 2.0
-(release run R7) pin by pin. Both hold the same 130 signal pins and
-two supply pins, in the same order, each on the same edge and layer with
-the same shape. The die is 0.96 um wider (2,326.08 against 2,325.12 um)
-and as high, and the pins moved as the table below gives.
-
-.. table:: Pins of release 2.1 against release 2.0
-
-   ============ ========= ===== =================================================
-   edge         layer     pins  offset against release 2.0
-   ============ ========= ===== =================================================
-   west         Metal3    17    none
-   south        Metal2    39    x +0.48 um
-   south        Metal4    1     x +0.48 um (``pix_clk``)
-   east         Metal3    35    x +0.96 um with the edge, y unchanged
-   north        Metal2    38    x +0.48 um
-   supply       TopMetal2 2     east ends of the 44 shapes +0.96 um, the rest
-                                unchanged
-   ============ ========= ===== =================================================
-
-A top laid out for release 2.0 must therefore move its nets at the south
-and north edges by 0.48 um and at the east edge by 0.96 um, or be
-connected again from the new pin map. The
-obstructions grow with the outline.
+The pins of release 2.2 were compared with those of release 2.1 on the
+databases, rectangle by rectangle. The die (2,326.08 x 1,568.70 um) and
+all 130 signal pins are equal in name, order, edge, layer and shape, and
+so are the 44 TopMetal2 supply shapes, so a top laid out for release 2.1
+needs no change at the block's edge. Against release 2.0 the die is 0.96 um
+wider, and the south and north pins lie 0.48 um and the east pins 0.96 um
+further east (doc/release_notes.rst section 3).
 
 3. Abstract, keep-outs and routing over the block
 =================================================
@@ -183,10 +165,10 @@ from a top line over 5 um wide.
 The block has one supply pair, VDD at 1.2 V nominal and VSS. Its supply
 pins are horizontal TopMetal2 lines across the block, from x = 5.16 um to
 2,320.92 um (the VSS ring lines from 12.36 um to 2,313.72 um), which the
-top connects to from its own TopMetal2. The lines of release run R8, read
+top connects to from its own TopMetal2. The lines of release run R9, read
 from its LEF abstract, are listed below.
 
-.. table:: Supply pins, release run R8
+.. table:: Supply pins, release run R9
 
    ====== ============ ========== ======================== ============
    net    core straps  ring lines strap width and pitch    ring width
@@ -224,60 +206,60 @@ command's own mean arrival is given beside it.
 At the slow corner every SRAM is clocked ahead of its own read data
 registers by at least its least advance and ahead of its unit's registers
 by at most its most advance (specification section 9). On the extracted
-wires of R8 the SRAM clock pins arrive 0.690 (PAL) to 1.477 ns (LB2) ahead
+wires of R9 the SRAM clock pins arrive 0.676 (PAL) to 1.462 ns (LB2) ahead
 of their unit, HIST's read data registers sit on a capture branch of
-their own 1.440 ns behind the macro, and no SRAM clock pin has a slew
-over 0.138 ns (``flow/report.tcl``).
+their own 1.453 ns behind the macro, and no SRAM clock pin has a slew
+over 0.104 ns (``flow/report.tcl``).
 
 The Liberty views were written with the clock pins switching at the
-transition that an ``sg13g2_buf_4`` gives them (0.061 ns at ``pix_clk`` and
-0.194 ns at ``ring_clk``, slow corner). A slower clock edge at the
+transition that an ``sg13g2_buf_4`` gives them (0.059 ns at ``pix_clk`` and
+0.203 ns at ``ring_clk``, slow corner). A slower clock edge at the
 pins lengthens the insertion delay. The slow views give ``ring_clk`` a pin
-capacitance of 0.1134 pF, most of it the wire to its root buffer,
-against 0.0234 pF at ``pix_clk``.
+capacitance of 0.1198 pF, most of it the wire to its root buffer,
+against 0.0228 pF at ``pix_clk``.
 
 The sign-off command reads the clock figures below on the final database
-of R8 (ns, function and shift mode and both grades alike). The port
+of R9 (ns, function and shift mode and both grades alike). The port
 registers are those on the paths to and from the ports, whose spread from
 the mean the command holds to 0.5 ns for ``pix_clk`` in function mode and
 to 1.5 ns otherwise.
 
-.. table:: Clock figures of the sign-off command, release run R8 (ns)
+.. table:: Clock figures of the sign-off command, release run R9 (ns)
 
    ================================== ============= ============= =============
    figure                             slow          typical       fast
    ================================== ============= ============= =============
-   ``pix_clk`` mean arrival           2.682         1.656         1.105
-   ``ring_clk`` mean arrival          0.983         0.600         0.397
-   ``pix_clk`` port registers, skew   0.383         0.230         0.126
-   ``ring_clk`` port registers, skew  0.077         0.041         0.023
+   ``pix_clk`` mean arrival           2.655         1.640         1.095
+   ``ring_clk`` mean arrival          1.007         0.613         0.402
+   ``pix_clk`` port registers, skew   0.404         0.239         0.132
+   ``ring_clk`` port registers, skew  0.037         0.023         0.015
    ================================== ============= ============= =============
 
 The latest port register of ``pix_clk`` is
-``u_spatial.g_unit[17].u_weight.difference[7]`` at every corner. The
-command also reports a clock skew (``clock_skew_ns``) of 1.118 ns and
-a worst clock pin slew of 102.1 ps at the typical corner, against its
+``u_spatial.g_unit[5].u_weight.difference[13]`` at every corner. The
+command also reports a clock skew (``clock_skew_ns``) of 1.124 ns and
+a worst clock pin slew of 116.1 ps at the typical corner, against its
 limit of 150 ps. The views' own mean arrivals, each corner timed alone,
-are 2.681, 1.655 and 1.103 ns for ``pix_clk`` and 0.983, 0.599 and
-0.397 ns for ``ring_clk``, within 2 ps of the command's. The flow's
+are 2.655, 1.639 and 1.093 ns for ``pix_clk`` and 1.006, 0.612 and
+0.402 ns for ``ring_clk``, within 2 ps of the command's. The flow's
 final report, which times the slow and fast corners in one session, reads
-the fast ``pix_clk`` mean at 1.124 ns, about 20 ps later, as it did
-on release 2.0.
+the fast ``pix_clk`` mean at 1.113 ns, about 18 ps later, as it did
+on releases 2.0 and 2.1.
 
 ``flow/views_sdc.tcl`` chooses the register from which the hand-off
 constraints count the port budgets at each corner in a session of its own,
 with that corner's Liberty and SPEF alone, as the sign-off command does,
-and the hand-off SDC holds the three registers. On R8 they are the ones
+and the hand-off SDC holds the three registers. On R9 they are the ones
 below, in both modes and both grades.
 
-.. table:: Reference registers of the hand-off SDC, release run R8 (ns)
+.. table:: Reference registers of the hand-off SDC, release run R9 (ns)
 
    ====== ================================================ ======== ==================================== ========
    corner ``pix_clk`` register                             arrival  ``ring_clk`` register                arrival
    ====== ================================================ ======== ==================================== ========
-   slow   ``u_temporal.u_fetch_fifo.write_index[4]``       2.681    ``u_ring_node.pkt_body[10]``         0.984
-   typ    ``u_tonemap.s2_data[1]``                         1.655    ``u_ring_node.pkt_body[36]``         0.599
-   fast   ``u_temporal.u_store_fifo.entry[435]``           1.103    ``u_ring_node.req_wdata[28]``        0.397
+   slow   ``u_temporal.u_fetch_fifo.entry[458]``           2.655    ``u_ring_node.req_wdata[21]``        1.006
+   typ    ``u_temporal.u_fetch_fifo.entry[449]``           1.639    ``u_ring_node.pkt_body[19]``         0.612
+   fast   ``u_spatial.product_mid[121]``                   1.093    ``u_ring_node.req_toggle``           0.402
    ====== ================================================ ======== ==================================== ========
 
 Each lies within 1 ps of its clock's mean in the same session.
@@ -343,28 +325,28 @@ of the ``pix_clk`` ports and the crossing bound of one ``pix_clk`` period.
 The slow corner is timed unless ``SIGNOFF_ROLE`` is set to ``typ`` or
 ``fast``, which also selects that corner's reference register.
 
-The sign-off command reads the worst slacks below on the database of R8.
+The sign-off command reads the worst slacks below on the database of R9.
 Setup includes recovery, and hold includes removal. The worst setup path
-of function mode at the slow corner is the TT read into
-``u_tonemap.tt_rdata[5]`` in both grades, and at the typical and fast
-corners ``dma_wr_ready`` into ``u_temporal.store_count[1]``. The worst setup path
+of function mode at the slow corner is the DL read into
+``u_defect.tbl_rdata[16]`` in both grades, and at the typical and fast
+corners ``dma_wr_ready`` into ``u_temporal.u_store_fifo.write_index[4]``. The worst setup path
 of shift mode is the crossing from the ring node into the settings of
 ``regs`` under its bound of one ``pix_clk`` period, so its slack also
 moves with the grade. Hold does not depend on the grade.
 
-.. table:: Worst slack by mode and corner, sign-off command, release run R8 (ns)
+.. table:: Worst slack by mode and corner, sign-off command, release run R9 (ns)
 
    ===== ====== ============== ============== ============== ============== ============== ==============
    grade mode   setup slow     setup typ      setup fast     hold slow      hold typ       hold fast
    ===== ====== ============== ============== ============== ============== ============== ==============
-   125   func   +0.277         +2.349         +2.843         +0.288         +0.210         +0.120
-   125   shift  +3.491         +5.330         +6.309         +0.288         +0.210         +0.120
-   100   func   +2.277         +3.349         +3.843         +0.288         +0.210         +0.120
-   100   shift  +5.491         +7.330         +8.309         +0.288         +0.210         +0.120
+   125   func   +0.247         +2.239         +2.779         +0.306         +0.213         +0.123
+   125   shift  +3.588         +5.377         +6.338         +0.306         +0.213         +0.123
+   100   func   +2.176         +3.239         +3.779         +0.306         +0.213         +0.123
+   100   shift  +5.588         +7.377         +8.338         +0.306         +0.213         +0.123
    ===== ====== ============== ============== ============== ============== ============== ==============
 
-The flow's final report reads +0.138 ns of setup at the slow corner at
-125 MHz, 0.139 ns less than the sign-off command. On release 1.2.2
+The flow's final report reads +0.231 ns of setup at the slow corner at
+125 MHz, 0.016 ns less than the sign-off command. On release 1.2.2
 most of such a difference came from the two Liberty revisions described
 in the README, and the flow's figures are the more cautious.
 
@@ -395,9 +377,9 @@ constraints of the same grade with a zero delay at every port, and
 compares each port figure of section 6.1, by edge, with the flat block of
 the same grade timed on the same parasitics. Each mode is checked at each
 corner in both grades. A difference over 2% fails unless its cause is
-listed below. On release run R8 all eight checks of release 2.1 (two
+listed below. On release run R9 all eight checks of release 2.2 (two
 modes, two corners, two grades) passed, with 498 or 500 port figures each,
-39 or 40 (slow) and 51 or 52 (fast) of them explained and none beyond 2%. Those of
+41 or 42 (slow) and 74 or 75 (fast) of them explained and none beyond 2%. Those of
 release run R5 (release 1.2.2, one grade at 100 MHz) are given in the
 table below.
 
@@ -425,9 +407,9 @@ The explained differences have three causes.
   moves by the data pin's lag less the clock pin's lag, a hold figure by
   the reverse, and a clock-to-output figure by the clock pin's lag. A
   difference is explained when it matches this sum to 2% or 5 ps. The
-  long pin wires of ``ring_clk``, ``ring_in_valid`` and
-  ``ring_in_data[4]`` give the largest differences (on R8, 0.1134, 0.1058
-  and 0.0871 pF in the slow views). On R5 the largest, +24.5 ps on the rising hold of
+  long pin wires of the ring pins give the largest differences (on R9 up
+  to 0.1236 pF at ``ring_in_data[6]`` and 0.1198 pF at ``ring_clk`` in the
+  slow views). On R5 the largest, +24.5 ps on the rising hold of
   ``scan_in[7]`` at the slow corner, is almost all the lag of the ``ring_clk`` pin, since
   ``scan_in[7]`` itself has 0.009 pF. The measured sums match the
   differences to 1.1 ps. The views are therefore pessimistic in setup and
@@ -518,19 +500,19 @@ section 3.4 states.
 ========
 
 The block has eight scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, listed below for release run R8 as its scan shift
+``scan_out[i]``, listed below for release run R9 as its scan shift
 check traced them. ``scan_mode`` and ``scan_en`` are held at 1 in shift
 mode and at 0 in function mode. In scan mode the reset synchronisers are
 bypassed and the reset pins act directly. Both clocks shift at 20 MHz
 (50 ns) in both grades. The SRAMs' BIST ports are tied inactive.
 
-.. table:: Scan chains, release run R8
+.. table:: Scan chains, release run R9
 
    ============= ============ ============ ================
    chain         shift clock  registers    shift at 20 MHz
    ============= ============ ============ ================
    0 to 5        pix_clk      829 each     41.45 us
-   6             pix_clk      827          41.35 us
+   6             pix_clk      828          41.40 us
    7             ring_clk     151          7.55 us
    ============= ============ ============ ================
 
@@ -564,14 +546,14 @@ The tables below are the content of ``kuban_isp_integration.rst`` as
 ``make views`` wrote it, copied in unchanged. A release replaces them with
 the file of its own release run and names that run and its commit here.
 
-The file of release run R8 is copied here. For each grade it gives
+The file of release run R9 is copied here. For each grade it gives
 the clock insertion delay by mode and corner with the sign-off command's
 mean beside it, the power and static drop by rail, the power by group over
 the workload run, and the input and clock-to-output timing of the views
 against the grade's port budgets in function mode.
 
 .. Generated by flow/views_table.tcl (make views), do not edit. Final database
-.. kuban_isp.odb sha256 4f3dea7e273ff809, checkout 21de33c,
+.. kuban_isp.odb sha256 b687a2a4a809c2c2, checkout 759ba7c,
 .. sign-off verdicts 125 MHz PASS, 100 MHz PASS.
 
 .. table:: Clock insertion delay (ns)
@@ -579,45 +561,45 @@ against the grade's port budgets in function mode.
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
    clock        mode  corner rise earliest rise latest fall earliest fall latest mean  sign-off mean 125 MHz sign-off mean 100 MHz
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
-   ``pix_clk``  func  slow   1.244         3.634       1.156         3.120       2.681 2.682                 2.682
-   ``pix_clk``  func  typ    0.799         2.194       0.749         1.923       1.655 1.656                 1.656
-   ``pix_clk``  func  fast   0.535         1.477       0.508         1.292       1.103 1.105                 1.105
-   ``pix_clk``  shift slow   1.244         3.634       1.156         3.120       2.681 2.682                 2.682
-   ``pix_clk``  shift typ    0.799         2.194       0.749         1.923       1.655 1.656                 1.656
-   ``pix_clk``  shift fast   0.535         1.477       0.508         1.292       1.103 1.105                 1.105
-   ``ring_clk`` func  slow   0.873         1.439       0.861         1.368       0.983 0.983                 0.983
-   ``ring_clk`` func  typ    0.541         0.870       0.537         0.830       0.599 0.600                 0.600
-   ``ring_clk`` func  fast   0.358         0.581       0.358         0.561       0.397 0.397                 0.397
-   ``ring_clk`` shift slow   0.873         1.439       0.861         1.368       0.983 0.983                 0.983
-   ``ring_clk`` shift typ    0.541         0.870       0.537         0.830       0.599 0.600                 0.600
-   ``ring_clk`` shift fast   0.358         0.581       0.358         0.561       0.397 0.397                 0.397
+   ``pix_clk``  func  slow   1.264         3.637       1.170         3.134       2.655 2.655                 2.655
+   ``pix_clk``  func  typ    0.811         2.195       0.754         1.923       1.639 1.640                 1.640
+   ``pix_clk``  func  fast   0.543         1.476       0.515         1.289       1.093 1.095                 1.095
+   ``pix_clk``  shift slow   1.264         3.637       1.170         3.134       2.655 2.655                 2.655
+   ``pix_clk``  shift typ    0.811         2.195       0.754         1.923       1.639 1.640                 1.640
+   ``pix_clk``  shift fast   0.543         1.476       0.515         1.289       1.093 1.095                 1.095
+   ``ring_clk`` func  slow   0.897         1.470       0.881         1.395       1.006 1.007                 1.007
+   ``ring_clk`` func  typ    0.553         0.891       0.547         0.850       0.612 0.613                 0.613
+   ``ring_clk`` func  fast   0.362         0.597       0.361         0.575       0.402 0.402                 0.402
+   ``ring_clk`` shift slow   0.897         1.470       0.881         1.395       1.006 1.007                 1.007
+   ``ring_clk`` shift typ    0.553         0.891       0.547         0.850       0.612 0.613                 0.613
+   ``ring_clk`` shift fast   0.362         0.597       0.361         0.575       0.402 0.402                 0.402
    ============ ===== ====== ============= =========== ============= =========== ===== ===================== =====================
 
 .. table:: Power and static drop by rail and grade, workload run, slow corner
 
-   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
+   ======= ==== ====== ======== ======== =========== ======= ===== ===========================
    grade   rail supply power    current  static drop drop %  limit worst point
-   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
-   125 MHz VDD  1.08 V 29.52 mW 27.33 mA 0.749 mV    0.0694% 2%    ``clkbuf_4_3__f_u_tonemap.gated_clk``
-   125 MHz VSS  0 V    29.52 mW 27.33 mA 0.717 mV    0.0664% 2%    ``clkbuf_4_15__f_u_histogram.gated_clk``
-   100 MHz VDD  1.08 V 23.67 mW 21.92 mA 0.599 mV    0.0555% 2%    ``clkbuf_4_3__f_u_tonemap.gated_clk``
-   100 MHz VSS  0 V    23.67 mW 21.92 mA 0.574 mV    0.0531% 2%    ``clkbuf_4_15__f_u_histogram.gated_clk``
-   ======= ==== ====== ======== ======== =========== ======= ===== ========================================
+   ======= ==== ====== ======== ======== =========== ======= ===== ===========================
+   125 MHz VDD  1.08 V 29.40 mW 27.22 mA 0.685 mV    0.0634% 2%    ``clkbuf_3_1_0_clock_free``
+   125 MHz VSS  0 V    29.40 mW 27.22 mA 0.741 mV    0.0686% 2%    ``clock_west``
+   100 MHz VDD  1.08 V 23.57 mW 21.83 mA 0.548 mV    0.0507% 2%    ``clkbuf_3_1_0_clock_free``
+   100 MHz VSS  0 V    23.57 mW 21.83 mA 0.594 mV    0.0550% 2%    ``clock_west``
+   ======= ==== ====== ======== ======== =========== ======= ===== ===========================
 
 .. table:: Power by group, 125 MHz grade, run +test=workload +period_ns=8 from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
 
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        22.38
-   of them clock network 5.37
-   of them registers     12.87
-   of them combinational 4.14
+   standard cells        22.26
+   of them clock network 5.26
+   of them registers     12.89
+   of them combinational 4.11
    SRAMs                 7.14
-   internal              22.76
-   switching             6.70
+   internal              22.72
+   switching             6.62
    leakage               0.06
-   total                 29.52
+   total                 29.40
    ===================== =====
 
 .. table:: Power by group, 100 MHz grade, run +test=workload from 346580 to 538720 ns, mode func, corner slow_1p08V_125C (mW)
@@ -625,15 +607,15 @@ against the grade's port budgets in function mode.
    ===================== =====
    group                 mW
    ===================== =====
-   standard cells        17.96
-   of them clock network 4.32
-   of them registers     10.32
-   of them combinational 3.32
+   standard cells        17.86
+   of them clock network 4.24
+   of them registers     10.33
+   of them combinational 3.29
    SRAMs                 5.71
-   internal              18.24
-   switching             5.37
+   internal              18.21
+   switching             5.31
    leakage               0.06
-   total                 23.67
+   total                 23.57
    ===================== =====
 
 .. table:: Input timing of the views, 125 MHz grade, function mode (ns)
@@ -641,14 +623,14 @@ against the grade's port budgets in function mode.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  3.2         3.2          -0.742     1.958     -0.346     0.783
-   ``dma_rd_*``     pix_clk  4.0         4.0          -0.768     1.692     -0.354     0.677
-   ``dma_wr_ready`` pix_clk  4.0         4.0          -0.508     1.965     -0.286     0.825
-   ``ring_in_*``    ring_clk 20.0        20.0         0.016      0.449     -0.030     0.187
-   ``scan_in[6:0]`` pix_clk  3.2         20.0         -0.901     1.912     -0.426     0.779
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.065      0.268     -0.003     0.119
-   ``pix_rst_n``    pix_clk  -           -            -2.138     -         -0.906     -
-   ``ring_rst_n``   ring_clk -           -            -0.710     -         -0.337     -
+   ``sen_*``        pix_clk  3.2         3.2          -0.779     1.999     -0.365     0.801
+   ``dma_rd_*``     pix_clk  4.0         4.0          -0.806     1.760     -0.376     0.707
+   ``dma_wr_ready`` pix_clk  4.0         4.0          -0.206     1.885     -0.183     0.783
+   ``ring_in_*``    ring_clk 20.0        20.0         -0.132     0.449     -0.071     0.185
+   ``scan_in[6:0]`` pix_clk  3.2         20.0         -0.785     1.770     -0.328     0.717
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.118      0.236     0.019      0.105
+   ``pix_rst_n``    pix_clk  -           -            -2.147     -         -0.919     -
+   ``ring_rst_n``   ring_clk -           -            -0.765     -         -0.347     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, 125 MHz grade, function mode (ns)
@@ -656,12 +638,12 @@ against the grade's port budgets in function mode.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  4.0         4.0          4.075       3.225         1.626       1.335
-   ``dma_rd_ready``  pix_clk  4.0         4.0          4.066       3.388         1.624       1.398
-   ``out_*``         pix_clk  3.6         3.6          3.813       2.868         1.522       1.207
-   ``ring_out_*``    ring_clk 20.0        20.0         2.550       1.665         0.971       0.669
-   ``scan_out[6:0]`` pix_clk  3.2         20.0         4.489       3.234         1.772       1.314
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.094       1.750         0.821       0.711
+   ``dma_wr_*``      pix_clk  4.0         4.0          4.071       3.167         1.611       1.305
+   ``dma_rd_ready``  pix_clk  4.0         4.0          3.916       3.271         1.567       1.352
+   ``out_*``         pix_clk  3.6         3.6          3.787       2.849         1.515       1.202
+   ``ring_out_*``    ring_clk 20.0        20.0         2.520       1.919         0.987       0.774
+   ``scan_out[6:0]`` pix_clk  3.2         20.0         4.722       3.181         1.852       1.338
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.020       1.706         0.815       0.712
    ================= ======== =========== ============ =========== ============= =========== =============
 
 .. table:: Input timing of the views, 100 MHz grade, function mode (ns)
@@ -669,14 +651,14 @@ against the grade's port budgets in function mode.
    ================ ======== =========== ============ ========== ========= ========== =========
    ports            clock    budget func budget shift setup slow hold slow setup fast hold fast
    ================ ======== =========== ============ ========== ========= ========== =========
-   ``sen_*``        pix_clk  4.0         4.0          -0.742     1.958     -0.346     0.783
-   ``dma_rd_*``     pix_clk  5.0         5.0          -0.768     1.692     -0.354     0.677
-   ``dma_wr_ready`` pix_clk  5.0         5.0          -0.508     1.965     -0.286     0.825
-   ``ring_in_*``    ring_clk 20.0        20.0         0.016      0.449     -0.030     0.187
-   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.901     1.912     -0.426     0.779
-   ``scan_in[7]``   ring_clk 20.0        20.0         0.065      0.268     -0.003     0.119
-   ``pix_rst_n``    pix_clk  -           -            -2.138     -         -0.906     -
-   ``ring_rst_n``   ring_clk -           -            -0.710     -         -0.337     -
+   ``sen_*``        pix_clk  4.0         4.0          -0.779     1.999     -0.365     0.801
+   ``dma_rd_*``     pix_clk  5.0         5.0          -0.806     1.760     -0.376     0.707
+   ``dma_wr_ready`` pix_clk  5.0         5.0          -0.206     1.885     -0.183     0.783
+   ``ring_in_*``    ring_clk 20.0        20.0         -0.132     0.449     -0.071     0.185
+   ``scan_in[6:0]`` pix_clk  4.0         20.0         -0.785     1.770     -0.328     0.717
+   ``scan_in[7]``   ring_clk 20.0        20.0         0.118      0.236     0.019      0.105
+   ``pix_rst_n``    pix_clk  -           -            -2.147     -         -0.919     -
+   ``ring_rst_n``   ring_clk -           -            -0.765     -         -0.347     -
    ================ ======== =========== ============ ========== ========= ========== =========
 
 .. table:: Clock-to-output of the views, 100 MHz grade, function mode (ns)
@@ -684,10 +666,10 @@ against the grade's port budgets in function mode.
    ================= ======== =========== ============ =========== ============= =========== =============
    ports             clock    budget func budget shift latest slow earliest slow latest fast earliest fast
    ================= ======== =========== ============ =========== ============= =========== =============
-   ``dma_wr_*``      pix_clk  5.0         5.0          4.075       3.225         1.626       1.335
-   ``dma_rd_ready``  pix_clk  5.0         5.0          4.066       3.388         1.624       1.398
-   ``out_*``         pix_clk  4.5         4.5          3.813       2.868         1.522       1.207
-   ``ring_out_*``    ring_clk 20.0        20.0         2.550       1.665         0.971       0.669
-   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.489       3.234         1.772       1.314
-   ``scan_out[7]``   ring_clk 20.0        20.0         2.094       1.750         0.821       0.711
+   ``dma_wr_*``      pix_clk  5.0         5.0          4.071       3.167         1.611       1.305
+   ``dma_rd_ready``  pix_clk  5.0         5.0          3.916       3.271         1.567       1.352
+   ``out_*``         pix_clk  4.5         4.5          3.787       2.849         1.515       1.202
+   ``ring_out_*``    ring_clk 20.0        20.0         2.520       1.919         0.987       0.774
+   ``scan_out[6:0]`` pix_clk  4.0         20.0         4.722       3.181         1.852       1.338
+   ``scan_out[7]``   ring_clk 20.0        20.0         2.020       1.706         0.815       0.712
    ================= ======== =========== ============ =========== ============= =========== =============

@@ -23,6 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
+   2.2     this commit    R9          759ba7c    ``runs/r9_release.rst``
    2.1     03ddb3a        R8          21de33c    ``runs/r8_release.rst``
    2.0     c21b6a7        R7          a45ba7e    ``runs/r7_release.rst``
    1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
@@ -38,29 +39,128 @@ sign-off command's at the slow corner (1.08 V, 125 C, 5% OCV, 4% aging
 derate) unless the row names the fast corner or one of the project's own
 checks. Power is read over the sustained frames of the workload run. R6's
 figures are the ECO's, and its verdicts and own checks count both
-configurations. R7's and R8's are those of the 125 MHz grade, and their
+configurations. R7's to R9's are those of the 125 MHz grade, and their
 verdicts count both grades.
 
 .. table:: Release runs compared
 
-   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
-   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)   R7 (2.0)    R8 (2.1)
-   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
-   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns  +0.221 ns   +0.277 ns
-   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns  +3.453 ns   +3.491 ns
-   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns  +0.117 ns   +0.120 ns
-   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW   29.44 mW    29.52 mW
-   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW   22.30 mW    22.38 mW
-   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%       3.9%        4.0%
-   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%     0.064%      0.069%
-   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%     0.078%      0.066%
-   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns   0.310 ns    0.318 ns
-   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816     39,034      38,895
-   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS PASS, PASS  PASS, PASS
-   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21   11 of 11    11 of 11
-   ========================================= ========= ========= ========= ========== ========== ========== =========== ==========
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ========== ==========
+   figure                                    R1 (1.0)  R2 (1.1)  R3 (1.2)  R4 (1.2.1) R5 (1.2.2) R6 (1.3)   R7 (2.0)    R8 (2.1)   R9 (2.2)
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ========== ==========
+   setup slack, function mode                +1.431 ns +1.356 ns +0.994 ns +0.993 ns  +0.930 ns  +0.930 ns  +0.221 ns   +0.277 ns  +0.247 ns
+   setup slack, shift mode                   +5.464 ns +5.396 ns +5.278 ns +5.278 ns  +5.273 ns  +5.392 ns  +3.453 ns   +3.491 ns  +3.588 ns
+   hold slack, fast corner                   +0.116 ns +0.124 ns +0.096 ns +0.095 ns  +0.103 ns  +0.103 ns  +0.117 ns   +0.120 ns  +0.123 ns
+   power                                     29.98 mW  29.98 mW  23.51 mW  23.51 mW   23.55 mW   23.56 mW   29.44 mW    29.52 mW   29.40 mW
+   standard-cell power                       not read  24.27 mW  17.79 mW  17.80 mW   17.84 mW   17.85 mW   22.30 mW    22.38 mW   22.26 mW
+   idle power, standard cells (idle_power)   3.2%      3.2%      4.3%      4.3%       4.3%       4.3%       3.9%        4.0%       4.1%
+   static drop, VDD                          0.071%    0.071%    0.074%    0.074%     0.058%     0.058%     0.064%      0.069%     0.063%
+   static drop, VSS                          0.072%    0.072%    0.056%    0.056%     0.049%     0.049%     0.078%      0.066%     0.069%
+   worst clock pin, slow (check_clock_slew)  0.379 ns  0.384 ns  0.258 ns  0.258 ns   0.282 ns   0.283 ns   0.310 ns    0.318 ns   0.322 ns
+   cells as placed                           40,287    40,253    38,707    38,715     38,768     38,816     39,034      38,895     38,876
+   sign-off command                          PASS      PASS      PASS      PASS       PASS       PASS, PASS PASS, PASS  PASS, PASS PASS, PASS
+   own checks passed                         6 of 7    7 of 7    10 of 10  10 of 10   10 of 10   21 of 21   11 of 11    11 of 11   11 of 11
+   ========================================= ========= ========= ========= ========== ========== ========== =========== ========== ==========
 
-2. Release 2.1
+2. Release 2.2
+==============
+
+Release 2.2 sets ROW_EXTRA for every pixel that follows a long last row,
+as specification section 3.1 requires, and otherwise keeps the function,
+pin order and edges, macro places, clock structure and both grades'
+limits of release 2.1, which is built from its release commit 03ddb3a. The
+change adds a register, so the block was built afresh from synthesis in
+candidate C8 (``runs/c8_candidate.rst``) and not changed on release 2.1's
+database. R9 is built from commit 759ba7c, which holds C8's record in
+``runs/signoff.csv``.
+
+2.1 Sensor interface
+--------------------
+
+- ``long_row`` (``rtl/sensor_if.sv``) holds from the cycle after a W-th
+  pixel without ``sen_eol`` through the row's later pixels, up to its
+  ``sen_eol`` or first idle cycle, and masks ROW_EXTRA for those pixels
+  alone. ``extra_check`` is cleared only by a frame start, an ignored frame
+  start and RUN at 0, so a long last row no longer hides the pixels after
+  it. ``long_row`` is a term of the unit's clock gate enable.
+- The ``ring`` run of the testbench sends a 16 x 8 frame whose last row
+  has 19 pixels, then 16 more pixels, and expects STATUS 0x0006. Release
+  2.1 reads 0x0002 there.
+- The specification, interface document and integration notes state the
+  stall limit of both DMA streams as at most 32 cycles in any W + 32
+  consecutive cycles, and close points that they left open: the fetch port
+  while RUN is 0, the debt behind a held start word, the sensor
+  interface's ROW_EXTRA and SOF_EARLY cases, the defect list's queue and
+  counts, the histogram's clears and first-frame limit with F flush rows,
+  the STATUS table, and register access and contents across RUN and
+  resets.
+
+2.2 Flow and checks
+-------------------
+
+- The global route stage runs its timing and electrical repair in one
+  incremental routing pass (``global_route -start_incremental`` and
+  ``-end_incremental``), because the OpenROAD on the build machine
+  otherwise left ``check_antennas`` without global routes (ANT-0008).
+- ``make equiv-release`` is based on release 2.1 (commit 03ddb3a). A unit
+  line can leave outputs out of the comparison, and a unit can take input
+  rules (``formal/sensor_if_inputs.txt``). ``sensor_if`` is proved at every
+  output but ``evt_row_extra``, under the rule that RUN changes only with
+  ``run_toggle``. ``make equiv-release-fail`` adds a trial that repeats
+  LINE_LONG on every later pixel of a long row (doc/verification.rst
+  section 9.2).
+- The polarity ECO of release 1.3 (patches, stage scripts, size check and
+  sign-off configuration) is kept in ``eco/release_1.3/``, outside the
+  build and CI. It runs only from commit 2559bf4.
+
+2.3 Verdicts and figures
+------------------------
+
+The verdicts of release run R9 on commit 759ba7c are given below.
+
+.. table:: Verdicts of R9
+
+   =================================== =====================================
+   check                               verdict
+   =================================== =====================================
+   ``signoff/kuban_isp_125.toml``      SIGNOFF PASS, 30 checks
+   ``signoff/kuban_isp.toml``          SIGNOFF PASS, 30 checks
+   release bars of both grades         PASS
+   own checks on the one database      11 of 11 passed
+   ``make views-check``                8 of 8 passed
+   =================================== =====================================
+
+The sign-off command's figures of both grades are compared with those of
+release 2.1 below. Slack is the worst of every mode and corner with the
+sign-off derates.
+
+.. table:: Figures of release 2.2 and release 2.1
+
+   ========================================= ================ ================ ================
+   figure                                    R9, 125 MHz      R9, 100 MHz      R8, 125 MHz
+   ========================================= ================ ================ ================
+   setup slack, function mode, slow          +0.247 ns        +2.176 ns        +0.277 ns
+   setup slack, function mode, typical       +2.239 ns        +3.239 ns        +2.349 ns
+   setup slack, function mode, fast          +2.779 ns        +3.779 ns        +2.843 ns
+   setup slack, shift mode, slow             +3.588 ns        +5.588 ns        +3.491 ns
+   hold slack, fast                          +0.123 ns        +0.123 ns        +0.120 ns
+   ``dma_wr_ready`` class, flow, extracted   +1.190 ns        +2.190 ns        +1.211 ns
+   standard-cell power (goal)                22.26 mW         17.86 mW         22.38 mW
+                                             (24.25 mW)       (19.4 mW)        (24.25 mW)
+   power (goal)                              29.40 mW         23.57 mW         29.52 mW
+                                             (31.37 mW)       (25.1 mW)        (31.37 mW)
+   idle power, standard cells (idle_power)   4.1%             4.4%             4.0%
+   cells as placed                           38,876           38,876           38,895
+   die area                                  3,648,922 um2    3,648,922 um2    3,648,922 um2
+   ========================================= ================ ================ ================
+
+The worst setup path at the slow corner is now the DL read in both grades.
+The die and the 130 signal pins are those of release 2.1. The stricter
+antenna deck finds two gates of the 2.2 GDS over a cumulative ratio of 200,
+both inside SRAMs, and none over 220: 217.9 in LB3 and 201.5 in LB1
+(``runs/r9_release.rst`` section 6). What remains open is listed in the
+README.
+
+3. Release 2.1
 ==============
 
 Release 2.1 widens the margin of the store stream's ready path at 125 MHz
@@ -71,7 +171,7 @@ and candidate C7 (``runs/c7_candidate.rst``) preceded the release run. R8
 is built from commit 21de33c, which holds C7's record in
 ``runs/signoff.csv``.
 
-2.1 Store FIFO
+3.1 Store FIFO
 --------------
 
 Since release 1.2 the worst setup path of the block ran from
@@ -119,7 +219,7 @@ The change takes 0.08 mW of the 1.95 mW of headroom at 125 MHz and
 0.07 mW of the 1.51 mW at 100 MHz. Fewer hold and repair buffers than
 release 2.0 placed offset the 162 cells that synthesis adds.
 
-2.2 Checks
+3.2 Checks
 ----------
 
 - ``make equiv-release`` is based on release 2.0 (commit c21b6a7). It
@@ -132,9 +232,9 @@ release 2.0 placed offset the 162 cells that synthesis adds.
   whose failure rested on the ring's speed against a 16 x 8 frame
   (doc/verification.rst section 8).
 - The stricter antenna deck of the kit's notes was run on the 2.1 GDS. No
-  gate is over 220, and two lie between 200 and 220 (section 2.3).
+  gate is over 220, and two lie between 200 and 220 (section 3.3).
 
-2.3 Verdicts and figures
+3.3 Verdicts and figures
 ------------------------
 
 The verdicts of release run R8 on commit 21de33c are given below.
@@ -182,7 +282,7 @@ A_BIST_DIN[1] (net ``u_spatial._15228__1161``) and 200.7 at the input of
 ``fanout11856`` (net ``u_histogram._1210_``), ``runs/r8_release.rst``
 section 6. What remains open is listed in the README.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 closes the block with ``pix_clk`` at 125 MHz (8.0 ns) for a
@@ -197,7 +297,7 @@ afresh, and the closure at 125 MHz was made in the clock tree. Trial H1
 commit a45ba7e, which holds C6's record in ``runs/signoff.csv``, and
 repeats C6's layout.
 
-3.1 Mainline and constraints
+4.1 Mainline and constraints
 ----------------------------
 
 - CTRL.POLARITY (doc/interface.rst) is part of the mainline's RTL,
@@ -223,9 +323,9 @@ repeats C6's layout.
   rest of ``polarity-own-checks``) left the mainline, because the frozen
   release 1.2.2 that they start from is no longer built there. Release 1.3
   stays buildable from its release commit 2559bf4, as release 1.2.2 does
-  from cff71d2 (section 10).
+  from cff71d2 (section 11).
 
-3.2 Clock tree and eco stage
+4.2 Clock tree and eco stage
 ----------------------------
 
 With release 1.3's SRAM advance window of 0.55 to 0.95 ns, trial H1 read
@@ -277,7 +377,7 @@ standard-cell headroom of 1.56 mW at 100 MHz and 1.95 mW at 125 MHz
    standard-cell power, 125 MHz                 not signed   22.30 mW
    ============================================ ============ ================
 
-3.3 Checks and views
+4.3 Checks and views
 --------------------
 
 - ``make equiv-release`` is based on release 1.3, commit cff71d2 with the
@@ -305,7 +405,7 @@ standard-cell headroom of 1.56 mW at 100 MHz and 1.95 mW at 125 MHz
   synthesis (31,059 cells) and H1's growth by kind: about 39,000 cells as
   placed, with a band of 38,220 to 39,780 (section 10.5).
 
-3.4 Verdicts and figures
+4.4 Verdicts and figures
 ------------------------
 
 The verdicts of release run R7 on commit a45ba7e are given below.
@@ -361,7 +461,7 @@ of their unit. The ``rtl`` check proves every one of its 19,749
 compare points, where release 1.3 left 13 of them on random cycles.
 What remains open is listed in the README.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 adds CTRL bit 2, POLARITY, as an engineering change on the
@@ -410,7 +510,7 @@ release 1.3 together.
    ``pix_clk`` mean arrival, slow corner          2.418 ns     2.421 ns
    ============================================== ============ ============
 
-5. Release 1.2.2
+6. Release 1.2.2
 ================
 
 Release 1.2.2 keeps the RTL of release 1.2.1 and corrects how the flow
@@ -457,7 +557,7 @@ top must take the views of release 1.2.2.
    mutants caught, control logic                  18 of 20     19 of 20
    ============================================== ============ ============
 
-6. Release 1.2.1
+7. Release 1.2.1
 ================
 
 Release 1.2.1 corrects the fast corner's parasitics. The flow had written
@@ -501,7 +601,7 @@ The release commit 198028f holds the records of R4 and closes design
 review findings R27 and R28 (doc/design_review.rst section 5). The strict
 antenna probe on R4's GDS was recorded after it, in commit 927b2e7.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 lowers the sustained power without changing the function. The
@@ -577,7 +677,7 @@ bank gate (doc/verification.rst section 8). The review findings of the
 power change and of release 1.1 are given in doc/design_review.rst
 sections 3 and 4.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 passes the trunk check that release 1.0 failed. Commit 086f4e8
@@ -593,8 +693,8 @@ removes ``signoff/pending``, whose only row no longer failed, and of the
 files that the flow reads it changes only one comment line in
 ``flow/cts.tcl``.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is built by R1 from commit 42d609a, which makes synthesis
 repeatable and sizes up the buffers that the slew repair leaves. The
@@ -609,7 +709,7 @@ The planning estimate of about 32,000 cells had already been corrected to
 about 40,200 cells as placed (specification section 10.3, commit
 df34c46). R1 and R2 are held to its band of 39,396 to 41,004 cells.
 
-10. Building a release
+11. Building a release
 ======================
 
 Each release was built by its release run from the run commit of section 1.
@@ -621,6 +721,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
+   2.2     759ba7c    this commit    none
    2.1     21de33c    03ddb3a        none
    2.0     a45ba7e    c21b6a7        none
    1.3     b47ed8a    2559bf4        none
@@ -632,12 +733,15 @@ configuration against their run commits, except as the table below notes.
    1.0     42d609a    9f3b828        ``signoff/pending`` added
    ======= ========== ============== ===============================================
 
-Release 2.0 is built from a45ba7e and stays buildable from its release
-commit c21b6a7, whose RTL ``make equiv-release`` of release 2.1 reads as
-its base. Release 1.3 is built from b47ed8a and stays buildable from its
-release commit 2559bf4. The mainline from commit 03b9c0e on holds the polarity in
-its RTL and no longer the ECO's targets, so neither release 1.3 nor its
-frozen release 1.2.2 is built from later commits. Release 1.2.2 stays
+Release 2.1 is built from 21de33c and stays buildable from its release
+commit 03ddb3a, whose RTL ``make equiv-release`` of release 2.2 reads as
+its base. Release 2.0 is built from a45ba7e and stays buildable from its
+release commit c21b6a7, the base of release 2.1's proof. Release 1.3 is
+built from b47ed8a and stays buildable from its release commit 2559bf4.
+The mainline from commit 03b9c0e on holds the polarity in its RTL and no
+longer the ECO's targets, so neither release 1.3 nor its frozen release
+1.2.2 is built from later commits. The ECO's files are kept unchanged in
+``eco/release_1.3/`` and run only from commit 2559bf4. Release 1.2.2 stays
 buildable from f95c110 and from its release commit cff71d2, whose frozen
 files release 1.3 keeps, and release 1.2.1 from ef98bd4. Release 1.2 stays
 buildable from 40ff5f9, and release 1.1 from its release commit ac27f41.

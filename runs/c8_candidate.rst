@@ -172,11 +172,11 @@ Synthesis gave 31,188 cells without the ten SRAMs (R8: 31,221), of which
 hold buffers rose from 839 to 947 and the repair and port buffers fell
 from 4,933 to 4,874. The core is sized from the synthesised area
 (555,420 um2 at 45%) to the same grid as release 2.1, so the die is again
-2,326.08 by 1,568.70 um (3,648,922 um2). The 130 signal pins of C8's
-database were compared with those of the floorplan database of the
-release 2.1 RTL, built here from commit b8d3017 to that stage: the die
-and every pin's layer and rectangle are equal. The 44 supply shapes follow
-the die.
+2,326.08 by 1,568.70 um (3,648,922 um2). The 130 signal pins and 44
+supply shapes of C8's final database were compared with those of the
+power grid stage's database of the release 2.1 RTL, built here from commit
+b8d3017 to that stage: the die and every pin's layer and rectangle are
+equal.
 
 7. Stricter antenna deck
 ========================
@@ -208,5 +208,5 @@ macro that holds it.
 - The proof against release 2.1 leaves ``evt_row_extra`` out and assumes
   that RUN changes only with ``run_toggle`` (doc/verification.rst section
   9.2). Only the ``ring`` run checks the new ROW_EXTRA events.
-- The pins were compared with a floorplan database of the 2.1 RTL, not
-  with R8's LEF, whose build folder this machine does not hold.
+- The pins were compared with a power grid stage database of the 2.1
+  RTL, not with R8's LEF, whose build folder this machine does not hold.

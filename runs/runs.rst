@@ -51,6 +51,7 @@ column give the cause and fix of each run that decided something.
    R8    21de33c      release 2.1    +0.277    0        +0.120    0          0      38,895        717,550      r8_release
    H3    0300b3d      global route   n/a       n/a      n/a       0          n/a    n/a           n/a          c8_candidate
    C8    7bf4cc2      record, 8.0 ns +0.247    0        +0.123    0          0      38,876        718,620      c8_candidate
+   R9    759ba7c      release 2.2    +0.247    0        +0.123    0          0      38,876        718,620      r9_release
    ===== ============ ============== ========= ======== ========= ========== ====== ============= ============ ==========
 
 P1 used ideal clocks. The hold figures of the P runs are the flow's own
@@ -107,4 +108,7 @@ it. H3 is the first build of the ROW_EXTRA mend of release 2.2, which stopped
 in the global route stage when ``check_antennas`` found no global routes
 after the stage's repairs. C8 is the candidate of release 2.2 with those
 repairs in one incremental routing pass, recorded in both grades; its row
-gives the 125 MHz grade, and the 100 MHz grade reads +2.176 ns.
+gives the 125 MHz grade, and the 100 MHz grade reads +2.176 ns. R9 is the
+release run of release 2.2 from a clean checkout of the commit that holds
+C8's record; its database is C8's byte for byte, and both grades pass
+whole on it.

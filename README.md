@@ -13,40 +13,40 @@ The layout is closed with `pix_clk` at 125 MHz (8.0 ns) for a 120 Hz
 readout and is signed off both as a 125 MHz and as a 100 MHz grade, so a
 camera that reads the sensor at 60 Hz uses the same GDS.
 
-![Layout of kuban_isp, release run R8](runs/layout.png)
+![Layout of kuban_isp, release run R9](runs/layout.png)
 
-The mainline is release 2.1, commit 03ddb3a, whose message begins with
-"Release 2.1". Its function is that of release 2.0. The store FIFO now
-works out its next state for both values of `dma_wr_ready` from registers
-and lets the port select between them at its 36 registers, which takes the
-block's worst path of releases 1.2 to 2.0 from +0.012 to +1.211 ns at
-125 MHz in the flow's reading. Release 2.1 is signed off on its release
-run R8, a clean checkout of commit 21de33c built into an empty folder. The
-sign-off command passes both configurations whole (**SIGNOFF PASS**,
+The mainline is release 2.2, the commit whose message begins with
+"Release 2.2". Its function is that of release 2.1, except that a pixel
+that follows a long last row now sets ROW_EXTRA, as specification section
+3.1 requires. Release 2.2 is signed off on its release run R9, a clean
+checkout of commit 759ba7c built into an empty folder. The sign-off
+command passes both configurations whole (**SIGNOFF PASS**,
 `signoff/kuban_isp_125.toml` and `signoff/kuban_isp.toml`, DRC and LVS
 included), the release bars of both pass (`make release`), and every one of
 the project's own checks passes on the one database, so `make signoff`
 ends without an error.
 
-Release 2.0 is commit c21b6a7 (run R7 on a45ba7e), the first release
+Release 2.1 is commit 03ddb3a (run R8 on 21de33c) and stays buildable from
+it. Release 2.0 is commit c21b6a7 (run R7 on a45ba7e), the first release
 closed at 125 MHz, and stays buildable from it. Release 1.3 is commit
 2559bf4 (run R6 on b47ed8a). It added the display polarity as an
 engineering change on the routed database of release 1.2.2. The ECO's
 patches, stage scripts and sign-off configuration are kept in
 `eco/release_1.3/`, outside the build and CI, and run only from commit
-2559bf4, so release 1.3 is built from its own commit. Release 1.2.2 is commit cff71d2 (run R5 on
-f95c110) and stays buildable from it. The earlier releases are 1.2.1
-(commit 198028f, run R4 on ef98bd4), 1.2 (450b476, R3 on 40ff5f9), 1.1
-(ac27f41, R2 on 2e76f46) and 1.0 (9f3b828, R1 on 42d609a).
+2559bf4, so release 1.3 is built from its own commit. Release 1.2.2 is
+commit cff71d2 (run R5 on f95c110) and stays buildable from it. The
+earlier releases are 1.2.1 (commit 198028f, run R4 on ef98bd4), 1.2
+(450b476, R3 on 40ff5f9), 1.1 (ac27f41, R2 on 2e76f46) and 1.0 (9f3b828,
+R1 on 42d609a).
 doc/release_notes.rst gives what each release changed and the commit from
 which each is built.
 
 ## Targets and measured results
 
-The figures of release 2.1 are those of its release run R8 on commit
-21de33c, which builds the layout of candidate C7 (`runs/c7_candidate.rst`)
+The figures of release 2.2 are those of its release run R9 on commit
+759ba7c, which builds the layout of candidate C8 (`runs/c8_candidate.rst`)
 again. Both grades are read on the one database. The figures of release
-2.0 are those of R7 on commit a45ba7e (`runs/r7_release.rst`), given for
+2.1 are those of R8 on commit 21de33c (`runs/r8_release.rst`), given for
 the 125 MHz grade with the 100 MHz figure in brackets where it differs.
 Each figure is read by the sign-off command unless the table names one of
 the project's own checks or the flow. Slack is with 5% OCV, the 4% aging
@@ -54,45 +54,46 @@ derate at the slow corner (1.08 V, 125 C) and 0.3 ns setup or 0.05 ns hold
 uncertainty in both grades. Where a figure does not depend on the clock,
 the 100 MHz column says "the same".
 
-| target | specification | 2.0, R7 | 2.1, 125 MHz | 2.1, 100 MHz | source | state |
+| target | specification | 2.1, R8 | 2.2, 125 MHz | 2.2, 100 MHz | source | state |
 |---|---|---|---|---|---|---|
-| pix_clk, function mode | 8.0 ns (125 MHz) or 10 ns (100 MHz) at the slow corner | setup slack +0.221 ns (+1.221 ns), TNS 0, on `dma_wr_ready` | +0.277 ns, TNS 0, on the TT read | +2.277 ns, TNS 0 | sign-off | met |
-| store stream ready class | every endpoint from `dma_wr_ready` at least +0.40 ns at 125 MHz on the flow's extracted wires | +0.012 ns (head) | +1.211 ns (head), +1.259 (head valid), +1.220 (count), +1.266 (write index), +1.515 ns (read index) | +2.211 ns (head), each group 1.0 ns more than at 125 MHz | path_classes | met |
-| store FIFO structure | each of the 36 registers behind a select fed from `dma_wr_ready` through buffers only | not so | 36 of 36 behind a `sg13g2_mux2`, one to three `sg13g2_buf_1` to the port | the same | select_query | met |
-| scan shift mode | 50 ns | setup slack +3.453 ns (+5.453 ns) | +3.491 ns | +5.491 ns | sign-off | met |
-| hold, every mode and corner | 0.05 ns uncertainty | +0.117 ns (fast corner) | +0.120 ns (fast corner) | +0.120 ns | sign-off | met |
+| pix_clk, function mode | 8.0 ns (125 MHz) or 10 ns (100 MHz) at the slow corner | setup slack +0.277 ns (+2.277 ns), TNS 0, on the TT read | +0.247 ns, TNS 0, on the DL read | +2.176 ns, TNS 0 | sign-off | met |
+| store stream ready class | every endpoint from `dma_wr_ready` at least +0.40 ns at 125 MHz on the flow's extracted wires | +1.211 ns (head) | +1.190 ns (write index), +1.398 (head), +1.461 (head valid), +1.790 (count), +1.338 ns (read index) | 1.0 ns more in each group, by the 1.0 ns longer port budget on a 2.0 ns longer period | path_classes | met |
+| store FIFO structure | each of the 36 registers behind a select fed from `dma_wr_ready` through buffers only | 36 of 36 | 36 of 36 behind a `sg13g2_mux2`, one to three buffers to the port | the same | select_query | met |
+| ROW_EXTRA after a long last row | each pixel after row H - 1 and before the next `sen_sof` sets ROW_EXTRA (specification section 3.1) | not set, the `ring` run fails (STATUS 0x0002 for 0x0006) | set, the `ring` run passes | the same | sign-off bench | met |
+| scan shift mode | 50 ns | setup slack +3.491 ns (+5.491 ns) | +3.588 ns | +5.588 ns | sign-off | met |
+| hold, every mode and corner | 0.05 ns uncertainty | +0.120 ns (fast corner) | +0.123 ns (fast corner) | +0.123 ns | sign-off | met |
 | throughput | one output pixel per cycle in each row | 100% | 100% | 100% | sign-off bench | met |
-| standard-cell power, sustained frames | at most 24.25 mW at 125 MHz and 19.4 mW at 100 MHz, slow corner (specification section 11) | 22.30 mW (17.89 mW) | 22.38 mW | 17.96 mW | sign-off goal | met |
-| power, sustained frames | at most 31.37 mW at 125 MHz and 25.1 mW at 100 MHz | 29.44 mW (23.61 mW), 7.14 mW (5.71 mW) in the SRAMs | 29.52 mW, 7.14 mW of it in the SRAMs | 23.67 mW, 5.71 mW in the SRAMs | sign-off goal | met |
-| idle power, standard cells | at most 15% of the sustained workload at the same pix_clk | 3.9% (4.2%) | 4.0% (0.892 of 22.53 mW) | 4.3% (0.769 of 18.08 mW) | idle_power | met |
-| static IR drop | at most 2% per rail | VDD 0.064%, VSS 0.078% (0.052%, 0.062%) | VDD 0.069%, VSS 0.066%, fed at the TopMetal2 pins | VDD 0.055%, VSS 0.053% | sign-off | met |
+| standard-cell power, sustained frames | at most 24.25 mW at 125 MHz and 19.4 mW at 100 MHz, slow corner (specification section 11) | 22.38 mW (17.96 mW) | 22.26 mW | 17.86 mW | sign-off goal | met |
+| power, sustained frames | at most 31.37 mW at 125 MHz and 25.1 mW at 100 MHz | 29.52 mW (23.67 mW), 7.14 mW (5.71 mW) in the SRAMs | 29.40 mW, 7.14 mW of it in the SRAMs | 23.57 mW, 5.71 mW in the SRAMs | sign-off goal | met |
+| idle power, standard cells | at most 15% of the sustained workload at the same pix_clk | 4.0% (4.3%) | 4.1% (0.914 of 22.41 mW) | 4.4% (0.786 of 17.98 mW) | idle_power | met |
+| static IR drop | at most 2% per rail | VDD 0.069%, VSS 0.066% (0.055%, 0.053%) | VDD 0.063%, VSS 0.069%, fed at the TopMetal2 pins | VDD 0.051%, VSS 0.055% | sign-off | met |
 | data transition | at most 1.0 ns | no pin over at any corner | no pin over at any corner | the same | sign-off | met |
-| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over, worst 0.586 ns at LB4's A_REN within its own 0.595 ns | no pin over 0.8 ns or its own limit (flow report), worst 0.580 ns at DL's A_DIN[6] within its own 0.595 ns | the same | flow report, sign-off | met |
-| clock transition | at most 0.5 ns at every clock pin | 0.310 ns (slow), 9,497 pins | 0.318 ns (slow), 9,526 pins in each mode and corner | the same | check_clock_slew | met |
-| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 118.9 ps | 102.1 ps | 102.1 ps | sign-off | met |
-| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.103 ns worst (LB3) | 0.138 ns worst (LB5) | the same | flow report | met |
+| data transition, repair aim | 0.8 ns on the final wires (specification section 9) | no pin over, worst 0.580 ns at DL's A_DIN[6] within its own 0.595 ns | no pin over 0.8 ns or its own limit (flow report), worst 0.561 ns at LB1's A_DIN[30] within its own 0.595 ns | the same | flow report, sign-off | met |
+| clock transition | at most 0.5 ns at every clock pin | 0.318 ns (slow), 9,526 pins | 0.322 ns (slow), 9,481 pins in each mode and corner | the same | check_clock_slew | met |
+| clock pin slew, typical corner | 150 ps, through the 0.20 ns sink aim at the slow corner | 102.1 ps | 116.1 ps | 116.1 ps | sign-off | met |
+| SRAM clock pin slew, slow corner | 0.20 ns sink aim (specification section 9) | 0.138 ns worst (LB5) | 0.104 ns worst (LB5) | the same | flow report | met |
 | clock trunks | Metal4 and Metal5, double width, unit gates only | 8 unit gates on 4 trunk nets, 0.40 um, none of 106 bank and stage gates on a trunk net, and the failing trial finds a bank gate put on `clock_trunk_east` | the same | the same | check_trunk, check_trunk_fail | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um | the same | the same | check_tm2_spacing | met |
-| starting utilization | 45% | 44.99% | 45.01% | the same | check_size | met |
-| SRAM read, least advance per macro | read data registers at least 1.20 (HIST), 1.00 (DL), 0.70 (TT) or 0.55 ns (others) behind their macro (specification section 9) | every macro above its least, the closest DL at 1.047 ns and HIST at 1.480 ns | every macro above its least, the closest DL at 1.119 ns, TT at 0.860 ns and HIST at 1.440 ns | the same | flow report | met |
-| SRAM inputs, most advance per macro | at most 1.10 (HIST) or 1.60 ns (others) ahead of the unit's registers | every macro below its most, HIST at 1.052 ns, LB2 at 1.522 ns | every macro below its most, HIST at 0.801 ns, LB2 at 1.477 ns | the same | flow report | met |
-| spatial bank skew | within the 0.12 ns balance step on extracted wires | +0.014 ns | -0.051 ns | the same | flow report | met |
-| cells as placed | about 39,000 (specification section 10.5) | 39,034, band 38,220 to 39,780 | 38,895 | the same | check_size | met |
-| die outline | at most 3,703,000 um2 | 3,647,416 um2 (2,325.12 x 1,568.70 um) | 3,648,922 um2 (2,326.08 x 1,568.70 um) | the same | sign-off goal | met |
+| starting utilization | 45% | 45.01% | 45.01% | the same | check_size | met |
+| SRAM read, least advance per macro | read data registers at least 1.20 (HIST), 1.00 (DL), 0.70 (TT) or 0.55 ns (others) behind their macro (specification section 9) | every macro above its least, the closest DL at 1.119 ns, TT at 0.860 ns and HIST at 1.440 ns | every macro above its least, the closest DL at 1.047 ns, TT at 0.903 ns and HIST at 1.453 ns | the same | flow report | met |
+| SRAM inputs, most advance per macro | at most 1.10 (HIST) or 1.60 ns (others) ahead of the unit's registers | every macro below its most, HIST at 0.801 ns, LB2 at 1.477 ns | every macro below its most, HIST at 0.798 ns, LB2 at 1.462 ns | the same | flow report | met |
+| spatial bank skew | within the 0.12 ns balance step on extracted wires | -0.051 ns | -0.055 ns | the same | flow report | met |
+| cells as placed | about 39,000 (specification section 10.5) | 38,895 | 38,876 (band 38,220 to 39,780) | the same | check_size | met |
+| die outline | at most 3,703,000 um2 | 3,648,922 um2 (2,326.08 x 1,568.70 um) | 3,648,922 um2 (2,326.08 x 1,568.70 um) | the same | sign-off goal | met |
 | SRAMs | ten | ten | ten | ten | sign-off | met |
 | DRC, LVS | clean, no waiver | pass, pass (density rules not run) | pass, pass (density rules not run) | pass, pass | sign-off | met |
-| antennas | none | none by the sign-off command; the stricter deck, run in release 2.1 on R7's GDS, finds 214.4 and 201.2 and none over 220 | none by the sign-off command; the stricter deck finds two gates at 205.9 and 200.7 and none over 220 | the same | sign-off, strict deck | met |
+| antennas | none | none by the sign-off command; the stricter deck finds 205.9 and 200.7 and none over 220 | none by the sign-off command; the stricter deck finds two gates inside SRAMs at 217.9 and 201.5 and none over 220 | the same | sign-off, strict deck | met |
 | netlist against synthesis | proved | `equiv` passes | `equiv` passes | `equiv` passes | sign-off | met |
 | netlist against RTL | proved | `rtl` passes, all compare points proved | the same | the same | sign-off | met |
-| each changed unit against the previous base | proved at its outputs | seven units against release 1.3 | temporal (43 s) against release 2.0, with the top's wiring, defect, histogram, spatial (233 s), tonemap and regs | the same | equiv_release | met |
-| equivalence, failing trials | a wrong change is found | temporal and spatial gate trials fail | entry gate (87 s), count select (117 s) and spatial gate (121 s) trials fail | the same | equiv_release_fail | met |
-| ecc guards, failing trial | each guard of the ecc run fails on its wrong case, by the case and not by the ring's speed | `size_min` and `frame_err` fail on their own guard alone, `size_min` only through the ring's speed | `cut` and `frame_err` fail on their own guard alone | the same | ecc_guard_fail | met |
+| each changed unit against the previous base | proved at its outputs | temporal against release 2.0, with the top's wiring and the other changed units of 2.0 | sensor_if (30 s) against release 2.1 at every output but `evt_row_extra`, with the top's wiring and the six other units | the same | equiv_release | met, with one output left out |
+| equivalence, failing trials | a wrong change is found | entry gate, count select and spatial gate trials fail | the same and the LINE_LONG trial of sensor_if fail | the same | equiv_release_fail | met |
+| ecc guards, failing trial | each guard of the ecc run fails on its wrong case, by the case and not by the ring's speed | `cut` and `frame_err` fail on their own guard alone | the same | the same | ecc_guard_fail | met |
 | clock-domain crossings | listed schemes | pass | pass | pass | sign-off | met |
 | gate-level runs on each netlist | pass | 24 of 24 | 24 of 24 | 24 of 24 | sign-off | met |
-| scan shift through every chain | every chain shifts | 8 chains, 5,952 registers | the same | the same | scan_shift | met |
+| scan shift through every chain | every chain shifts | 8 chains, 5,952 registers | 8 chains, 5,953 registers | the same | scan_shift | met |
 | four-state reset | no control output unknown after reset | pass, 402 checks | pass, 402 checks | the same | reset_x | met |
-| RTL coverage | 90% of lines and branches | 99.3%, 98.7% | 99.3%, 98.8% | 99.3%, 98.8% | sign-off | met |
-| mutants | 26 of 30, 14 of 20 | 93%, 90% | 93%, 95% | 93%, 95% | sign-off | met |
+| RTL coverage | 90% of lines and branches | 99.3%, 98.8% | 99.5%, 99.0% | 99.5%, 99.0% | sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 93%, 95% | 93%, 95% | 93%, 95% | sign-off | met |
 
 The bench runs `pix_clk` at 10 ns in both configurations, and the power
 figures of the 125 MHz grade come from the workload run at 8.0 ns. The
@@ -104,13 +105,13 @@ the README of its commit 2559bf4.
 ## What is open
 
 Nothing that the specification or the sign-off command asks for is open on
-R8. These weaknesses and checks not run remain:
+R9. These weaknesses and checks not run remain:
 
-- At 125 MHz the worst setup path by sign-off is now the TT read
-  (+0.277 ns), and the flow's worst class on the extracted wires is the
-  spatial weight select into `product_mid` (+0.138 ns, +0.200 ns on C6 and
-  R7, +0.193 ns on C5). Neither depends on the store FIFO change, and both
-  move by about 0.06 ns between builds (`runs/c7_candidate.rst` section 4).
+- At 125 MHz the worst setup path by sign-off is the DL read
+  (+0.247 ns), and the flow's worst classes on the extracted wires are the
+  DL read (+0.231 ns) and the spatial weight select into `product_mid`
+  (+0.233 ns). Both move by some hundredths of a nanosecond between
+  builds (`runs/c8_candidate.rst` section 4).
 - The flow's stages, the eco stage's hold repair among them, time the
   fast corner with the slow corner's aging derate, because
   `constraints/grade.sdc` applies it unless a session names its corner
@@ -119,34 +120,37 @@ R8. These weaknesses and checks not run remain:
   eco stage's repair and missed none (`runs/c6_candidate.rst` section 4),
   but the stage still does not time the fast corner as sign-off does.
 - Hold repair is kept off the `dma_wr_ready` buffer tree, so the port's
-  thin hold (0.10 to 0.32 ns at the fast corner on the tree stage's
-  estimate) is repaired only behind each register's mux. On C7, 14 of the
-  36 registers hold a delay cell there.
-- The equivalence proof against release 2.0 ties `scan_en` to 0, cuts the
+  thin hold at the fast corner is repaired only behind each register's
+  mux. On C8 one of the 36 registers (`store_count[4]`) holds a delay cell
+  there.
+- The equivalence proof against release 2.1 ties `scan_en` to 0, cuts the
   SRAMs (their pins are compared, their contents are not) and starts
-  renamed registers without reset at 0. A wrong stage enable of `spatial`
-  whose effect needs three input rows to reach an output was not found
-  within the 900 s time-out in a trial. The target fails on such an
-  undecided proof but gives no counterexample (doc/verification.rst
-  section 9).
-- The stricter copy of the kit's antenna deck finds two gates of the 2.1
-  GDS over the cumulative ratio of 200: 205.9 at LB2's pin A_BIST_DIN[1]
-  and 200.7 at a buffer input in `u_histogram`, none over 220
-  (`runs/r8_release.rst` section 6). Their nets were found by the nearest
-  pin, not by extraction.
+  renamed registers without reset at 0. For `sensor_if` it leaves
+  `evt_row_extra` out and assumes that RUN changes only at an edge after
+  which `run_toggle` is 1, which the proof of the top does not show,
+  because it cuts `regs` and `sensor_if`. The new ROW_EXTRA events are
+  checked by the `ring` run alone. A wrong stage enable of `spatial` whose
+  effect needs three input rows to reach an output was not found within
+  the 900 s time-out in a trial. The target fails on such an undecided
+  proof but gives no counterexample (doc/verification.rst section 9).
+- The stricter copy of the kit's antenna deck finds two gates of the 2.2
+  GDS over the cumulative ratio of 200, both inside SRAMs: 217.9 in LB3
+  (nearest input pin A_MEN) and 201.5 in LB1 (nearest input pin
+  A_DIN[22]), none over 220 (`runs/r9_release.rst` section 6). Their nets
+  were found by the nearest pin, not by extraction.
 - The DRC density rules were not run at the block. Fill and density are
   left to the top (doc/integration.rst).
-- On C7's extracted tree the histogram bank registers lie 0.125 ns before
-  the rest of their unit, just outside the 0.12 ns balance step that only
-  the spatial bank is held to.
+- On C8's extracted tree the histogram bank registers lie 0.170 ns before
+  the rest of their unit, outside the 0.12 ns balance step that only the
+  spatial bank is held to.
 - The flow reads the kit's Liberty (revision 0.1.4, with pin capacitance
   ranges) and sign-off the flow platform's copy (revision 0.1.3). At
-  125 MHz the flow's final report reads +0.138 ns of setup and
-  +0.079 ns of fast hold where sign-off reads +0.277 and +0.120 ns. On R5
+  125 MHz the flow's final report reads +0.231 ns of setup and
+  +0.075 ns of fast hold where sign-off reads +0.247 and +0.123 ns. On R5
   the same comparison put most of the difference in the data path of the
   worst path and the rest in the reference register and the capture clock
   (`runs/r5_release.rst` section 1).
-- Mutant survivors 0, 5 and 90 (numbered 0, 4 and 90 in R8's draw), and
+- Mutant survivors 0, 5 and 90 (numbered 0, 4 and 90 in R9's draw), and
   the reasons no legal input shows them, are listed in doc/verification.rst
   section 8.
 
