@@ -23,7 +23,7 @@ table below, newest first.
    ======= ============== =========== ========== =========================
    release release commit release run run commit record
    ======= ============== =========== ========== =========================
-   2.2     this commit    R9          759ba7c    ``runs/r9_release.rst``
+   2.2     c71d4a1        R9          759ba7c    ``runs/r9_release.rst``
    2.1     03ddb3a        R8          21de33c    ``runs/r8_release.rst``
    2.0     c21b6a7        R7          a45ba7e    ``runs/r7_release.rst``
    1.3     2559bf4        R6          b47ed8a    ``runs/r6_release.rst``
@@ -721,7 +721,7 @@ configuration against their run commits, except as the table below notes.
    ======= ========== ============== ===============================================
    release run commit release commit files of the build that differ
    ======= ========== ============== ===============================================
-   2.2     759ba7c    this commit    none
+   2.2     759ba7c    c71d4a1        none
    2.1     21de33c    03ddb3a        none
    2.0     a45ba7e    c21b6a7        none
    1.3     b47ed8a    2559bf4        none

@@ -15,7 +15,7 @@ camera that reads the sensor at 60 Hz uses the same GDS.
 
 ![Layout of kuban_isp, release run R9](runs/layout.png)
 
-The mainline is release 2.2, the commit whose message begins with
+The mainline is release 2.2, commit c71d4a1, whose message begins with
 "Release 2.2". Its function is that of release 2.1, except that a pixel
 that follows a long last row now sets ROW_EXTRA, as specification section
 3.1 requires. Release 2.2 is signed off on its release run R9, a clean
