@@ -166,8 +166,9 @@ do not set ROW_EXTRA. After a frame error the sensor is ignored up to the
 next ``sen_sof`` without ROW_EXTRA. A ``sen_sof`` that arrives during
 completion or flush sets SOF_IGNORED and is ignored with its frame, without
 ROW_EXTRA. Pixels before the first ``sen_sof`` after RUN rises are ignored
-without ROW_EXTRA. Where a ``sen_sof`` follows a W-th pixel without
-``sen_eol``, the error is SOF_EARLY alone.
+without ROW_EXTRA. Where a ``sen_sof`` follows the W-th pixel of a row
+before row H - 1 without ``sen_eol``, the error is SOF_EARLY alone, and
+after row H - 1 it is SOF_IGNORED alone.
 
 The output stream of ``sensor_if`` carries H + F rows. ``eof`` marks the
 last pixel of row H - 1 and ``err`` is valid with it.
